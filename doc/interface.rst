@@ -1,0 +1,387 @@
+Kivu-DOA interface
+==================
+
+Kivu-DOA is one flat macro, ``kivu_doa``. Detections enter on the west edge and
+leave unchanged on the east edge, and the result chain runs the same way. The
+register port, the clocks, the resets and the scan ports are on the north edge.
+Nothing is on the south edge. Every port bit is registered next to its pin.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 7 10 8 47
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - north
+     - solver clock, 1.44 GHz (694.444 ps)
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - north
+     - register-port clock, 250 MHz, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - core-domain reset, active low
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - register-port reset, active low
+   * - ``det_in_data``
+     - in
+     - 128
+     - core
+     - west
+     - one beat of a detection (four samples)
+   * - ``det_in_valid``
+     - in
+     - 1
+     - core
+     - west
+     - beat valid
+   * - ``det_in_first``
+     - in
+     - 1
+     - core
+     - west
+     - beat 0 of a detection
+   * - ``det_in_tag``
+     - in
+     - 2
+     - core
+     - west
+     - copy number that takes the detection
+   * - ``det_out_*``
+     - out
+     - as above
+     - core
+     - east
+     - the west bus, registered, two cycles later
+   * - ``res_in_data``
+     - in
+     - 64
+     - core
+     - west
+     - result word in this slot
+   * - ``res_in_valid``
+     - in
+     - 1
+     - core
+     - west
+     - slot occupied
+   * - ``res_in_tag``
+     - in
+     - 4
+     - core
+     - west
+     - producing copy and word kind
+   * - ``res_out_*``
+     - out
+     - as above
+     - core
+     - east
+     - the chain, two cycles later, with free slots filled
+   * - ``cfg_req``
+     - in
+     - 1
+     - cfg
+     - north
+     - access request (four-phase)
+   * - ``cfg_we``
+     - in
+     - 1
+     - cfg
+     - north
+     - 1 for a write
+   * - ``cfg_addr``
+     - in
+     - 16
+     - cfg
+     - north
+     - byte address, bits 1 and 0 ignored
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - cfg
+     - north
+     - write data
+   * - ``cfg_ack``
+     - out
+     - 1
+     - cfg
+     - north
+     - access complete (four-phase)
+   * - ``cfg_err``
+     - out
+     - 1
+     - cfg
+     - north
+     - the access failed, valid while ``cfg_ack`` is high
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - cfg
+     - north
+     - read data, valid while ``cfg_ack`` is high
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - north
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 16
+     -
+     - north
+     - scan chain inputs, chain 15 is the ``cfg_clk`` chain
+   * - ``scan_out``
+     - out
+     - 16
+     -
+     - north
+     - scan chain outputs
+
+``scan_en`` is held low in functional operation. The scan chains are stitched
+after synthesis, so in the RTL ``scan_out`` is tied low and ``scan_in`` is not
+read.
+
+Detection bus
+-------------
+
+A detection is 128 complex samples, sent as 32 beats of 128 bits. Beat ``b``
+carries samples ``4b`` to ``4b+3``. Sample ``j`` of a beat occupies bits
+``32j+31`` down to ``32j``, with I in the low half and Q in the high half, both
+signed 16-bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - rule
+   * - ``det_in_first``
+     - high with ``det_in_valid`` on beat 0 only
+   * - ``det_in_tag``
+     - the copy number, the same on every beat of the detection
+   * - beats
+     - 32 valid beats make a detection; idle cycles may come between beats
+
+A copy captures a detection when ``det_in_first`` arrives with a tag equal to
+its own copy number and the copy number is enabled (``CTRL.copy_en``). It then
+takes the following 31 valid beats with that tag. Every beat, taken or not,
+leaves on ``det_out_*`` two cycles after it entered, unchanged.
+
+A detection is dropped whole, and ``DROP_COUNT`` counts it, in two cases:
+
+* all eight slots of the detection buffer are occupied when its first beat
+  arrives;
+* another ``det_in_first`` arrives before its 32nd beat. The new detection is
+  captured if its tag matches.
+
+After any reset a copy waits for the next ``det_in_first`` that carries its
+number before it captures, so a detection already under way on the bus is
+never taken partly.
+
+Result chain
+------------
+
+The chain carries one slot per ``core_clk`` cycle. ``res_in_valid`` high marks
+an occupied slot. A copy passes occupied slots on unchanged, two cycles later,
+and fills a free slot with its next queued result word. The words of one
+copy's result leave in order. Words of other copies may come between them.
+
+.. list-table:: Result tag
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 1:0
+     - producing copy number
+   * - 2
+     - kind: 0 header, 1 target
+   * - 3
+     - last word of this detection's result
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - detection sequence number, counted from 0 after a core reset
+   * - 18:16
+     - number of targets that follow (0 to 4)
+   * - 63:19
+     - zero
+
+.. list-table:: Target word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0
+     - spatial frequency ``w``, signed, :math:`2^{15}` stands for pi
+   * - 38:16
+     - amplitude I, signed 23-bit
+   * - 61:39
+     - amplitude Q, signed 23-bit
+   * - 63:62
+     - target index, in the order found
+
+Each detection gives a header and then its targets. A detection with no target
+gives the header alone, with tag bit 3 set. The result queue holds 16 words.
+When it has no room for a finished detection's words, the solver waits before
+it starts the next detection, so no result is lost.
+
+Register port
+-------------
+
+The register port is a four-phase request/acknowledge interface in the
+``cfg_clk`` domain. The master drives ``cfg_we``, ``cfg_addr`` and
+``cfg_wdata`` and raises ``cfg_req``. They must stay stable until ``cfg_ack``
+rises. ``cfg_rdata`` and ``cfg_err`` are valid while ``cfg_ack`` is high. The
+master then lowers ``cfg_req``, and the port lowers ``cfg_ack`` after it. A
+new request may start once ``cfg_ack`` is low.
+
+Registers in the ``cfg_clk`` domain answer in a few ``cfg_clk`` cycles.
+Registers in the core domain are reached over a four-phase bridge into
+``core_clk`` and answer in about six ``cfg_clk`` cycles.
+
+.. list-table:: Register map (byte addresses)
+   :header-rows: 1
+   :widths: 10 14 8 6 62
+
+   * - address
+     - name
+     - access
+     - domain
+     - contents
+   * - 0x0000
+     - ``ID``
+     - R
+     - cfg
+     - bits 7:0 ``LANES``, bits 31:16 version 0x0001
+   * - 0x0004
+     - ``SCRATCH``
+     - RW
+     - cfg
+     - 32 bits, no function; reset 0
+   * - 0x0008
+     - ``PORT_STATUS``
+     - R
+     - cfg
+     - bit 0 core ready (the core is out of reset and the bridge is idle)
+   * - 0x0100
+     - ``CTRL``
+     - RW
+     - core
+     - bits 1:0 copy number, bit 2 ``copy_en``, bits 9:8 target limit
+       minus one; reset value 0x0300 (no copy number, four targets)
+   * - 0x0104
+     - ``THRESH``
+     - RW
+     - core
+     - stop threshold, compared with the best coarse power divided by
+       :math:`2^{16}`; reset 0
+   * - 0x0108
+     - ``STATUS``
+     - R
+     - core
+     - bits 3:0 detections in the buffer, bit 4 busy, bits 10:8 results
+       queued (in detections, up to 7)
+   * - 0x010C
+     - ``DET_COUNT``
+     - R
+     - core
+     - detections finished since reset, wraps
+   * - 0x0110
+     - ``DROP_COUNT``
+     - R
+     - core
+     - detections dropped since reset, wraps
+   * - 0x0114
+     - ``NEWTON_MAX``
+     - R
+     - core
+     - longest Newton update since reset, in ``core_clk`` cycles, from
+       the first residual read to the new angle in place
+   * - 0x0118
+     - ``DET_CYCLES``
+     - R
+     - core
+     - cycles of the last detection, from the start of its load to its
+       last result word queued
+   * - 0x0200 to 0x03FC
+     - ``POS[e]``
+     - RW
+     - core
+     - element position ``p_e`` of element ``e = (address - 0x200) / 4``,
+       bits 7:0; reset 0
+
+An access completes with ``cfg_err`` high, and changes nothing, when:
+
+* the address is not in the map, or a write goes to a read-only register;
+* it reaches a core register while the core domain is in reset or not yet
+  ready after it, or the core reset arrives while it is in flight;
+* it writes ``POS`` while ``STATUS.busy`` is set.
+
+A read that fails returns zero. Accesses are served one at a time in the order
+the master issues them, so two accesses to one register never meet.
+
+``THRESH`` and the target limit are taken when a detection starts to load, so
+a write during a detection applies from the next one. A write to ``CTRL``
+changes the copy number at once, and the next ``det_in_first`` is compared
+with the new value. A detection already being captured completes.
+
+Resets
+------
+
+Each reset is asynchronous at the pin, passes through a two-flop synchroniser
+into its own domain, and resets every flop behind it synchronously. Each reset
+is also synchronised into the other domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - what it does alone
+   * - ``core_rst_n``
+     - 32 ``core_clk`` cycles and 4 ``cfg_clk`` cycles
+     - clears the solver, the buffers, the result queue and every core
+       register; ``det_out_valid`` and ``res_out_valid`` are low while it is
+       held; core accesses complete with ``cfg_err``; the cfg registers keep
+       their values
+   * - ``cfg_rst_n``
+     - 4 ``cfg_clk`` cycles and 8 ``core_clk`` cycles
+     - clears the cfg registers and both halves of the bridge; the core keeps
+       solving and its registers keep their values; an access in flight is
+       abandoned and never applied twice
+
+The bridge's idle state is request low and acknowledge low. After either reset
+the core side accepts a new request only after it has seen the request low.
+
+Integration
+-----------
+
+Four copies abut west to east, each with its own copy number. The buses must
+be idle (no valid beat or occupied slot) for 64 ``core_clk`` cycles around a
+reset of one copy alone, because a copy in reset drives no valid word east.
+The static IR drop budget is 1% of the supply from the macro's M9 pins, and the
+SoC's grid down to those pins takes the other 1%.
