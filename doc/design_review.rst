@@ -1,0 +1,118 @@
+Kivu-DOA design review
+======================
+
+The plan was reviewed against the statement of work before any design work,
+by working concrete cases through it. Each finding below has its failing case,
+its severity, the fix now in the specification, and the test or run that
+covers it. Bench runs are named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - core reset asserted mid-pass for 40 cycles; a lane's clock gate closes
+       as the pass flag resets, so the lane's write-back valid never sees a
+       reset edge and writes a stale word into the next detection
+     - high
+     - every gate enable is ORed with its domain's synchronised reset; the
+       minimum reset length counts the synchroniser, the gate and the flops
+     - bench ``core_reset`` (reset mid-pass, then a detection checked
+       against the model); the four-state reset simulation is planned with
+       the first full pass and has not run
+   * - R2
+     - toggle handshake idle at 1/1 after an odd number of accesses; a core
+       reset alone clears the core half, which replays the last write
+     - high
+     - four-phase level handshake idle at 0/0; each reset synchronised into
+       the other domain; either reset returns both halves to idle; the core
+       accepts a request only after seeing it low; ``cfg_err`` while the core
+       is in reset or not ready, and for an access in flight
+     - bench ``bridge_reset`` (each reset in every cycle of a transfer, after
+       odd and even access counts), ``first_access`` (an access in the first
+       cycle after each reset)
+   * - R3
+     - copy 1 of four reset for 100 cycles mid-traffic; words in flight are
+       dropped and copy 1 leaves reset with copy 0's number
+     - high
+     - copy number resets to none; capture waits for a ``det_in_first`` with
+       the copy's own number; east outputs are invalid in reset; quiet buses
+       around a reset of one copy in the integration notes
+     - bench ``core_reset`` (no capture before the number is written); the
+       two-copy simulation is planned with the first full pass and has not
+       run
+   * - R4
+     - filled array, one target at ``w = 512``, midway between coarse atoms
+       0 and 1; every coarse correlation is zero and no target is found
+     - high
+     - coarse passes use elements 0 to 63, whose positions span at most 64
+       half wavelengths; positions are 8 bits
+     - model tests ``test_midway``, ``test_wrap``, ``test_close_pair``; bench
+       ``detect``
+   * - R5
+     - five lanes: every lane touches all eight banks, and odd read-to-write
+       latency no longer avoids conflicts
+     - medium
+     - ``LANES`` set from the placed cell count; latency 7 at two to four
+       lanes; five and six lanes need lane-local write queues, which the RTL
+       does not have, so it refuses them at elaboration
+     - the residual store's one-access assertion in every bench run; bench
+       ``workload`` figure ``newton_cycles``
+   * - R6
+     - targets A and B, B 10 dB weaker; after the Newton updates of A the
+       stored residual has A added back, and the second search finds A again
+     - high
+     - every pass has in and out atoms; coarse, zoom and correlate passes
+       subtract the pending atom; each Newton set starts with the pending
+       component, then the new one; the pass table is in the specification
+     - model test ``test_weaker_target``; bench ``detect``
+   * - R7
+     - in-stream add-back and a constant correction both built; ``c`` is
+       about twice :math:`128 x`
+     - medium
+     - the constant rule is dropped; a Newton pass stores ``u`` with its own
+       component added back; the Gram diagonal is computed
+     - bit-exact comparison with the model in bench ``detect`` and
+       ``workload``
+   * - R8
+     - early residual read and a load merged into the first coarse pass save
+       no cycle; with the catch-up passes the old schedule took 12,005 cycles
+     - medium
+     - both dropped; with the coarse sub-array the schedule is about 8,900
+       cycles at four lanes with a refit after every component
+     - model test ``test_four_target_cycles``; bench ``workload`` figure
+       ``detection_cycles``
+   * - R9
+     - a 16 x 24-bit complex multiply in two cycles at 694 ps needs over the
+       SLVT cap
+     - medium
+     - complex multiply in three cycles, accumulators resolved before
+       transport, the Newton division clamped to eight steps over four
+       cycles
+     - placed timing at SS and the SLVT share in the synthesis record
+       (``runs/``)
+   * - R10
+     - copy A's east port flop drives copy B's west port flop; at FF with 5%
+       OCV on about 210 ps of insertion, hold misses by 2 to 60 ps
+     - high
+     - minimum input and output delays of 0 ps against the mean arrival, hold
+       buffers on the west inputs, port registers near the mean arrival
+     - the pair's flat timing at SS and FF, planned with the first routed
+       layout; not run yet
+   * - R11
+     - the typical SRAM Liberty gives about 4 mW per macro clocked every
+       cycle, against the 0.5 mW estimate
+     - medium
+     - each SRAM's clock gated by its chip enable in its wrapper; the grid
+       sized for the Liberty power plus the estimate; 1% of the drop for the
+       macro
+     - sign-off's ``ir`` check at the first full pass; not run yet
+
+The review also corrected the width unit: 1.728 um is 27 M7 pitches (nine
+groups of three), and only a minimum-width M7 strap fits between two reserved
+tracks.

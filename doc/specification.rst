@@ -1,0 +1,480 @@
+Kivu-DOA specification
+======================
+
+Kivu-DOA finds up to four targets in one range-Doppler detection of a
+128-channel sparse MIMO virtual array and returns the spatial frequency and the
+complex amplitude of each. It is one flat hard macro, ``kivu_doa``, on ASAP7 at
+1.44 GHz. The SoC abuts four copies from west to east, and both buses pass
+through every copy, so the east and west pins of the macro are mirror images.
+
+The ports, registers, bus formats and reset rules are in ``interface.rst``.
+This document covers the algorithm, the number formats, the schedule, the
+microarchitecture, the floorplan and the clocks. The reference model
+(``model/kivu_model.py``) fixes every width, rounding step and saturation point,
+and the RTL matches it bit for bit.
+
+Algorithm
+---------
+
+The solver is matching pursuit with Newton refinement. For each new component
+we correlate the residual against the 64 atoms of a coarse grid, then against
+8 atoms of a zoom grid eight times finer around the best coarse atom. We then
+run three cyclic Newton rounds over all components found so far, and refit all
+amplitudes by least squares over the complex Gram system. The search stops
+after the target limit (``CTRL``) or when the best coarse power falls below the
+threshold (``THRESH``).
+
+An atom for spatial frequency ``w`` is :math:`a_e(w) = e^{j \pi w p_e / 2^{15}}`,
+where :math:`p_e` is the position of element ``e`` in half wavelengths (0 to
+255) and ``w`` is a signed 16-bit number in which :math:`2^{15}` stands for pi.
+So ``w`` is the sine of the azimuth times :math:`2^{15}`, and atoms repeat with
+period :math:`2^{16}` in ``w``, which handles the plus and minus pi wrap with no
+special case.
+
+Coarse passes use only elements 0 to 63. Their positions must span at most 64
+half wavelengths (for example 0 to 63), so that a target midway between two
+coarse atoms still falls inside both atoms' main lobes. Over the full aperture
+the coarse step of 1024 would be wider than the main lobe, and such a target
+could fall into both atoms' nulls. Positions are 8 bits wide so that the zoom
+step of 128 stays inside the main lobe of the full aperture. Both are rules for
+the position table, which the SoC writes through the register port.
+
+Passes
+~~~~~~
+
+Every pass streams the residual ``r`` through the lanes, forms
+
+.. math::
+
+   u_e = r_e - x_{out} a_e(w_{out}) + x_{in} a_e(w_{in})
+
+and correlates ``u`` against the atom under test :math:`a(w_A)`:
+
+.. math::
+
+   c = \sum_e \overline{a_e(w_A)} u_e ,\quad
+   m_1 = \sum_e p_e \overline{a_e(w_A)} u_e ,\quad
+   m_2 = \sum_e p_e^2 \overline{a_e(w_A)} u_e
+
+A writing pass stores ``u`` in the other half of the residual store. The in
+atom and the atom under test are always the same frequency, so each lane needs
+two steering streams: stream A (under test, and in) and stream B (out).
+
+We call a component pending when its subtraction is owed by the stored
+residual. A Newton pass of component ``j`` adds ``j`` back and subtracts the
+pending component at its newest angle, so after the pass ``j`` is pending. At
+most one component is pending between passes, except for the moment after a
+zoom, when the new component has not been subtracted yet either. The first
+Newton pass of the set then takes the old pending component and subtracts the
+new one, so no pass needs a third atom.
+
+.. list-table:: Pass table for component ``k`` (``P`` pending, ``N`` new)
+   :header-rows: 1
+   :widths: 16 10 14 14 14 8 24
+
+   * - pass
+     - count
+     - atom under test
+     - out atom
+     - in atom
+     - writes
+     - result
+   * - coarse
+     - 64
+     - ``a << 10``, a = 0..63
+     - ``P``
+     - none
+     - no
+     - power of each atom, elements 0 to 63
+   * - zoom
+     - 8
+     - best + (2z - 7) x 64
+     - ``P``
+     - none
+     - no
+     - power and ``c`` of each atom
+   * - Newton, first of set with a pending ``P``
+     - 1
+     - ``P``
+     - ``N``
+     - none
+     - yes
+     - step of ``P``
+   * - Newton, other
+     - 3k in all
+     - ``j``
+     - pending
+     - ``j``
+     - yes
+     - step of ``j``
+   * - Gram
+     - k(k+1)/2
+     - ``i``
+     - ``j`` (u = a_j)
+     - none
+     - no
+     - :math:`G_{ij}`
+   * - correlate
+     - k
+     - ``i``
+     - pending
+     - none
+     - no
+     - :math:`b_i`
+   * - rebuild
+     - ceil((k-1)/2)
+     - any
+     - :math:`\delta_a` at ``a``
+     - :math:`-\delta_b` at ``b``
+     - yes
+     - none
+
+Each Newton round visits the pending component first, then the new one, then
+the rest in index order. The rebuild subtracts the amplitude corrections of
+every component except the pending one, two per pass. The pending component
+needs no rebuild because it is not subtracted in the stored residual, and its
+next subtraction uses its corrected amplitude. The coarse and zoom passes of
+the next component therefore subtract the pending atom, so a strong target
+that is pending can't be found a second time.
+
+For a detection with a single component there is no pending atom before the
+first Newton pass, and every Newton pass of that component has no in or out
+atom.
+
+Newton step
+~~~~~~~~~~~
+
+With :math:`S = |c|^2` and :math:`\theta = \pi w / 2^{15}`, the derivatives are
+:math:`S' = 2\,\mathrm{Im}(\bar c m_1)` and
+:math:`S'' = 2(|m_1|^2 - \mathrm{Re}(\bar c m_2))`. The step is
+:math:`-S'/S''` converted to ``w`` units, rounded and clamped to plus or minus
+64 (half the zoom step). When :math:`S''` is not negative there is no maximum,
+and the step is zero.
+
+The sums are first shifted right by a common amount so that ``c`` fits 16
+bits, which keeps the products short. The division then needs only eight
+compare-and-subtract steps, because the quotient is clamped.
+
+Refit
+~~~~~
+
+The Gram passes give :math:`G_{ij} = \sum \overline{a_i} a_j` and the correlate
+passes :math:`b_i = \sum \overline{a_i} u` with the pending atom subtracted, so
+``b`` is the correlation with the full residual. The solver forms the
+:math:`LDL^H` factors of ``G``, solves for the amplitude corrections
+:math:`\delta`, and adds them to the amplitudes. We solve for corrections
+rather than amplitudes because the detection itself is no longer in the
+residual store.
+
+The diagonal of ``G`` is computed, not taken as 128, because quantised sine and
+cosine values don't have unit magnitude.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - rounding and saturation
+   * - input sample
+     - signed 16-bit I and Q
+     - sign-extended into the residual
+   * - residual ``r``, ``u``
+     - signed 23-bit I and Q
+     - ``u`` saturates to 23 bits
+   * - amplitude ``x``, correction :math:`\delta`
+     - signed 23-bit I and Q
+     - saturate to 23 bits
+   * - frequency ``w``
+     - signed 16-bit, :math:`2^{15}` = pi
+     - wraps
+   * - position :math:`p_e`
+     - unsigned 8-bit
+     -
+   * - phase
+     - 16 bits, :math:`2^{16}` = one turn
+     - :math:`w p_e` modulo :math:`2^{16}`
+   * - steering value
+     - signed 16-bit, :math:`2^{14}` = 1
+     - table and fine rotation, below
+   * - term :math:`x a / 2^{14}`
+     - exact product, rounded by 14 bits
+     - round to nearest even
+   * - product :math:`\bar a u / 2^{14}`
+     - 25-bit I and Q
+     - round to nearest even
+   * - ``c``, :math:`m_1`, :math:`m_2`
+     - 32, 40 and 48 bits
+     - exact sums
+   * - power
+     - 47-bit
+     - each part of ``c`` rounded by 8 bits, then squared
+   * - new amplitude
+     - ``c`` of the best zoom atom rounded by 7 bits
+     - saturate to 23 bits
+
+Every rounding step in the design is round to nearest, ties to even. A right
+shift by ``n`` with this rounding is
+``(v + 2^(n-1) - 1 + bit_n(v)) >> n``, one adder and no comparison.
+
+The steering value comes from a quarter-wave table of 257 entries,
+:math:`T_i = \lfloor 2^{14} \sin(\pi i / 512) + 1/2 \rfloor`, indexed by the top
+10 bits of the phase with the quadrant folded, followed by a fine rotation by
+the low 6 bits: :math:`\cos = C - \mathrm{rne}(S B_f, 20)` and
+:math:`\sin = S + \mathrm{rne}(C B_f, 20)`, with
+:math:`B_f = \lfloor 32 \pi f + 1/2 \rfloor`. The second-order term of the
+rotation is below 0.3 LSB and is left out.
+
+In the solver, the Gram matrix is first rounded by 7 bits, so that a diagonal
+entry of a unit atom is about :math:`2^{14}`. The factor ``L`` is kept in
+20-bit fixed point with 14 fraction bits, ``D`` in 24 bits, and intermediate
+vectors in 32 bits, all saturating. The reciprocal :math:`2^{28}/D` is rounded
+to nearest even, limited to 24 bits, and is zero for :math:`D \le 0`. A
+singular system (two components at one angle) therefore leaves the later
+component's correction at zero, with no error.
+
+Schedule
+--------
+
+The lanes split the elements of every pass: lane ``l`` takes the elements
+``e = g * LANES + l`` in group ``g``, so a full pass takes
+:math:`\lceil 128 / LANES \rceil` cycles and a coarse pass
+:math:`\lceil 64 / LANES \rceil`. All lanes work on the same atom. Coarse, zoom,
+Gram and correlate passes follow each other with no gap. A Newton pass waits
+for the previous angle, and a pass after a writing pass waits for its last
+write.
+
+The model counts the cycles of every pass, and its count equals the RTL's
+``DET_CYCLES``. At ``LANES = 4`` a detection with four targets takes about
+8,900 cycles, against the target of 12,000.
+
+.. list-table:: Four-target detection, cycles (model)
+   :header-rows: 1
+
+   * - lanes
+     - detection
+     - Newton update
+     - update limit
+   * - 2
+     - 16,075
+     - 88
+     - 88
+   * - 3
+     - 11,499
+     - 67
+     - 67
+   * - 4
+     - 8,907
+     - 56
+     - 56
+   * - 5
+     - 7,563
+     - 50
+     - 50
+   * - 6
+     - 6,667
+     - 46
+     - 46
+
+Two lanes miss the throughput target, and three pass it with little margin.
+
+Newton loop
+~~~~~~~~~~~
+
+One Newton update, from the first residual read to the new angle in place, must
+take at most :math:`128/LANES + 24` cycles. The stages outside the streaming of
+the groups are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - residual read (address register, macro, crossbar and output register)
+     - 2
+   * - residual update :math:`u = r - t_{out} + t_{in}`
+     - 1
+   * - complex multiply :math:`\bar a u`
+     - 3
+   * - moment weighting and accumulation
+     - 2
+   * - output register of the lane
+     - 1
+   * - lane to centre transport
+     - 2
+   * - adder tree across the lanes
+     - 2
+   * - normalisation to a shared shift
+     - 1
+   * - products for :math:`S'` and :math:`S''`
+     - 3
+   * - division and step
+     - 4
+   * - clamp and angle write
+     - 2
+
+The terms :math:`x a` need no residual, so they are computed while the read is
+in flight. The stages add up to 23 cycles from the read of the last group to
+the new angle, and the last group's read comes
+:math:`\lceil 128/LANES \rceil - 1` cycles after the first, so an update takes
+:math:`\lceil 128/LANES \rceil + 22` cycles, two inside the limit. The steering generator needs six more cycles
+from the new angle to the next pass's first read, because its phase multiply,
+table and fine rotation come before the read.
+
+Residual store
+--------------
+
+Element ``e`` is in bank ``e mod 8``, word ``e div 8`` of one half (words 0 to
+15) or the other (16 to 31). A writing pass reads one half and writes the
+other, then the halves swap. Every macro is single-port. With four lanes a pass
+reads banks 0 to 3 on even cycles and 4 to 7 on odd cycles, and writes each
+element seven cycles after its read, on the other set of banks. Seven is odd,
+so the writes always land on the banks that are not being read. The same
+latency is free of conflicts at two and three lanes. At five and six lanes one
+pass's reads and writes exceed one access per bank per cycle.
+
+Each SRAM wrapper gates the macro's clock with its chip enable, so idle macros
+draw no clock power, and asserts that its macro never gets two accesses in one
+cycle.
+
+Microarchitecture
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - contents
+   * - correlator lane (x ``LANES``)
+     - position table share, two steering streams (phase multiply, sine
+       table, fine rotation), terms :math:`x a`, residual update, complex
+       multiply, moment weighting, accumulators
+   * - Newton and refit unit
+     - transport registers, adder tree, normalisation, products, pipelined
+       divider, clamp, component table, Gram solver with a serial reciprocal
+   * - peak selector
+     - power of each atom, best of 64 coarse and 8 zoom atoms, stop test
+   * - sequencer
+     - pass schedule, half selection, loader, result words, cycle counters
+   * - residual store
+     - eight ``fakeram_32x46``, read crossbar, write path
+   * - detection buffer
+     - capture from the west bus, eight slots, two ``fakeram_256x64``
+   * - feed-through and result chain
+     - port registers, 16-word result queue, free-slot insertion
+   * - register port
+     - ``cfg_clk`` registers, four-phase bridge, core register file
+
+The lanes' sums meet in one adder tree in the Newton unit. The sums travel with
+a tag (pass kind and index), so the Newton unit needs no schedule of its own.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+   * - ``core_clk``
+     - 694.444 ps (36 x 40 MHz)
+     - north pin
+   * - ``cfg_clk``
+     - 4 ns, asynchronous to ``core_clk``
+     - north pin
+   * - both, in scan shift
+     - 10 ns
+     - the same pins
+
+Each reset passes through a two-flop synchroniser into its own domain, and
+every flop behind it that needs a reset gets it synchronously. Every flop is a
+plain D flop, because ASAP7's scan flops have no asynchronous reset. Every
+clock gate is held open while its domain's reset is asserted, so gated flops
+see the edges that reset them.
+
+The minimum lengths in ``interface.rst`` are derived here. The core reset must
+pass the two-flop synchroniser (2 cycles), open the clock gates (1 cycle), and
+act on the flops (1 cycle). The engine's deepest pipeline needs no flush,
+because every valid flag in it is reset at once. The cfg side must also see the
+core reset, through its own synchroniser, for at least one ``cfg_clk`` edge
+after two stages, so the core reset must last at least four ``cfg_clk`` cycles
+(16 ns, 23 ``core_clk`` cycles). We state 32 ``core_clk`` cycles and four
+``cfg_clk`` cycles. The cfg reset needs four ``cfg_clk`` cycles by the same
+count, and eight ``core_clk`` cycles so that the core half of the bridge sees
+it.
+
+Register-port traffic into the core domain crosses one four-phase bridge. Its
+idle state is request low and acknowledge low, so either half can return to
+idle alone without creating an edge that the other half takes as new. The core
+half accepts a request only after it has seen the request low since its own
+reset ended, so an access is never replayed. The three synchronisers (request,
+acknowledge, and each reset into the other domain) are the only crossings.
+Address, data and read data are held stable while the request or acknowledge
+is high.
+
+One copy in reset
+~~~~~~~~~~~~~~~~~
+
+A copy in reset drives no valid beat and no occupied slot east, so it stops
+both buses for the copies east of it. Its copy number resets to none, so after
+the reset it takes no detection and fills no slot until the number is written
+again, and it never takes a detection meant for another copy. After any reset
+it waits for a ``det_in_first`` with its own number, so it never captures half
+a detection. The integration notes ask for quiet buses around a reset of one
+copy alone.
+
+Modes
+~~~~~
+
+The modes are ``func`` and ``shift``. Scan has 16 chains: fifteen of
+``core_clk`` flops and one of ``cfg_clk`` flops, and no chain mixes clocks.
+The clock gates have ``scan_en`` on their test enable. There is one gate for
+each lane, one for the Newton unit and peak selector, one for the detection
+buffer path and one for the core register file.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+               north: register port, clocks, resets, scan
+      +----------------------------------------------+
+      |     lane 0, banks 0 4  |  lane 1, banks 1 5  |
+      |------------------------+---------------------|
+      | W port regs, det buffer | Newton, peak, seq | result queue, E port regs |
+      |   ===== detection bus and result chain, west to east =====   |
+      |------------------------+---------------------|
+      |     lane 2, banks 2 6  |  lane 3, banks 3 7  |
+      +----------------------------------------------+
+               south: no pins
+
+The outline is a rectangle 1.4 times as tall as wide. Its width is a multiple
+of 1.728 um, which is 32 placement sites and 27 M7 pitches (nine groups of
+three), so the M7 track pattern continues across abutted copies. The first
+estimate is 126.144 um by 176.6 um, and the outline is fixed at RTL freeze for
+62% utilisation of the routed layout.
+
+The detection buffer sits next to the west port registers with its pins facing
+the logic. Each lane holds its two residual banks on the side that faces the
+centre. The Newton unit sits at the centre, where the lanes' sums meet, and the
+result queue sits next to the east port registers. The east and west pins take
+the same band of the middle of their edges, in the same order and on the same
+layer. North pins use M5.
+
+Signals use M1 to M7. One M7 track in three (track index mod 3 equal to 2,
+counted from the die's west edge) belongs to the SoC's bus over the array and
+carries no metal of the macro. M7 power straps are single-track wires on the
+macro's own tracks. M8 and M9 carry power only, and the supply pins are the M9
+straps.
+
+Power
+-----
+
+The grid has M1 and M2 rails and straps on M5 to M9. The static IR drop limit
+is 2% per rail, shared with the SoC: the macro takes 1% from its M9 pins.
+The SRAM views are typical-only, so the sign-off power adds 2.0 mW per
+``fakeram_256x64`` and 0.5 mW per ``fakeram_32x46`` to what their Liberty
+gives. Every IR figure of this design is therefore a pessimistic estimate.
