@@ -1,0 +1,221 @@
+#!/usr/bin/env python3
+"""Write the testbench's detections and expected results from the reference model."""
+
+import argparse
+import math
+import os
+import random
+import sys
+from dataclasses import dataclass, field
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import kivu_model as model
+
+COMMAND = "python3 model/gen_cases.py"
+POSITION_SEED = 7
+LANES = 4
+WORDS_PER_CASE = 1 + model.MAX_TARGETS
+BEATS = 32
+
+
+@dataclass
+class Scene:
+    name: str
+    targets: list               # (w, amplitude, phase in radians)
+    noise: float = 30.0
+    seed: int = 1
+    thresh: int = 0
+    limit: int = model.MAX_TARGETS
+    note: str = ""
+
+
+def positions():
+    """Elements 0..63 on the half-wavelength grid, 64..127 spread up to 255."""
+    rng = random.Random(POSITION_SEED)
+    return list(range(64)) + sorted(rng.sample(range(64, 256), 64))
+
+
+def samples(scene, table):
+    rng = random.Random(scene.seed)
+    result = []
+    for e in range(model.ELEMENTS):
+        re = 0.0
+        im = 0.0
+        for w, amplitude, angle in scene.targets:
+            theta = math.pi * w / 32768 * table[e] + angle
+            re += amplitude * math.cos(theta)
+            im += amplitude * math.sin(theta)
+        if scene.noise:
+            re += rng.gauss(0.0, scene.noise)
+            im += rng.gauss(0.0, scene.noise)
+        result.append((model.sat(int(round(re)), 16), model.sat(int(round(im)), 16)))
+    return result
+
+
+def solve(scene, table, lanes=LANES):
+    solver = model.Solver(table, model.Timing(lanes=lanes))
+    found, powers = solver.detect(samples(scene, table), scene.limit, scene.thresh)
+    return found, powers, solver
+
+
+# Newton steps without a maximum
+
+def flat_steps(scene, table):
+    """Newton passes of a scene whose step was refused because den >= 0."""
+    seen = []
+    original = model.newton_step
+
+    def spy(c, m1, m2):
+        magnitude = max(abs(c[0]), abs(c[1]))
+        shift = max(0, magnitude.bit_length() - 15)
+        cn = model.csat(model.crne(c, shift), 16)
+        m1n = model.csat(model.crne(m1, shift), 24)
+        m2n = model.csat(model.crne(m2, shift), 32)
+        num = cn[0] * m1n[1] - cn[1] * m1n[0]
+        den = m1n[0] * m1n[0] + m1n[1] * m1n[1] - (cn[0] * m2n[0] + cn[1] * m2n[1])
+        if den >= 0 and num != 0:
+            seen.append((c, m1, m2))
+        return original(c, m1, m2)
+
+    model.newton_step = spy
+    try:
+        solve(scene, table)
+    finally:
+        model.newton_step = original
+    return seen
+
+
+def find_flat_scene(table):
+    """First single-target scene, by seed, with a Newton pass that has no maximum."""
+    for seed in range(200):
+        rng = random.Random(5000 + seed)
+        w = rng.randint(-32768, 32767)
+        scene = Scene("newton_flat", [(w, 6000, rng.uniform(0, 2 * math.pi))],
+                      noise=30, seed=5000 + seed,
+                      note="strong target, later Newton passes on noise have den >= 0")
+        if flat_steps(scene, table):
+            return scene
+    raise RuntimeError("no scene with a flat Newton pass in 200 seeds")
+
+
+# scenes
+
+def workload_scene(index):
+    rng = random.Random(100 + index)
+    while True:
+        ws = [rng.randint(-32768, 32767) for _ in range(4)]
+        gaps = [abs(model.wrap16(a - b)) for a in ws for b in ws if a is not b]
+        if min(gaps) > 4096:
+            break
+    targets = [(w, rng.choice([1500, 2500, 4000, 6000]), rng.uniform(0, 2 * math.pi)) for w in ws]
+    return Scene("workload_%d" % index, targets, seed=100 + index, note="four targets")
+
+
+def single_scene(index):
+    rng = random.Random(200 + index)
+    target = (rng.randint(-32768, 32767), 5000, rng.uniform(0, 2 * math.pi))
+    return Scene("single_%d" % index, [target], seed=200 + index, limit=1, note="one target")
+
+
+def scenes(table):
+    review = [
+        Scene("midway", [(512, 4000, 0.3)], thresh=1, note="between coarse atoms 0 and 1024"),
+        Scene("wrap_plus", [(32700, 4000, 1.1)], thresh=1, note="just below +pi"),
+        Scene("wrap_minus", [(-32740, 4000, 2.2)], thresh=1, note="just above -pi"),
+        Scene("close_pair", [(8000, 4000, 0.3), (8700, 4000, 2.0)], thresh=1,
+              note="both within one coarse step"),
+        Scene("weak_target", [(-5000, 6000, 0.3), (14000, 1897, 2.0)], thresh=1,
+              note="second target 10 dB down"),
+        Scene("saturated", [(-9000, 60000, 0.7)], noise=0, note="clipped to full scale"),
+        Scene("zero_thresh", [], noise=0, thresh=1, note="no signal, stops before the first target"),
+        Scene("zero_free", [], noise=0, note="no signal, no threshold, every power ties at 0"),
+        find_flat_scene(table),
+        Scene("limit_two", workload_scene(9).targets, seed=109, limit=2, note="four targets, limit two"),
+    ]
+    workload = [workload_scene(n) for n in range(6)]
+    single = [single_scene(n) for n in range(4)]
+    return review + workload + single
+
+
+# result words, tag in bits 67:64, copy number and sequence number left zero
+
+def header_word(count):
+    last = 1 if count == 0 else 0
+    return (last << 3) << 64 | (count << 16)
+
+
+def target_word(index, count, w, amplitude):
+    last = 1 if index == count - 1 else 0
+    data = (w & 0xFFFF) | ((amplitude[0] & 0x7FFFFF) << 16) | ((amplitude[1] & 0x7FFFFF) << 39) | (index << 62)
+    return ((last << 3) | (1 << 2)) << 64 | data
+
+
+def result_words(found):
+    words = [header_word(len(found))]
+    for index, (w, amplitude) in enumerate(found):
+        words.append(target_word(index, len(found), w, amplitude))
+    return words
+
+
+def beats(values):
+    lines = []
+    for b in range(BEATS):
+        beat = 0
+        for j in range(4):
+            i, q = values[4 * b + j]
+            beat |= ((i & 0xFFFF) | ((q & 0xFFFF) << 16)) << (32 * j)
+        lines.append(beat)
+    return lines
+
+
+# case table: thresh 31:0, limit minus one 39:32, result words 47:40,
+# model Newton update cycles 63:48, model detection cycles 95:64
+
+def case_line(scene, words, solver):
+    return (scene.thresh & 0xFFFFFFFF) | ((scene.limit - 1) << 32) | (len(words) << 40) \
+        | (solver.newton_max << 48) | (solver.cycles << 64)
+
+
+def write(path, lines):
+    with open(path, "w") as handle:
+        handle.write("// " + COMMAND + "\n")
+        for line in lines:
+            handle.write(line + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default="tests/cases", help="output folder")
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+
+    table = positions()
+    all_scenes = scenes(table)
+    sample_lines = []
+    expected_lines = []
+    case_lines = []
+    names = []
+    for number, scene in enumerate(all_scenes):
+        found, _, solver = solve(scene, table)
+        words = result_words(found)
+        sample_lines.append("// %d %s" % (number, scene.name))
+        sample_lines += ["%032x" % beat for beat in beats(samples(scene, table))]
+        expected_lines.append("// %d %s: %s" % (number, scene.name, " ".join("%d" % w for w, _ in found)))
+        padded = words + [0] * (WORDS_PER_CASE - len(words))
+        expected_lines += ["%017x" % word for word in padded]
+        case_lines.append("%032x // %d %s" % (case_line(scene, words, solver), number, scene.name))
+        names.append(scene.name)
+
+    write(os.path.join(args.out, "positions.hex"), ["%02x" % p for p in table])
+    write(os.path.join(args.out, "samples.hex"), sample_lines)
+    write(os.path.join(args.out, "expected.hex"), expected_lines)
+    write(os.path.join(args.out, "cases.hex"), case_lines)
+
+    header = ["localparam int CASE_COUNT = %d;" % len(names),
+              "localparam int CASE_WORDS = %d;" % WORDS_PER_CASE]
+    header += ["localparam int CASE_%s = %d;" % (name.upper(), n) for n, name in enumerate(names)]
+    write(os.path.join(args.out, "cases.svh"), header)
+
+
+if __name__ == "__main__":
+    main()

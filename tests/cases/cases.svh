@@ -1,0 +1,23 @@
+// python3 model/gen_cases.py
+localparam int CASE_COUNT = 20;
+localparam int CASE_WORDS = 5;
+localparam int CASE_MIDWAY = 0;
+localparam int CASE_WRAP_PLUS = 1;
+localparam int CASE_WRAP_MINUS = 2;
+localparam int CASE_CLOSE_PAIR = 3;
+localparam int CASE_WEAK_TARGET = 4;
+localparam int CASE_SATURATED = 5;
+localparam int CASE_ZERO_THRESH = 6;
+localparam int CASE_ZERO_FREE = 7;
+localparam int CASE_NEWTON_FLAT = 8;
+localparam int CASE_LIMIT_TWO = 9;
+localparam int CASE_WORKLOAD_0 = 10;
+localparam int CASE_WORKLOAD_1 = 11;
+localparam int CASE_WORKLOAD_2 = 12;
+localparam int CASE_WORKLOAD_3 = 13;
+localparam int CASE_WORKLOAD_4 = 14;
+localparam int CASE_WORKLOAD_5 = 15;
+localparam int CASE_SINGLE_0 = 16;
+localparam int CASE_SINGLE_1 = 17;
+localparam int CASE_SINGLE_2 = 18;
+localparam int CASE_SINGLE_3 = 19;
