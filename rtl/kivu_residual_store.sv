@@ -1,0 +1,239 @@
+// Residual store: eight single-port banks, read crossbar and write path
+//
+// Element e lives in bank e mod 8, word e div 8 of one half (words 0 to 15) or the
+// other (16 to 31). The store follows every issued group down its own pipeline: it
+// reads the group's elements at LANE_READ_STAGE, hands each lane its word at
+// LANE_RES_STAGE, and at RES_WRITE_STAGE writes the lanes' updated residual into the
+// other half if the pass writes. The loader fills the half that the first pass reads.
+module kivu_residual_store
+  import kivu_pkg::*;
+#(
+  parameter int LANES = 4
+) (
+  input  logic clk,
+  input  logic rst,
+  input  logic scan_en,
+
+  // group issue, S0
+  input  logic issue_valid,
+  input  logic [7:0] issue_base,
+  input  logic issue_coarse,
+  input  logic issue_half,
+  input  logic issue_write,
+
+  // lanes
+  output logic [LANES-1:0][2*RES_BITS-1:0] res_rdata,
+  input  logic [LANES-1:0] wr_valid,
+  input  logic [LANES-1:0][6:0] wr_group,
+  input  logic [LANES-1:0][2*RES_BITS-1:0] wr_data,
+
+  // loader
+  input  logic load_valid,
+  input  logic [4:0] load_beat,
+  input  logic load_half,
+  input  logic [127:0] load_data
+);
+
+  localparam int BANKS = 8;
+  localparam int READ_STAGE = LANE_READ_STAGE;
+  localparam int WRITE_STAGE = RES_WRITE_STAGE;
+
+  // Seven cycles between read and write is odd, so with up to four lanes the writes
+  // of a pass land on banks that its reads leave free. Five or six lanes need more
+  // than eight accesses per cycle and would need write queues.
+  if (LANES < 2 || LANES > 4) begin : g_lanes_unsupported
+    $fatal(1, "kivu_residual_store: LANES = %0d, the store supports 2 to 4 lanes", LANES);
+  end
+
+  if (WRITE_STAGE - READ_STAGE != 7 || LANE_RES_STAGE != READ_STAGE + 2) begin : g_stages_unsupported
+    $fatal(1, "kivu_residual_store: pipeline offsets differ from the bank schedule");
+  end
+
+  // group pipeline
+  logic valid_at [1:WRITE_STAGE-1];
+  logic [7:0] base_at [1:WRITE_STAGE-1];
+  logic coarse_at [1:READ_STAGE-1];
+  logic half_at [1:WRITE_STAGE-1];
+  logic write_at [1:WRITE_STAGE-1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int stage = 1; stage < WRITE_STAGE; stage++) begin
+        valid_at[stage] <= 1'b0;
+      end
+    end else begin
+      valid_at[1] <= issue_valid;
+      for (int stage = 2; stage < WRITE_STAGE; stage++) begin
+        valid_at[stage] <= valid_at[stage-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    base_at[1] <= issue_base;
+    coarse_at[1] <= issue_coarse;
+    half_at[1] <= issue_half;
+    write_at[1] <= issue_write;
+    for (int stage = 2; stage < WRITE_STAGE; stage++) begin
+      base_at[stage] <= base_at[stage-1];
+      half_at[stage] <= half_at[stage-1];
+      write_at[stage] <= write_at[stage-1];
+    end
+    for (int stage = 2; stage < READ_STAGE; stage++) begin
+      coarse_at[stage] <= coarse_at[stage-1];
+    end
+  end
+
+  // read requests, one stage before the address reaches the banks
+  logic [7:0] read_element [LANES];
+  logic [LANES-1:0] read_lane;
+  logic [BANKS-1:0] read_hit;
+  logic [4:0] read_word [BANKS];
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_element[lane] = base_at[READ_STAGE-1] + 8'(lane);
+      if (coarse_at[READ_STAGE-1]) begin
+        read_lane[lane] = valid_at[READ_STAGE-1] && read_element[lane] < 8'(COARSE_ELEMENTS);
+      end else begin
+        read_lane[lane] = valid_at[READ_STAGE-1] && read_element[lane] < 8'(ELEMENTS);
+      end
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      read_hit[bank] = 1'b0;
+      read_word[bank] = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (read_lane[lane] && read_element[lane][2:0] == 3'(bank)) begin
+          read_hit[bank] = 1'b1;
+          read_word[bank] = {half_at[READ_STAGE-1], read_element[lane][6:3]};
+        end
+      end
+    end
+  end
+
+  // write requests from the lanes
+  logic [7:0] write_element [LANES];
+  logic [BANKS-1:0] write_hit;
+  logic [4:0] write_word [BANKS];
+  logic [2*RES_BITS-1:0] write_data [BANKS];
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      write_element[lane] = base_at[WRITE_STAGE-1] + 8'(lane);
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      write_hit[bank] = 1'b0;
+      write_word[bank] = '0;
+      write_data[bank] = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (valid_at[WRITE_STAGE-1] && write_at[WRITE_STAGE-1] && wr_valid[lane]
+            && write_element[lane][2:0] == 3'(bank)) begin
+          write_hit[bank] = 1'b1;
+          write_word[bank] = {!half_at[WRITE_STAGE-1], write_element[lane][6:3]};
+          write_data[bank] = wr_data[lane];
+        end
+      end
+    end
+  end
+
+  // load writes, four samples a beat
+  logic [BANKS-1:0] load_hit;
+  logic [2*RES_BITS-1:0] load_sample [BANKS];
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      load_hit[bank] = load_valid && load_beat[0] == bank[2];
+      load_sample[bank] = {
+        RES_BITS'($signed(load_data[32*(bank%4)+16 +: 16])),
+        RES_BITS'($signed(load_data[32*(bank%4) +: 16]))
+      };
+    end
+  end
+
+  // bank ports
+  logic [BANKS-1:0] bank_ce;
+  logic [BANKS-1:0] bank_we;
+  logic [4:0] bank_addr [BANKS];
+  logic [2*RES_BITS-1:0] bank_wdata [BANKS];
+  logic [2*RES_BITS-1:0] bank_rdata [BANKS];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_ce <= '0;
+      bank_we <= '0;
+    end else begin
+      bank_ce <= read_hit | write_hit | load_hit;
+      bank_we <= write_hit | load_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (write_hit[bank]) begin
+        bank_addr[bank] <= write_word[bank];
+        bank_wdata[bank] <= write_data[bank];
+      end else if (load_hit[bank]) begin
+        bank_addr[bank] <= {load_half, load_beat[4:1]};
+        bank_wdata[bank] <= load_sample[bank];
+      end else if (read_hit[bank]) begin
+        bank_addr[bank] <= read_word[bank];
+      end
+    end
+  end
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    kivu_sram_32x46 u_sram (
+      .clk(clk),
+      .test_enable(scan_en),
+      .ce(bank_ce[bank]),
+      .we(bank_we[bank]),
+      .addr(bank_addr[bank]),
+      .wdata(bank_wdata[bank]),
+      .rdata(bank_rdata[bank])
+    );
+  end
+
+  // read crossbar, in the cycle after the banks' clock edge
+  logic [7:0] select_element [LANES];
+  logic [BANKS-1:0] read_select [LANES];
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      select_element[lane] = base_at[READ_STAGE] + 8'(lane);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_select[lane] <= BANKS'(1) << select_element[lane][2:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      res_rdata[lane] <= '0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (read_select[lane][bank]) begin
+          res_rdata[lane] <= bank_rdata[bank];
+        end
+      end
+    end
+  end
+
+  // one access per bank and cycle, and the lanes agree on the group
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        assert (32'(read_hit[bank]) + 32'(write_hit[bank]) + 32'(load_hit[bank]) <= 1)
+        else $error("kivu_residual_store: bank %0d has two accesses in one cycle", bank);
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (valid_at[WRITE_STAGE-1] && wr_valid[lane]) begin
+          assert (32'(wr_group[lane]) * LANES == 32'(base_at[WRITE_STAGE-1]))
+          else $error("kivu_residual_store: lane %0d writes group %0d out of turn", lane, wr_group[lane]);
+        end
+      end
+    end
+  end
+
+endmodule
