@@ -211,18 +211,24 @@ def solve(gram, b):
 
 @dataclass
 class Timing:
-    """Cycle counts of the RTL's pipeline, per pass type."""
+    """Cycle counts of the RTL's schedule.
+
+    Each block of the schedule is counted from the first group it issues to the
+    first group (or the result header decision) of the block after it.
+    """
     lanes: int = 4
-    load_beats: int = 32
-    load_tail: int = 4
-    stream_tail: int = 14       # last read to sums at the Newton unit
-    decide: int = 2             # peak decision after the last sums
-    newton_tail: int = 24       # last read ... no: first read to angle, minus the stream
-    steer_ready: int = 6        # angle in place to the next pass's first read
-    write_tail: int = 9         # last read to last write of a writing pass
-    solve_per_op: int = 4
+    load_beats: int = 32        # one grant a beat, the first coarse group right after the last
+    peak_tail: int = 23         # last coarse or zoom group to the peak selector's decision
+    insert: int = 1             # zoom decision to the new component in the table
+    newton_tail: int = 22       # first residual read to the new angle, beyond the groups
+    steer_ready: int = 7        # new angle in place to the next pass's first read
+    sum_latency: int = 19       # last group to its totals in the Newton unit, solve starts after
+    solve_drain: int = 4        # solver multiplier pipeline, emptied before a result is used
+    reciprocal: int = 14        # solver's serial reciprocal, start to done
+    solve_tail: int = 1         # solve done to the next group
+    write_tail: int = 7         # last group of a writing pass to the next pass's first group
+    result_start: int = 1       # decision to the header word
     result_word: int = 1
-    start: int = 2
 
     def groups(self, elements):
         return -(-elements // self.lanes)
@@ -292,13 +298,13 @@ class Solver:
 
     def load(self, samples):
         self.residual = [(i, q) for (i, q) in samples]
-        self.cycles += self.timing.load_beats + self.timing.load_tail
+        self.cycles += self.timing.load_beats
 
     # schedule
     def detect(self, samples, max_targets=MAX_TARGETS, thresh=0):
         t = self.timing
         self.passes = []
-        self.cycles = t.start
+        self.cycles = 0
         self.load(samples)
         comps = []
         unsubtracted = []        # components whose subtraction is pending in the residual
@@ -312,7 +318,7 @@ class Solver:
                 pw = power(c)
                 if best is None or pw > best[0]:
                     best = (pw, w)
-            self.cycles += COARSE_ATOMS * t.groups(COARSE_ELEMENTS) + t.stream_tail + t.decide
+            self.cycles += COARSE_ATOMS * t.groups(COARSE_ELEMENTS) + t.peak_tail
             coarse_powers.append(best[0])
             if (best[0] >> 16) < thresh:
                 break
@@ -323,13 +329,13 @@ class Solver:
                 pw = power(c)
                 if zoom is None or pw > zoom[0]:
                     zoom = (pw, w, c)
-            self.cycles += ZOOM_ATOMS * t.groups(ELEMENTS) + t.stream_tail + t.decide
+            self.cycles += ZOOM_ATOMS * t.groups(ELEMENTS) + t.peak_tail + t.insert
             new = len(comps)
             comps.append(Component(zoom[1], csat(crne(zoom[2], 7), AMP_BITS)))
             unsubtracted.append(new)
             self.newton_set(comps, unsubtracted, new)
             self.refit(comps, unsubtracted)
-        self.cycles += (len(comps) + 1) * t.result_word
+        self.cycles += t.result_start + (len(comps) + 1) * t.result_word
         return [(c.w, c.x) for c in comps], coarse_powers
 
     def _pending(self, unsubtracted, comps):
@@ -366,14 +372,14 @@ class Solver:
             for j in range(i, k):
                 c, _, _ = self.run_pass(Pass("gram", comps[i].w, out=(comps[j].w, None)))
                 gram[i][j] = c
-        self.cycles += (k * (k + 1) // 2) * t.groups(ELEMENTS) + t.stream_tail
+        self.cycles += (k * (k + 1) // 2) * t.groups(ELEMENTS)
         b = []
         for i in range(k):
             c, _, _ = self.run_pass(Pass("correlate", comps[i].w, out=pending))
             b.append(c)
-        self.cycles += k * t.groups(ELEMENTS) + t.stream_tail
+        self.cycles += k * t.groups(ELEMENTS) + t.sum_latency
         delta = solve(gram, b)
-        self.cycles += solve_cycles(k, t)
+        self.cycles += solve_cycles(k, t) + t.solve_tail
         for i in range(k):
             comps[i].x = csat((comps[i].x[0] + delta[i][0], comps[i].x[1] + delta[i][1]), AMP_BITS)
         rebuild = [i for i in range(k) if i not in unsubtracted]
@@ -389,16 +395,34 @@ class Solver:
 
 
 def solve_cycles(k, timing):
-    """Cycles of the Gram solve: one multiply-accumulate slot per operation."""
-    ops = 0
+    """Cycles of the Gram solve, from solve start to solve done.
+
+    The solver runs one step at a time: loads and ends take a cycle, a complex
+    product four, a real product pair two, and a result is only used after the
+    multiplier has drained.
+    """
+    drain = timing.solve_drain
+    cycles = 0
     for j in range(k):
-        ops += 1 + 2 * j            # diagonal
-        ops += 1                    # reciprocal
-        ops += (k - 1 - j) * (2 + 2 * j)
-    ops += k * (k - 1)              # forward
-    ops += 2 * k                    # scale
-    ops += k * (k - 1)              # back
-    return ops * timing.solve_per_op
+        cycles += 2 + timing.reciprocal                 # diagonal load, end, reciprocal
+        if j:
+            cycles += j * (2 + drain + 1) + drain       # squares scaled by D
+        for _ in range(j + 1, k):
+            cycles += 3                                 # row load, inverse
+            if j:
+                cycles += j * (4 + drain + 2) + drain   # products scaled by D
+        if j < k - 1:
+            cycles += drain
+    for i in range(k):
+        cycles += 2                                     # forward
+        if i:
+            cycles += 4 * i + drain
+    cycles += 2 * k + drain                             # scale
+    for i in range(k):
+        cycles += 2                                     # back
+        if i < k - 1:
+            cycles += 4 * (k - 1 - i) + drain
+    return cycles + 3                                   # finish, done, table write
 
 
 def detect(samples, positions, max_targets=MAX_TARGETS, thresh=0, lanes=4):
