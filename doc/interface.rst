@@ -158,9 +158,10 @@ Ports
      - north
      - scan chain outputs
 
-``scan_en`` is held low in functional operation. The scan chains are stitched
-after synthesis, so in the RTL ``scan_out`` is tied low and ``scan_in`` is not
-read.
+``scan_en`` is held low in functional operation. It is the one input without a
+port register, because it drives the test enables of the clock gates and the
+scan flops directly. The scan chains are stitched after synthesis, so in the
+RTL ``scan_out`` is tied low and ``scan_in`` is not read.
 
 Detection bus
 -------------
@@ -203,7 +204,8 @@ Result chain
 
 The chain carries one slot per ``core_clk`` cycle. ``res_in_valid`` high marks
 an occupied slot. A copy passes occupied slots on unchanged, two cycles later,
-and fills a free slot with its next queued result word. The words of one
+and fills a free slot with its next queued result word. Each word carries the
+copy number that was in ``CTRL`` when its detection started to load. The words of one
 copy's result leave in order. Words of other copies may come between them.
 
 .. list-table:: Result tag
@@ -303,8 +305,9 @@ Registers in the core domain are reached over a four-phase bridge into
      - ``STATUS``
      - R
      - core
-     - bits 3:0 detections in the buffer, bit 4 busy, bits 10:8 results
-       queued (in detections, up to 7)
+     - bits 3:0 detections in the buffer (the one being loaded included),
+       bit 4 busy, bits 10:8 results queued (in detections, 7 stands for
+       7 or more)
    * - 0x010C
      - ``DET_COUNT``
      - R
@@ -341,8 +344,9 @@ An access completes with ``cfg_err`` high, and changes nothing, when:
   ready after it, or the core reset arrives while it is in flight;
 * it writes ``POS`` while ``STATUS.busy`` is set.
 
-A read that fails returns zero. Accesses are served one at a time in the order
-the master issues them, so two accesses to one register never meet.
+A read that fails returns zero, and so does every write. Accesses are served
+one at a time in the order the master issues them, so two accesses to one
+register never meet.
 
 ``THRESH`` and the target limit are taken when a detection starts to load, so
 a write during a detection applies from the next one. A write to ``CTRL``
@@ -376,6 +380,16 @@ is also synchronised into the other domain.
 
 The bridge's idle state is request low and acknowledge low. After either reset
 the core side accepts a new request only after it has seen the request low.
+
+An access in flight when ``cfg_rst_n`` falls gets no acknowledge, and the
+master must lower ``cfg_req``. After the reset the port takes a request only
+once it has seen ``cfg_req`` low. It samples ``cfg_req`` while the reset is
+still held, so a request raised in the first cycle after the reset is served.
+
+Since the pins pass through the synchronisers, ``det_out_valid`` and
+``res_out_valid`` go low at the third ``core_clk`` edge after ``core_rst_n``
+falls, and can be high again from the third edge after it rises. Core
+accesses complete with ``cfg_err`` until ``PORT_STATUS`` bit 0 is set again.
 
 Integration
 -----------
