@@ -118,6 +118,7 @@ module kivu_engine
     .coarse_best_w(coarse_best_w),
     .coarse_stop(coarse_stop),
     .zoom_done(zoom_done),
+    .zoom_best_w(zoom_best_w),
     .table_clear(table_clear),
     .insert_index(insert_index),
     .angle_done(angle_done),

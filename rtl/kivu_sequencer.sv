@@ -57,6 +57,7 @@ module kivu_sequencer
   input  logic [FREQ_BITS-1:0] coarse_best_w,
   input  logic coarse_stop,
   input  logic zoom_done,
+  input  logic [FREQ_BITS-1:0] zoom_best_w,
 
   // Newton unit and component table
   output logic table_clear,
@@ -78,6 +79,10 @@ module kivu_sequencer
 
   localparam int GROUPS = (ELEMENTS + LANES - 1) / LANES;
   localparam int COARSE_GROUPS = (COARSE_ELEMENTS + LANES - 1) / LANES;
+
+  // The Newton unit shows a new component in its table this many cycles after
+  // zoom_done.
+  localparam int INSERT_CYCLES = 2;
 
   // After the last group of a correlate pass, its sums reach the Newton unit's
   // correlation registers after the lane and tree stages.
@@ -294,12 +299,13 @@ module kivu_sequencer
         end
       end
 
-      // the table shows the new component one cycle after zoom_done
       INSERT: begin
-        start = 1'b1;
-        start_kind = START_NEWTON;
-        start_index = 6'(newton_j);
-        state_next = NEWTON;
+        if (wait_count == '0) begin
+          start = 1'b1;
+          start_kind = START_NEWTON;
+          start_index = 6'(newton_j);
+          state_next = NEWTON;
+        end
       end
 
       NEWTON: begin
@@ -560,7 +566,9 @@ module kivu_sequencer
       end
 
       // waits
-      if (state == REFIT && state_next == SOLVE_WAIT) begin
+      if (state == ZOOM_WAIT && zoom_done) begin
+        wait_count <= 5'(INSERT_CYCLES - 1);
+      end else if (state == REFIT && state_next == SOLVE_WAIT) begin
         wait_count <= 5'(SOLVE_WAIT_CYCLES);
         solve_started <= 1'b0;
       end else if (state == REBUILD && state_next == WRITE_WAIT) begin
@@ -740,9 +748,22 @@ module kivu_sequencer
 
   assign busy = state != IDLE || drain_count != '0 || res_push;
 
+  // The first Newton pass of a set must see the new component in the table.
+  logic [FREQ_BITS-1:0] inserted_w;
+
+  always_ff @(posedge clk) begin
+    if (zoom_done) begin
+      inserted_w <= zoom_best_w;
+    end
+  end
+
   // The solver is idle while the sequencer waits, so no result can be lost.
   always_ff @(posedge clk) begin
     if (!rst) begin
+      if (state == INSERT && start) begin
+        assert (comp_w[new_index] == inserted_w)
+        else $error("kivu_sequencer: new component not in the table at its first Newton pass");
+      end
       assert (!(angle_done && state != NEWTON_WAIT))
       else $error("kivu_sequencer: angle_done outside a Newton wait");
       assert (!(solve_done && state != SOLVE_WAIT))
