@@ -219,7 +219,7 @@ class Timing:
     lanes: int = 4
     load_beats: int = 32        # one grant a beat, the first coarse group right after the last
     peak_tail: int = 23         # last coarse or zoom group to the peak selector's decision
-    insert: int = 1             # zoom decision to the new component in the table
+    insert: int = 2             # zoom decision to the new component in the table
     newton_tail: int = 22       # first residual read to the new angle, beyond the groups
     steer_ready: int = 7        # new angle in place to the next pass's first read
     sum_latency: int = 19       # last group to its totals in the Newton unit, solve starts after
