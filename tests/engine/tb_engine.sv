@@ -1,9 +1,9 @@
 // Engine testbench: model detections in, result words and cycle counts checked
 module tb_engine;
-  import kivu_pkg::*;
-
   timeunit 1ns;
   timeprecision 100ps;
+
+  import kivu_pkg::*;
 
   parameter int LANES = 4;
 
@@ -76,8 +76,8 @@ module tb_engine;
   logic [7:0] positions [ELEMENTS];
   logic [127:0] records [MAX_CASES * RECORD_LINES];
   int cases;
-  int failures;
-  int passes;
+  int failures = 0;
+  int passes = 0;
 
   function automatic logic [127:0] line(int index, int offset);
     return records[index * RECORD_LINES + offset];
@@ -107,7 +107,7 @@ module tb_engine;
 
   int cycle;
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     cycle <= cycle + 1;
     if (cycle > TIMEOUT_CYCLES) begin
       $display("tb_engine: timeout after %0d cycles", cycle);
@@ -163,7 +163,7 @@ module tb_engine;
   assign deny = line(load_case, 0)[3] && cycle % 3 == 0;
   assign load_grant = load_req && !deny;
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst) begin
       load_case <= 0;
       valid_at[1] <= 1'b0;
@@ -189,15 +189,15 @@ module tb_engine;
   assign load_data = line(load_case, 2 + int'(beat_at[2]));
 
   // result chain
-  int result_case;
-  int word_index;
-  int first_request [MAX_CASES];
+  int result_case = 0;
+  int word_index = 0;
+  int first_request [MAX_CASES] = '{default: 0};
   logic room_previous;
-  logic check_status;
-  logic case_failed;
+  logic check_status = 1'b0;
+  logic case_failed = 1'b0;
   logic all_done = 1'b0;
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!rst && load_req && first_request[load_case] == 0) begin
       first_request[load_case] <= cycle;
     end
@@ -211,23 +211,11 @@ module tb_engine;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     room_previous <= res_room;
   end
 
-  initial begin
-    result_case = 0;
-    word_index = 0;
-    failures = 0;
-    passes = 0;
-    check_status = 1'b0;
-    case_failed = 1'b0;
-    for (int i = 0; i < MAX_CASES; i++) begin
-      first_request[i] = 0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     check_status <= 1'b0;
     if (!rst && res_push) begin
       logic [127:0] expected;
@@ -255,7 +243,7 @@ module tb_engine;
   end
 
   // status registers, the cycle after the last word
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (check_status) begin
       int expected_cycles;
       int expected_newton;
