@@ -1,0 +1,373 @@
+// One correlator lane. It takes element e = g * LANES + LANE of every group g in a pass,
+// forms the steering values of stream A (elem_w) and stream B (the pass's out atom), the
+// updated residual u = r - x_out a_B + x_in a_A (or a_B in a Gram pass) and the product
+// conj(a_A) u, and accumulates c, m1 and m2 over the pass. Stages count from S0, the cycle
+// in which a group is on the ports. The lane drives u at S12 and the sums at S15 after the
+// last group.
+module kivu_lane
+  import kivu_pkg::*;
+#(
+  parameter int LANES = 4,
+  parameter int LANE = 0
+) (
+  input  logic clk,
+  input  logic rst,
+
+  // element stream, S0
+  input  logic elem_valid,
+  input  logic elem_first,
+  input  logic elem_last,
+  input  logic [6:0] elem_group,
+  input  logic [FREQ_BITS-1:0] elem_w,
+
+  // pass constants, S0 with elem_first
+  input  logic [FREQ_BITS-1:0] pass_w_b,
+  input  logic [2*AMP_BITS-1:0] pass_x_in,
+  input  logic [2*AMP_BITS-1:0] pass_x_out,
+  input  logic pass_gram,
+  input  logic [TAG_BITS-1:0] pass_tag,
+
+  // residual, S8
+  input  logic [2*RES_BITS-1:0] res_rdata,
+
+  // updated residual, S12
+  output logic wr_valid,
+  output logic [6:0] wr_group,
+  output logic [2*RES_BITS-1:0] wr_data,
+
+  // pass sums, S15 after the last group
+  output logic sums_valid,
+  output logic [TAG_BITS-1:0] sums_tag,
+  output logic [2*C_BITS-1:0] sum_c,
+  output logic [2*M1_BITS-1:0] sum_m1,
+  output logic [2*M2_BITS-1:0] sum_m2,
+
+  // position table
+  input  logic pos_we,
+  input  logic [6:0] pos_index,
+  input  logic [POS_BITS-1:0] pos_wdata,
+  output logic [POS_BITS-1:0] pos_rdata
+);
+
+  // Pass constants are copied forward once per pass, when the first group reaches
+  // the stage that uses them. A pass must therefore last at least this many cycles.
+  localparam int MIN_PASS_CYCLES = 7;
+
+  // group control, index = stage
+  logic [13:1] valid_at;
+  logic [14:1] first_at;
+  logic [14:1] last_at;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_at <= '0;
+      first_at <= '0;
+      last_at <= '0;
+    end else begin
+      valid_at <= {valid_at[12:1], elem_valid};
+      first_at <= {first_at[13:1], elem_first};
+      last_at <= {last_at[13:1], elem_last};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && elem_first) begin
+      assert (first_at[MIN_PASS_CYCLES-1:1] == '0)
+      else $error("kivu_lane: pass shorter than %0d cycles", MIN_PASS_CYCLES);
+    end
+  end
+
+  logic [6:0] group_at [1:12];
+
+  always_ff @(posedge clk) begin
+    group_at[1] <= elem_group;
+    for (int stage = 2; stage <= 12; stage++) begin
+      group_at[stage] <= group_at[stage-1];
+    end
+  end
+
+  // pass constants at S1
+  logic [FREQ_BITS-1:0] w_b_pass;
+  logic [2*AMP_BITS-1:0] x_in_pass;
+  logic [2*AMP_BITS-1:0] x_out_pass;
+  logic gram_pass;
+  logic [TAG_BITS-1:0] tag_pass;
+
+  always_ff @(posedge clk) begin
+    if (elem_first) begin
+      w_b_pass <= pass_w_b;
+      x_in_pass <= pass_x_in;
+      x_out_pass <= pass_x_out;
+      gram_pass <= pass_gram;
+      tag_pass <= pass_tag;
+    end
+  end
+
+  // position lookup, S1
+  logic [FREQ_BITS-1:0] w_a_s1;
+  logic [POS_BITS-1:0] group_position;
+
+  always_ff @(posedge clk) begin
+    w_a_s1 <= elem_w;
+  end
+
+  kivu_position_table #(
+    .LANES(LANES),
+    .LANE(LANE)
+  ) u_position_table (
+    .clk(clk),
+    .rst(rst),
+    .we(pos_we),
+    .index(pos_index),
+    .wdata(pos_wdata),
+    .rdata(pos_rdata),
+    .group(group_at[1]),
+    .group_position(group_position)
+  );
+
+  logic [POS_BITS-1:0] position_at [2:13];
+  logic [FREQ_BITS-1:0] w_a_s2;
+  logic [FREQ_BITS-1:0] w_b_s2;
+  logic gram_at [2:9];
+
+  always_ff @(posedge clk) begin
+    position_at[2] <= group_position;
+    for (int stage = 3; stage <= 13; stage++) begin
+      position_at[stage] <= position_at[stage-1];
+    end
+    w_a_s2 <= w_a_s1;
+    w_b_s2 <= w_b_pass;
+    gram_at[2] <= gram_pass;
+    for (int stage = 3; stage <= 9; stage++) begin
+      gram_at[stage] <= gram_at[stage-1];
+    end
+  end
+
+  // steering streams, S2 to S6
+  logic [2*STEER_BITS-1:0] atom_a_s6;
+  logic [2*STEER_BITS-1:0] atom_b_s6;
+
+  kivu_steer u_steer_a (
+    .clk(clk),
+    .w(w_a_s2),
+    .position(position_at[2]),
+    .steer(atom_a_s6)
+  );
+
+  kivu_steer u_steer_b (
+    .clk(clk),
+    .w(w_b_s2),
+    .position(position_at[2]),
+    .steer(atom_b_s6)
+  );
+
+  logic [2*STEER_BITS-1:0] atom_a_at [7:10];
+  logic [2*STEER_BITS-1:0] atom_b_at [7:9];
+
+  always_ff @(posedge clk) begin
+    atom_a_at[7] <= atom_a_s6;
+    atom_a_at[8] <= atom_a_at[7];
+    atom_a_at[9] <= atom_a_at[8];
+    atom_a_at[10] <= atom_a_at[9];
+    atom_b_at[7] <= atom_b_s6;
+    atom_b_at[8] <= atom_b_at[7];
+    atom_b_at[9] <= atom_b_at[8];
+  end
+
+  // amplitudes for the terms, S6
+  logic [2*AMP_BITS-1:0] x_in_term;
+  logic [2*AMP_BITS-1:0] x_out_term;
+
+  always_ff @(posedge clk) begin
+    if (first_at[5]) begin
+      x_in_term <= x_in_pass;
+      x_out_term <= x_out_pass;
+    end
+  end
+
+  // terms x a, S6 to S8
+  logic [2*PROD_BITS-1:0] term_in;
+  logic [2*PROD_BITS-1:0] term_out;
+
+  kivu_complex_multiply #(
+    .CONJUGATE(1'b0)
+  ) u_term_in (
+    .clk(clk),
+    .value(x_in_term),
+    .steer(atom_a_s6),
+    .result(term_in)
+  );
+
+  kivu_complex_multiply #(
+    .CONJUGATE(1'b0)
+  ) u_term_out (
+    .clk(clk),
+    .value(x_out_term),
+    .steer(atom_b_s6),
+    .result(term_out)
+  );
+
+  logic signed [PROD_BITS:0] term_difference [2];
+
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < 2; part++) begin
+      term_difference[part] <= (PROD_BITS+1)'($signed(term_in[part*PROD_BITS +: PROD_BITS]))
+                               - (PROD_BITS+1)'($signed(term_out[part*PROD_BITS +: PROD_BITS]));
+    end
+  end
+
+  // residual, S8
+  logic [2*RES_BITS-1:0] residual_s9;
+
+  always_ff @(posedge clk) begin
+    residual_s9 <= res_rdata;
+  end
+
+  // update, S9
+  localparam int UPDATE_BITS = PROD_BITS + 2;
+  localparam logic signed [UPDATE_BITS-1:0] UPDATE_MAX = (1 << (RES_BITS - 1)) - 1;
+  localparam logic signed [UPDATE_BITS-1:0] UPDATE_MIN = -(1 << (RES_BITS - 1));
+
+  logic signed [UPDATE_BITS-1:0] update_sum [2];
+  logic [2*RES_BITS-1:0] update;
+  logic [2*RES_BITS-1:0] gram_update;
+
+  always_comb begin
+    for (int part = 0; part < 2; part++) begin
+      update_sum[part] = UPDATE_BITS'($signed(residual_s9[part*RES_BITS +: RES_BITS]))
+                         + UPDATE_BITS'(term_difference[part]);
+      if (update_sum[part] > UPDATE_MAX) begin
+        update[part*RES_BITS +: RES_BITS] = RES_BITS'(UPDATE_MAX);
+      end else if (update_sum[part] < UPDATE_MIN) begin
+        update[part*RES_BITS +: RES_BITS] = RES_BITS'(UPDATE_MIN);
+      end else begin
+        update[part*RES_BITS +: RES_BITS] = update_sum[part][RES_BITS-1:0];
+      end
+      gram_update[part*RES_BITS +: RES_BITS] =
+        RES_BITS'($signed(atom_b_at[9][part*STEER_BITS +: STEER_BITS]));
+    end
+  end
+
+  logic [2*RES_BITS-1:0] update_s10;
+  logic [2*RES_BITS-1:0] update_s11;
+
+  always_ff @(posedge clk) begin
+    update_s10 <= gram_at[9] ? gram_update : update;
+    update_s11 <= update_s10;
+    wr_data <= update_s11;
+  end
+
+  assign wr_valid = valid_at[12];
+  assign wr_group = group_at[12];
+
+  // product conj(a_A) u, S10 to S12
+  logic [2*PROD_BITS-1:0] product;
+  logic signed [PROD_BITS-1:0] product_s13 [2];
+
+  kivu_complex_multiply #(
+    .CONJUGATE(1'b1)
+  ) u_product (
+    .clk(clk),
+    .value(update_s10),
+    .steer(atom_a_at[10]),
+    .result(product)
+  );
+
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < 2; part++) begin
+      product_s13[part] <= product[part*PROD_BITS +: PROD_BITS];
+    end
+  end
+
+  // moment weighting, S13
+  logic [2*POS_BITS-1:0] square_s13;
+
+  always_ff @(posedge clk) begin
+    square_s13 <= position_at[12] * position_at[12];
+  end
+
+  // The p^2 weighting is split at bit 12 of the product into two multiplies of
+  // at most 16x16, which the accumulator adds with one more operand.
+  localparam int SPLIT = 12;
+  localparam int M1_TERM_BITS = PROD_BITS + POS_BITS;
+  localparam int M2_LOW_BITS = SPLIT + 2 * POS_BITS + 1;
+  localparam int M2_HIGH_BITS = PROD_BITS - SPLIT + 2 * POS_BITS;
+
+  logic signed [PROD_BITS-1:0] c_term [2];
+  logic signed [M1_TERM_BITS-1:0] m1_term [2];
+  logic signed [M2_LOW_BITS-1:0] m2_low [2];
+  logic signed [M2_HIGH_BITS-1:0] m2_high [2];
+
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < 2; part++) begin
+      if (valid_at[13]) begin
+        c_term[part] <= product_s13[part];
+        m1_term[part] <= M1_TERM_BITS'(product_s13[part] * $signed({1'b0, position_at[13]}));
+        m2_low[part] <= $signed(M2_LOW_BITS'(product_s13[part][SPLIT-1:0] * square_s13));
+        m2_high[part] <= M2_HIGH_BITS'($signed(product_s13[part][PROD_BITS-1:SPLIT])
+                                       * $signed({1'b0, square_s13}));
+      end else begin
+        c_term[part] <= '0;
+        m1_term[part] <= '0;
+        m2_low[part] <= '0;
+        m2_high[part] <= '0;
+      end
+    end
+  end
+
+  // accumulation, S14
+  // The sums of a pass are held in the output registers while the accumulators
+  // restart with the next pass's first group.
+  logic [TAG_BITS-1:0] tag_mid;
+  logic [TAG_BITS-1:0] tag_sum;
+
+  always_ff @(posedge clk) begin
+    if (first_at[7]) begin
+      tag_mid <= tag_pass;
+    end
+    if (first_at[13]) begin
+      tag_sum <= tag_mid;
+    end
+  end
+
+  logic signed [C_BITS-1:0] c_acc [2];
+  logic signed [M1_BITS-1:0] m1_acc [2];
+  logic signed [M2_BITS-1:0] m2_acc [2];
+  logic signed [C_BITS-1:0] c_next [2];
+  logic signed [M1_BITS-1:0] m1_next [2];
+  logic signed [M2_BITS-1:0] m2_next [2];
+
+  always_comb begin
+    for (int part = 0; part < 2; part++) begin
+      c_next[part] = C_BITS'(c_term[part]);
+      m1_next[part] = M1_BITS'(m1_term[part]);
+      m2_next[part] = (M2_BITS'(m2_high[part]) <<< SPLIT) + M2_BITS'(m2_low[part]);
+      if (!first_at[14]) begin
+        c_next[part] += c_acc[part];
+        m1_next[part] += m1_acc[part];
+        m2_next[part] += m2_acc[part];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    c_acc <= c_next;
+    m1_acc <= m1_next;
+    m2_acc <= m2_next;
+    if (last_at[14]) begin
+      sums_tag <= tag_sum;
+      sum_c <= {c_next[1], c_next[0]};
+      sum_m1 <= {m1_next[1], m1_next[0]};
+      sum_m2 <= {m2_next[1], m2_next[0]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sums_valid <= 1'b0;
+    end else begin
+      sums_valid <= last_at[14];
+    end
+  end
+
+endmodule
