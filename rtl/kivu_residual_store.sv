@@ -4,7 +4,9 @@
 // other (16 to 31). The store follows every issued group down its own pipeline: it
 // reads the group's elements at LANE_READ_STAGE, hands each lane its word at
 // LANE_RES_STAGE, and at RES_WRITE_STAGE writes the lanes' updated residual into the
-// other half if the pass writes. The loader fills the half that the first pass reads.
+// other half if the pass writes. With five or six lanes a pass needs more than one
+// access per bank and cycle, so each bank then queues its writes until it has a
+// cycle without a read. The loader fills the half that the first pass reads.
 module kivu_residual_store
   import kivu_pkg::*;
 #(
@@ -26,6 +28,7 @@ module kivu_residual_store
   input  logic [LANES-1:0] wr_valid,
   input  logic [LANES-1:0][6:0] wr_group,
   input  logic [LANES-1:0][2*RES_BITS-1:0] wr_data,
+  output logic write_pending,
 
   // loader
   input  logic load_valid,
@@ -39,10 +42,12 @@ module kivu_residual_store
   localparam int WRITE_STAGE = RES_WRITE_STAGE;
 
   // Seven cycles between read and write is odd, so with up to four lanes the writes
-  // of a pass land on banks that its reads leave free. Five or six lanes need more
-  // than eight accesses per cycle and would need write queues.
-  if (LANES < 2 || LANES > 4) begin : g_lanes_unsupported
-    $fatal(1, "kivu_residual_store: LANES = %0d, the store supports 2 to 4 lanes", LANES);
+  // of a pass land on banks that its reads leave free and need no queue.
+  localparam bit QUEUED = LANES > 4;
+  localparam int QUEUE_DEPTH = 8;
+
+  if (LANES < 2 || LANES > 6) begin : g_lanes_unsupported
+    $fatal(1, "kivu_residual_store: LANES = %0d, the store supports 2 to 6 lanes", LANES);
   end
 
   if (WRITE_STAGE - READ_STAGE != 7 || LANE_RES_STAGE != READ_STAGE + 2) begin : g_stages_unsupported
@@ -150,6 +155,107 @@ module kivu_residual_store
     end
   end
 
+  // writes into the banks
+  logic [BANKS-1:0] bank_write;
+  logic [4:0] bank_write_word [BANKS];
+  logic [2*RES_BITS-1:0] bank_write_data [BANKS];
+
+  if (!QUEUED) begin : g_direct
+    always_comb begin
+      bank_write = write_hit;
+      bank_write_word = write_word;
+      bank_write_data = write_data;
+    end
+
+    assign write_pending = 1'b0;
+  end else begin : g_queued
+    // A write goes straight to its bank when the bank is free and nothing waits
+    // before it, and into the bank's queue otherwise. Reads keep priority.
+    logic [4:0] queue_word [BANKS][QUEUE_DEPTH];
+    logic [2*RES_BITS-1:0] queue_data [BANKS][QUEUE_DEPTH];
+    logic [$clog2(QUEUE_DEPTH)-1:0] head [BANKS];
+    logic [$clog2(QUEUE_DEPTH)-1:0] tail [BANKS];
+    logic [$clog2(QUEUE_DEPTH):0] count [BANKS];
+    logic [BANKS-1:0] queue_busy;
+    logic [BANKS-1:0] bank_free;
+    logic [BANKS-1:0] push;
+    logic [BANKS-1:0] pop;
+    logic [WRITE_STAGE-1:1] writes_in_flight;
+
+    always_comb begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        queue_busy[bank] = count[bank] != '0;
+        bank_free[bank] = !read_hit[bank] && !load_hit[bank];
+        if (queue_busy[bank]) begin
+          bank_write[bank] = bank_free[bank];
+          bank_write_word[bank] = queue_word[bank][head[bank]];
+          bank_write_data[bank] = queue_data[bank][head[bank]];
+        end else begin
+          bank_write[bank] = bank_free[bank] && write_hit[bank];
+          bank_write_word[bank] = write_word[bank];
+          bank_write_data[bank] = write_data[bank];
+        end
+        pop[bank] = queue_busy[bank] && bank_free[bank];
+        push[bank] = write_hit[bank] && (queue_busy[bank] || !bank_free[bank]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          head[bank] <= '0;
+          tail[bank] <= '0;
+          count[bank] <= '0;
+        end
+      end else begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          if (push[bank]) begin
+            tail[bank] <= tail[bank] + 1'b1;
+          end
+          if (pop[bank]) begin
+            head[bank] <= head[bank] + 1'b1;
+          end
+          if (push[bank] && !pop[bank]) begin
+            count[bank] <= count[bank] + 1'b1;
+          end else if (pop[bank] && !push[bank]) begin
+            count[bank] <= count[bank] - 1'b1;
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (push[bank]) begin
+          queue_word[bank][tail[bank]] <= write_word[bank];
+          queue_data[bank][tail[bank]] <= write_data[bank];
+        end
+      end
+    end
+
+    // a writing pass is done when its last group has left the queues
+    always_comb begin
+      for (int stage = 1; stage < WRITE_STAGE; stage++) begin
+        writes_in_flight[stage] = valid_at[stage] && write_at[stage];
+      end
+    end
+
+    assign write_pending = |writes_in_flight || |queue_busy;
+
+    // queued writes target the half that no pass reads until they are done
+    always_ff @(posedge clk) begin
+      if (!rst) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          assert (!(push[bank] && count[bank] == ($clog2(QUEUE_DEPTH)+1)'(QUEUE_DEPTH)))
+          else $error("kivu_residual_store: write queue of bank %0d overflows", bank);
+          assert (!(read_hit[bank] && queue_busy[bank]
+                    && read_word[bank][4] == queue_word[bank][head[bank]][4]))
+          else $error("kivu_residual_store: bank %0d reads a half with queued writes", bank);
+        end
+      end
+    end
+  end
+
   // bank ports
   logic [BANKS-1:0] bank_ce;
   logic [BANKS-1:0] bank_we;
@@ -162,16 +268,16 @@ module kivu_residual_store
       bank_ce <= '0;
       bank_we <= '0;
     end else begin
-      bank_ce <= read_hit | write_hit | load_hit;
-      bank_we <= write_hit | load_hit;
+      bank_ce <= read_hit | bank_write | load_hit;
+      bank_we <= bank_write | load_hit;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      if (write_hit[bank]) begin
-        bank_addr[bank] <= write_word[bank];
-        bank_wdata[bank] <= write_data[bank];
+      if (bank_write[bank]) begin
+        bank_addr[bank] <= bank_write_word[bank];
+        bank_wdata[bank] <= bank_write_data[bank];
       end else if (load_hit[bank]) begin
         bank_addr[bank] <= {load_half, load_beat[4:1]};
         bank_wdata[bank] <= load_sample[bank];
@@ -224,7 +330,7 @@ module kivu_residual_store
   always_ff @(posedge clk) begin
     if (!rst) begin
       for (int bank = 0; bank < BANKS; bank++) begin
-        assert (32'(read_hit[bank]) + 32'(write_hit[bank]) + 32'(load_hit[bank]) <= 1)
+        assert (32'(read_hit[bank]) + 32'(bank_write[bank]) + 32'(load_hit[bank]) <= 1)
         else $error("kivu_residual_store: bank %0d has two accesses in one cycle", bank);
       end
       for (int lane = 0; lane < LANES; lane++) begin
