@@ -52,6 +52,7 @@ module kivu_engine
   logic issue_coarse;
   logic issue_half;
   logic issue_write;
+  logic store_write_pending;
   logic [LANES-1:0] elem_valid;
   logic elem_first;
   logic elem_last;
@@ -103,6 +104,7 @@ module kivu_engine
     .issue_coarse(issue_coarse),
     .issue_half(issue_half),
     .issue_write(issue_write),
+    .store_write_pending(store_write_pending),
     .elem_valid(elem_valid),
     .elem_first(elem_first),
     .elem_last(elem_last),
@@ -155,6 +157,7 @@ module kivu_engine
     .wr_valid(wr_valid),
     .wr_group(wr_group),
     .wr_data(wr_data),
+    .write_pending(store_write_pending),
     .load_valid(load_data_valid),
     .load_beat(store_load_beat),
     .load_half(issue_half),

@@ -38,6 +38,7 @@ module kivu_sequencer
   output logic issue_coarse,
   output logic issue_half,
   output logic issue_write,
+  input  logic store_write_pending,
 
   // lanes
   output logic [LANES-1:0] elem_valid,
@@ -367,7 +368,7 @@ module kivu_sequencer
       end
 
       WRITE_WAIT: begin
-        if (wait_count == '0) begin
+        if (wait_count == '0 && !store_write_pending) begin
           dispatch = 1'b1;
         end
       end
