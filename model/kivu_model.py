@@ -227,11 +227,42 @@ class Timing:
     reciprocal: int = 14        # solver's serial reciprocal, start to done
     solve_tail: int = 1         # solve done to the next group
     write_tail: int = 7         # last group of a writing pass to the next pass's first group
+    read_stage: int = 6         # group issue to its residual read
+    write_stage: int = 13       # group issue to its residual write, unless queued
     result_start: int = 1       # decision to the header word
     result_word: int = 1
 
     def groups(self, elements):
         return -(-elements // self.lanes)
+
+    def write_drain(self):
+        """Last group of a writing pass to the first group of the pass after it.
+
+        Up to four lanes every write finds its bank free. With more lanes a bank
+        queues the writes that meet one of its reads, and the next pass starts in
+        the cycle after the last queued write.
+        """
+        if self.lanes <= 4:
+            return self.write_tail
+        groups = self.groups(ELEMENTS)
+        reads = {}
+        arrivals = {}
+        for g in range(groups):
+            for lane in range(self.lanes):
+                e = g * self.lanes + lane
+                if e < ELEMENTS:
+                    reads.setdefault(g + self.read_stage, set()).add(e % 8)
+                    arrivals.setdefault(g + self.write_stage, []).append(e % 8)
+        queued = [0] * 8
+        last = 0
+        for cycle in range(self.write_stage, self.write_stage + groups + 8 * groups):
+            for bank in arrivals.get(cycle, []):
+                queued[bank] += 1
+            for bank in range(8):
+                if queued[bank] and bank not in reads.get(cycle, set()):
+                    queued[bank] -= 1
+                    last = cycle
+        return last - (groups - 1)
 
 
 @dataclass
@@ -391,7 +422,7 @@ class Solver:
                 second = rebuild[n + 1]
                 add = (comps[second].w, csat((-delta[second][0], -delta[second][1]), AMP_BITS))
             self.run_pass(Pass("rebuild", comps[first].w, out=out, add=add, write=True))
-            self.cycles += t.groups(ELEMENTS) + t.write_tail
+            self.cycles += t.groups(ELEMENTS) + t.write_drain()
 
 
 def solve_cycles(k, timing):
