@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
-# Engine test: model detections through the whole engine at 2, 3 and 4 lanes
+# Engine test: model detections through the whole engine at 2 to 6 lanes
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build="$root/build/engine_test"
 cases="${ENGINE_CASES:-tests/cases/engine}"
-lane_counts="${ENGINE_LANES:-4 3 2}"
+lane_counts="${ENGINE_LANES:-4 6 5 3 2}"
 extra_rtl="${ENGINE_EXTRA_RTL:-}"
 passed=0
 failed=0

@@ -12,7 +12,7 @@ sys.path.insert(0, os.path.join(HERE, "..", "..", "..", "model"))
 import kivu_model as model
 
 COMMAND = "python3 tests/cases/engine/gen_engine_cases.py"
-LANE_COUNTS = (2, 3, 4)
+LANE_COUNTS = (2, 3, 4, 5, 6)
 COPY_ID = 2
 RECORD_LINES = 2 + 32 + 1 + model.MAX_TARGETS
 
