@@ -1,0 +1,276 @@
+#!/usr/bin/env python3
+"""Write the lane test vectors into tests/cases/lane/ from the reference model.
+
+Run from anywhere: python3 tests/lane/gen_lane_vectors.py [--out DIR]
+"""
+
+import argparse
+import pathlib
+import random
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "model"))
+
+from kivu_model import (  # noqa: E402
+    COARSE_ELEMENTS, ELEMENTS, Pass, Solver, atom, product, sincos, update, wrap16,
+)
+
+COMMAND = "python3 tests/lane/gen_lane_vectors.py"
+SEED = 20261222
+RES_MAX = (1 << 22) - 1
+RES_MIN = -(1 << 22)
+
+# (LANES, LANE) of the lane under test. At three and six lanes the last group of
+# a full or coarse pass is idle in the lane, and six lanes give the shortest passes.
+CONFIGS = [(4, 1), (3, 2), (6, 5), (2, 0)]
+
+
+def hex_word(value, bits):
+    digits = (bits + 3) // 4
+    return f"{value & ((1 << bits) - 1):0{digits}x}"
+
+
+def pack(pair, bits):
+    """Complex value as one word, I in the low half."""
+    return ((pair[1] & ((1 << bits) - 1)) << bits) | (pair[0] & ((1 << bits) - 1))
+
+
+def is_tie(value, shift):
+    return value % (1 << shift) == 1 << (shift - 1)
+
+
+def lane_pass(positions, residual, spec, lanes, lane):
+    """One lane's view of a pass: per group (valid, group, r, u), its sums and its ties."""
+    groups = []
+    c, m1, m2 = [0, 0], [0, 0], [0, 0]
+    ties = [0, 0]
+    for g in range(-(-spec["elements"] // lanes)):
+        e = g * lanes + lane
+        if e >= spec["elements"]:
+            groups.append((False, g, None, None))
+            continue
+        pos = positions[e]
+        a_a = atom(spec["w_a"], pos)
+        a_b = atom(spec["w_b"], pos)
+        if spec["gram"]:
+            u = a_b
+        else:
+            u = update(residual[e], spec["x_out"], a_b, spec["x_in"], a_a)
+            for x, a in ((spec["x_in"], a_a), (spec["x_out"], a_b)):
+                ties[0] += is_tie(x[0] * a[0] - x[1] * a[1], 14)
+                ties[0] += is_tie(x[0] * a[1] + x[1] * a[0], 14)
+        ties[1] += is_tie(a_a[0] * u[0] + a_a[1] * u[1], 14)
+        ties[1] += is_tie(a_a[0] * u[1] - a_a[1] * u[0], 14)
+        prod = product(a_a, u)
+        for part in range(2):
+            c[part] += prod[part]
+            m1[part] += pos * prod[part]
+            m2[part] += pos * pos * prod[part]
+        groups.append((True, g, residual[e], u))
+    return groups, (tuple(c), tuple(m1), tuple(m2)), ties
+
+
+def model_pass(positions, residual, spec):
+    """The same pass run by the model's pass engine over all elements."""
+    solver = Solver(positions)
+    solver.residual = list(residual)
+    out = (spec["w_b"], spec["x_out"])
+    if spec["gram"]:
+        model = Pass("gram", spec["w_a"], out=(spec["w_b"], None), elements=spec["elements"])
+    elif spec["x_in"] == (0, 0):
+        model = Pass("coarse", spec["w_a"], out=out, elements=spec["elements"])
+    else:
+        model = Pass("newton", spec["w_a"], out=out, add=(spec["w_a"], spec["x_in"]),
+                     elements=spec["elements"], write=True)
+    sums = solver.run_pass(model)
+    return sums, solver.residual
+
+
+def check_against_model(positions, residual, spec, lanes):
+    """Every lane's share together must give the model's sums and written residual."""
+    total = [[0, 0], [0, 0], [0, 0]]
+    written = {}
+    for lane in range(lanes):
+        groups, sums, _ = lane_pass(positions, residual, spec, lanes, lane)
+        for moment in range(3):
+            for part in range(2):
+                total[moment][part] += sums[moment][part]
+        for valid, g, _, u in groups:
+            if valid:
+                written[g * lanes + lane] = u
+    model_sums, model_residual = model_pass(positions, residual, spec)
+    assert model_sums == tuple(tuple(moment) for moment in total), spec["name"]
+    assert len(written) == spec["elements"]
+    if not spec["gram"] and spec["x_in"] != (0, 0):
+        for e, u in written.items():
+            assert model_residual[e] == u, (spec["name"], e)
+
+
+def random_pair(rng, low, high):
+    return (rng.randint(low, high), rng.randint(low, high))
+
+
+def random_w(rng):
+    return wrap16(rng.getrandbits(16))
+
+
+def build_passes(rng):
+    samples = [random_pair(rng, -32768, 32767) for _ in range(ELEMENTS)]
+    wide = [random_pair(rng, -(1 << 21), (1 << 21)) for _ in range(ELEMENTS)]
+    corners = [RES_MIN, RES_MIN + 1, -1, 0, 1, RES_MAX - 1, RES_MAX]
+    extreme = [(rng.choice(corners), rng.choice(corners)) for _ in range(ELEMENTS)]
+    passes = []
+
+    # Newton pass with an out and an in atom
+    passes.append(dict(name="newton", w_a=random_w(rng), w_b=random_w(rng),
+                       x_out=random_pair(rng, -(1 << 20), 1 << 20),
+                       x_in=random_pair(rng, -(1 << 20), 1 << 20),
+                       gram=False, elements=ELEMENTS, residual=samples, gap=3))
+
+    # Gram pass, x and r are not used
+    passes.append(dict(name="gram", w_a=random_w(rng), w_b=-32768,
+                       x_out=random_pair(rng, RES_MIN, RES_MAX),
+                       x_in=random_pair(rng, RES_MIN, RES_MAX),
+                       gram=True, elements=ELEMENTS, residual=wide, gap=0))
+
+    # coarse passes back to back, subtracting a pending atom
+    pending_w = random_w(rng)
+    pending_x = random_pair(rng, -(1 << 21), 1 << 21)
+    for a in (0, 17, 63):
+        passes.append(dict(name=f"coarse {a}", w_a=wrap16(a << 10), w_b=pending_w,
+                           x_out=pending_x, x_in=(0, 0), gram=False,
+                           elements=COARSE_ELEMENTS, residual=wide, gap=0))
+
+    # full-scale residuals and amplitudes that saturate u both ways
+    passes.append(dict(name="extreme", w_a=32767, w_b=-32768, x_out=(RES_MIN, RES_MAX),
+                       x_in=(RES_MAX, RES_MIN), gram=False, elements=ELEMENTS,
+                       residual=extreme, gap=2))
+    passes.append(dict(name="extreme equal atoms", w_a=-32768, w_b=-32768,
+                       x_out=(RES_MIN, RES_MIN), x_in=(RES_MAX, RES_MAX), gram=False,
+                       elements=ELEMENTS, residual=extreme, gap=0))
+
+    # exact halves: odd multiples of 2^13 tie in the product, and amplitudes of
+    # that form tie in the terms wherever a steering part is odd
+    halves = [(rng.randrange(-511, 512, 2) << 13, rng.randrange(-511, 512, 2) << 13)
+              for _ in range(ELEMENTS)]
+    passes.append(dict(name="product ties", w_a=random_w(rng), w_b=random_w(rng),
+                       x_out=(0, 0), x_in=(0, 0), gram=False, elements=ELEMENTS,
+                       residual=halves, gap=1))
+    passes.append(dict(name="term ties", w_a=random_w(rng), w_b=random_w(rng),
+                       x_out=(-7 << 13, 9 << 13), x_in=(3 << 13, -5 << 13), gram=False,
+                       elements=ELEMENTS, residual=wide, gap=0))
+
+    # residuals at the rails with terms of -1, 0 or 1
+    rails = [RES_MIN, RES_MIN + 1, RES_MAX - 1, RES_MAX]
+    passes.append(dict(name="rails", w_a=random_w(rng), w_b=random_w(rng),
+                       x_out=(0, 0), x_in=(1, -1), gram=False, elements=ELEMENTS,
+                       residual=[(rng.choice(rails), rng.choice(rails)) for _ in range(ELEMENTS)],
+                       gap=0))
+
+    # a pass of 125 elements, whose last element is idle in lanes 1 to 3 of four
+    passes.append(dict(name="short", w_a=random_w(rng), w_b=random_w(rng),
+                       x_out=random_pair(rng, RES_MIN, RES_MAX),
+                       x_in=random_pair(rng, RES_MIN, RES_MAX),
+                       gram=False, elements=125, residual=wide, gap=4))
+    return passes
+
+
+def noise_line(rng):
+    """An idle cycle: every field but the flags is noise."""
+    return " ".join(["0", "0", "0", hex_word(rng.getrandbits(7), 7),
+                     hex_word(rng.getrandbits(16), 16), hex_word(rng.getrandbits(16), 16),
+                     hex_word(rng.getrandbits(46), 46), hex_word(rng.getrandbits(46), 46),
+                     str(rng.getrandbits(1)), hex_word(rng.getrandbits(9), 9),
+                     hex_word(rng.getrandbits(46), 46), hex_word(0, 46)])
+
+
+def write_config(out, lanes, lane):
+    rng = random.Random(SEED + 100 * lanes + lane)
+
+    # positions, with the extremes on some of the lane's elements
+    positions = [rng.randint(0, 255) for _ in range(ELEMENTS)]
+    for e, value in ((lane, 255), (lane + lanes, 0), (lane + 2 * lanes, 255)):
+        positions[e] = value
+
+    passes = build_passes(rng)
+    tags = rng.sample(range(512), len(passes))
+
+    stream = []
+    sums_lines = []
+    saturated = {RES_MAX: 0, RES_MIN: 0}
+    ties = [0, 0]
+    idle = 0
+    for spec, tag in zip(passes, tags):
+        check_against_model(positions, spec["residual"], spec, lanes)
+        groups, sums, pass_ties = lane_pass(positions, spec["residual"], spec, lanes, lane)
+        ties = [total + count for total, count in zip(ties, pass_ties)]
+        for index, (valid, g, r, u) in enumerate(groups):
+            first = index == 0
+            last = index == len(groups) - 1
+            # pass constants are noise outside the first group
+            if first:
+                constants = [hex_word(spec["w_b"], 16), hex_word(pack(spec["x_in"], 23), 46),
+                             hex_word(pack(spec["x_out"], 23), 46), str(int(spec["gram"])),
+                             hex_word(tag, 9)]
+            else:
+                constants = [hex_word(rng.getrandbits(16), 16),
+                             hex_word(rng.getrandbits(46), 46),
+                             hex_word(rng.getrandbits(46), 46), str(rng.getrandbits(1)),
+                             hex_word(rng.getrandbits(9), 9)]
+            if valid:
+                residual = hex_word(pack(r, 23), 46)
+                written = hex_word(pack(u, 23), 46)
+                if not spec["gram"]:
+                    for rail in saturated:
+                        saturated[rail] += u.count(rail)
+            else:
+                residual = hex_word(rng.getrandbits(46), 46)
+                written = hex_word(0, 46)
+                idle += 1
+            stream.append(" ".join([str(int(valid)), str(int(first)), str(int(last)),
+                                    hex_word(g, 7), hex_word(spec["w_a"], 16)]
+                                   + constants + [residual, written]))
+        stream.extend(noise_line(rng) for _ in range(spec["gap"]))
+        c, m1, m2 = sums
+        sums_lines.append(" ".join([hex_word(tag, 9), hex_word(pack(c, 32), 64),
+                                    hex_word(pack(m1, 40), 80), hex_word(pack(m2, 48), 96)]))
+    assert min(saturated.values()) > 10, saturated
+    assert min(ties) >= 5, ties
+    assert idle > 0 or lane == 0
+
+    header = f"// {COMMAND}\n"
+    out.mkdir(parents=True, exist_ok=True)
+    (out / "positions.hex").write_text(header + "".join(f"{p:02x}\n" for p in positions))
+    (out / "stream.txt").write_text(
+        header + "// valid first last group w w_b x_in x_out gram tag r u\n"
+        + "\n".join(stream) + "\n")
+    (out / "sums.txt").write_text(header + "// tag c m1 m2\n" + "\n".join(sums_lines) + "\n")
+    print(f"LANES={lanes} LANE={lane}: {len(stream)} cycles, {len(passes)} passes, "
+          f"{idle} idle groups, {ties[0]} term and {ties[1]} product ties, "
+          f"{saturated[RES_MAX]} parts of u at the top rail and {saturated[RES_MIN]} at the bottom")
+
+
+def write_sincos(out):
+    """Every table entry with a varying fine angle, then random phases."""
+    rng = random.Random(SEED)
+    thetas = [(index << 6) | ((index * 37) & 63) for index in range(1024)]
+    thetas += [rng.getrandbits(16) for _ in range(256)]
+    lines = [" ".join([hex_word(t, 16), hex_word(pack(sincos(t), 16), 32)]) for t in thetas]
+    out.mkdir(parents=True, exist_ok=True)
+    (out / "sincos.txt").write_text(f"// {COMMAND}\n// theta steer\n" + "\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--out", default=str(ROOT / "tests" / "cases" / "lane"))
+    args = parser.parse_args()
+    out = pathlib.Path(args.out)
+    write_sincos(out)
+    for lanes, lane in CONFIGS:
+        write_config(out / f"lanes{lanes}_lane{lane}", lanes, lane)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
