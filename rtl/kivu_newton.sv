@@ -1,0 +1,512 @@
+// Newton and refit unit. The lanes' sums cross two transport stages and a
+// two-stage adder tree, and the total then goes where its tag says: coarse and
+// zoom totals to the peak selector, Gram and correlate totals to the solver, and
+// a Newton total into the step pipeline, which writes the component's new angle
+// ten cycles later. The unit also holds the component table that the lanes and
+// the sequencer read.
+module kivu_newton
+  import kivu_pkg::*;
+#(
+  parameter int LANES = 4
+) (
+  input  logic clk,
+  input  logic rst,
+
+  // lane sums
+  input  logic sums_valid,
+  input  logic [TAG_BITS-1:0] sums_tag,
+  input  logic [LANES-1:0][1:0][C_BITS-1:0] sum_c,
+  input  logic [LANES-1:0][1:0][M1_BITS-1:0] sum_m1,
+  input  logic [LANES-1:0][1:0][M2_BITS-1:0] sum_m2,
+
+  // totals for the peak selector
+  output logic total_valid,
+  output logic [TAG_BITS-1:0] total_tag,
+  output logic [1:0][C_BITS-1:0] total_c,
+
+  // table control
+  input  logic table_clear,
+  input  logic insert_valid,
+  input  logic [1:0] insert_index,
+  input  logic [FREQ_BITS-1:0] insert_w,
+  input  logic [1:0][C_BITS-1:0] insert_c,
+  input  logic solve_start,
+  input  logic [2:0] solve_count,
+  output logic solve_done,
+  output logic angle_done,
+
+  // component table
+  output logic [MAX_TARGETS-1:0][FREQ_BITS-1:0] comp_w,
+  output logic [MAX_TARGETS-1:0][1:0][AMP_BITS-1:0] comp_x,
+  output logic [MAX_TARGETS-1:0][1:0][AMP_BITS-1:0] comp_delta
+);
+
+  localparam int FIRST_GROUP = (LANES + 1) / 2;
+  localparam int NORM_C_BITS = 16;
+  localparam int NORM_M1_BITS = 24;
+  localparam int NORM_M2_BITS = 32;
+  localparam int ABS_NUM_BITS = 40;
+  localparam int DIVIDEND_BITS = 55;
+  localparam int DIVISOR_BITS = 49;
+  localparam int DEN2_BITS = 51;
+  localparam logic [15:0] K_STEP = 16'd41722;
+
+  function automatic logic signed [48:0] saturate(input logic signed [48:0] value, input int bits);
+    logic signed [48:0] high;
+    logic signed [48:0] low;
+    high = (49'sd1 <<< (bits - 1)) - 49'sd1;
+    low = -(49'sd1 <<< (bits - 1));
+    if (value > high) begin
+      return high;
+    end
+    if (value < low) begin
+      return low;
+    end
+    return value;
+  endfunction
+
+  // Rounds value / 2^shift to nearest even: the kept part goes up by one when
+  // the dropped part is over one half, or exactly one half with an odd kept part.
+  function automatic logic signed [48:0] round_shift(input logic signed [M2_BITS-1:0] value, input logic [4:0] shift);
+    logic signed [M2_BITS-1:0] kept;
+    logic [M2_BITS-1:0] half_bit;
+    logic half;
+    logic sticky;
+    kept = value >>> shift;
+    half_bit = shift == 5'd0 ? '0 : M2_BITS'(1) << (shift - 5'd1);
+    half = |(value & half_bit);
+    sticky = |(value & (half_bit - M2_BITS'(1)));
+    return 49'(kept) + 49'(half && (sticky || kept[0]));
+  endfunction
+
+  // transport
+  logic [1:0] hop_valid;
+  logic [TAG_BITS-1:0] hop_tag [2];
+  logic [LANES-1:0][1:0][C_BITS-1:0] hop_c [2];
+  logic [LANES-1:0][1:0][M1_BITS-1:0] hop_m1 [2];
+  logic [LANES-1:0][1:0][M2_BITS-1:0] hop_m2 [2];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hop_valid <= '0;
+    end else begin
+      hop_valid <= {hop_valid[0], sums_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sums_valid) begin
+      hop_tag[0] <= sums_tag;
+      hop_c[0] <= sum_c;
+      hop_m1[0] <= sum_m1;
+      hop_m2[0] <= sum_m2;
+    end
+    if (hop_valid[0]) begin
+      hop_tag[1] <= hop_tag[0];
+      hop_c[1] <= hop_c[0];
+      hop_m1[1] <= hop_m1[0];
+      hop_m2[1] <= hop_m2[0];
+    end
+  end
+
+  // adder tree, two groups of up to three lanes
+  logic group_valid;
+  logic [TAG_BITS-1:0] group_tag;
+  logic [C_BITS-1:0] group_c [2][2];
+  logic [M1_BITS-1:0] group_m1 [2][2];
+  logic [M2_BITS-1:0] group_m2 [2][2];
+  logic [C_BITS-1:0] group_c_next [2][2];
+  logic [M1_BITS-1:0] group_m1_next [2][2];
+  logic [M2_BITS-1:0] group_m2_next [2][2];
+
+  always_comb begin
+    for (int g = 0; g < 2; g++) begin
+      for (int p = 0; p < 2; p++) begin
+        group_c_next[g][p] = '0;
+        group_m1_next[g][p] = '0;
+        group_m2_next[g][p] = '0;
+        for (int l = 0; l < LANES; l++) begin
+          if ((l < FIRST_GROUP) == (g == 0)) begin
+            group_c_next[g][p] = group_c_next[g][p] + hop_c[1][l][p];
+            group_m1_next[g][p] = group_m1_next[g][p] + hop_m1[1][l][p];
+            group_m2_next[g][p] = group_m2_next[g][p] + hop_m2[1][l][p];
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      group_valid <= 1'b0;
+    end else begin
+      group_valid <= hop_valid[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hop_valid[1]) begin
+      group_tag <= hop_tag[1];
+      group_c <= group_c_next;
+      group_m1 <= group_m1_next;
+      group_m2 <= group_m2_next;
+    end
+  end
+
+  // Totals. The magnitude of c is formed beside its sum from the sum minus one,
+  // so the shift can be found from a register.
+  logic signed [C_BITS-1:0] sum_total_c [2];
+  logic signed [M1_BITS-1:0] sum_total_m1 [2];
+  logic signed [M2_BITS-1:0] sum_total_m2 [2];
+  logic [C_BITS-1:0] magnitude_or;
+  logic [TAG_BITS-1:0] sum_tag;
+  logic [C_BITS-1:0] total_c_next [2];
+  logic [C_BITS-1:0] total_c_less_one [2];
+  logic [C_BITS-1:0] magnitude_next;
+
+  always_comb begin
+    magnitude_next = '0;
+    for (int p = 0; p < 2; p++) begin
+      total_c_next[p] = group_c[0][p] + group_c[1][p];
+      total_c_less_one[p] = group_c[0][p] + group_c[1][p] + '1;
+      magnitude_next = magnitude_next | (total_c_next[p][C_BITS-1] ? ~total_c_less_one[p] : total_c_next[p]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      total_valid <= 1'b0;
+    end else begin
+      total_valid <= group_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (group_valid) begin
+      sum_tag <= group_tag;
+      magnitude_or <= magnitude_next;
+      for (int p = 0; p < 2; p++) begin
+        sum_total_c[p] <= total_c_next[p];
+        sum_total_m1[p] <= group_m1[0][p] + group_m1[1][p];
+        sum_total_m2[p] <= group_m2[0][p] + group_m2[1][p];
+      end
+    end
+  end
+
+  assign total_tag = sum_tag;
+  assign total_c[0] = sum_total_c[0];
+  assign total_c[1] = sum_total_c[1];
+
+  logic [2:0] total_kind;
+  logic [3:0] total_index;
+
+  assign total_kind = sum_tag[TAG_BITS-1:6];
+  assign total_index = sum_tag[3:0];
+
+  // Newton step: shared shift
+  logic newton_total;
+  logic [4:0] shift_next;
+  logic shift_valid;
+  logic [1:0] shift_index;
+  logic [4:0] shift;
+  logic signed [C_BITS-1:0] shift_c [2];
+  logic signed [M1_BITS-1:0] shift_m1 [2];
+  logic signed [M2_BITS-1:0] shift_m2 [2];
+
+  assign newton_total = total_valid && total_kind == KIND_NEWTON;
+
+  always_comb begin
+    shift_next = '0;
+    for (int b = 15; b < C_BITS; b++) begin
+      if (magnitude_or[b]) begin
+        shift_next = 5'(b - 14);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      shift_valid <= 1'b0;
+    end else begin
+      shift_valid <= newton_total;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (newton_total) begin
+      shift_index <= total_index[1:0];
+      shift <= shift_next;
+      shift_c <= sum_total_c;
+      shift_m1 <= sum_total_m1;
+      shift_m2 <= sum_total_m2;
+    end
+  end
+
+  // normalise
+  logic norm_valid;
+  logic [1:0] norm_index;
+  logic signed [NORM_C_BITS-1:0] norm_c [2];
+  logic signed [NORM_M1_BITS-1:0] norm_m1 [2];
+  logic signed [NORM_M2_BITS-1:0] norm_m2 [2];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      norm_valid <= 1'b0;
+    end else begin
+      norm_valid <= shift_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (shift_valid) begin
+      norm_index <= shift_index;
+      for (int p = 0; p < 2; p++) begin
+        norm_c[p] <= NORM_C_BITS'(saturate(round_shift(M2_BITS'(shift_c[p]), shift), NORM_C_BITS));
+        norm_m1[p] <= NORM_M1_BITS'(saturate(round_shift(M2_BITS'(shift_m1[p]), shift), NORM_M1_BITS));
+        norm_m2[p] <= NORM_M2_BITS'(saturate(round_shift(shift_m2[p], shift), NORM_M2_BITS));
+      end
+    end
+  end
+
+  // products: the 16-bit factor in two slices of 8 bits, the squares in three
+  logic part_valid;
+  logic [1:0] part_index;
+  logic signed [32:0] part_num [2][2];
+  logic signed [32:0] part_square [2][3];
+  logic signed [40:0] part_cross [2][2];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      part_valid <= 1'b0;
+    end else begin
+      part_valid <= norm_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (norm_valid) begin
+      part_index <= norm_index;
+      for (int p = 0; p < 2; p++) begin
+        part_num[p][0] <= norm_m1[1 - p] * $signed({1'b0, norm_c[p][7:0]});
+        part_num[p][1] <= norm_m1[1 - p] * $signed(norm_c[p][15:8]);
+        part_square[p][0] <= norm_m1[p] * $signed({1'b0, norm_m1[p][7:0]});
+        part_square[p][1] <= norm_m1[p] * $signed({1'b0, norm_m1[p][15:8]});
+        part_square[p][2] <= norm_m1[p] * $signed(norm_m1[p][23:16]);
+        part_cross[p][0] <= norm_m2[p] * $signed({1'b0, norm_c[p][7:0]});
+        part_cross[p][1] <= norm_m2[p] * $signed(norm_c[p][15:8]);
+      end
+    end
+  end
+
+  // products: num and the four products of den
+  logic full_valid;
+  logic [1:0] full_index;
+  logic signed [ABS_NUM_BITS:0] full_num;
+  logic signed [47:0] full_square [2];
+  logic signed [47:0] full_cross [2];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      full_valid <= 1'b0;
+    end else begin
+      full_valid <= part_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (part_valid) begin
+      full_index <= part_index;
+      full_num <= (41'(part_num[0][1]) <<< 8) + 41'(part_num[0][0])
+                - (41'(part_num[1][1]) <<< 8) - 41'(part_num[1][0]);
+      for (int p = 0; p < 2; p++) begin
+        full_square[p] <= (48'(part_square[p][2]) <<< 16) + (48'(part_square[p][1]) <<< 8) + 48'(part_square[p][0]);
+        full_cross[p] <= (48'(part_cross[p][1]) <<< 8) + 48'(part_cross[p][0]);
+      end
+    end
+  end
+
+  // products: |num| K_STEP, with |num| taken as (num ^ sign) + sign inside the product, and -2 den
+  logic scaled_valid;
+  logic [1:0] scaled_index;
+  logic scaled_negative;
+  logic [DIVIDEND_BITS-1:0] scaled_num;
+  logic signed [DEN2_BITS-1:0] scaled_den2;
+  logic full_negative;
+  logic [ABS_NUM_BITS-1:0] full_flipped;
+
+  assign full_negative = full_num[ABS_NUM_BITS];
+  assign full_flipped = ABS_NUM_BITS'(full_num) ^ {ABS_NUM_BITS{full_negative}};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scaled_valid <= 1'b0;
+    end else begin
+      scaled_valid <= full_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (full_valid) begin
+      scaled_index <= full_index;
+      scaled_negative <= full_negative;
+      scaled_num <= DIVIDEND_BITS'(full_flipped) * DIVIDEND_BITS'(K_STEP)
+                  + (full_negative ? DIVIDEND_BITS'(K_STEP) : '0);
+      scaled_den2 <= ((DEN2_BITS'(full_cross[0]) + DEN2_BITS'(full_cross[1]))
+                    - (DEN2_BITS'(full_square[0]) + DEN2_BITS'(full_square[1]))) <<< 1;
+    end
+  end
+
+  // divide
+  logic quotient_valid;
+  logic [6:0] quotient;
+  logic quotient_round;
+  logic [1:0] side_index [4];
+  logic side_negative [4];
+  logic side_skip [4];
+
+  kivu_step_divider #(
+    .DIVIDEND_BITS(DIVIDEND_BITS),
+    .DIVISOR_BITS(DIVISOR_BITS)
+  ) divider (
+    .clk(clk),
+    .rst(rst),
+    .in_valid(scaled_valid),
+    .dividend(scaled_num),
+    .divisor(scaled_den2[DIVISOR_BITS-1:0]),
+    .out_valid(quotient_valid),
+    .quotient(quotient),
+    .round_up(quotient_round)
+  );
+
+  always_ff @(posedge clk) begin
+    if (scaled_valid) begin
+      side_index[0] <= scaled_index;
+      side_negative[0] <= scaled_negative;
+      side_skip[0] <= scaled_den2 <= 0;
+    end
+    for (int s = 1; s < 4; s++) begin
+      side_index[s] <= side_index[s - 1];
+      side_negative[s] <= side_negative[s - 1];
+      side_skip[s] <= side_skip[s - 1];
+    end
+  end
+
+  // The step is (q2 >> 1) plus the rounding, negated for a negative num. It
+  // reaches the angle as one addend and a carry-in, since w - size - round
+  // equals w + ~size + (1 - round).
+  logic [FREQ_BITS-1:0] step_addend;
+  logic step_carry;
+
+  always_comb begin
+    if (side_skip[3]) begin
+      step_addend = '0;
+      step_carry = 1'b0;
+    end else begin
+      step_addend = FREQ_BITS'(quotient[6:1]) ^ {FREQ_BITS{side_negative[3]}};
+      step_carry = quotient_round ^ side_negative[3];
+    end
+  end
+
+  // Gram solver
+  logic solver_done;
+  logic [MAX_TARGETS-1:0][1:0][AMP_BITS-1:0] solver_delta;
+  logic [2:0] solve_components;
+
+  kivu_gram_solver solver (
+    .clk(clk),
+    .rst(rst),
+    .gram_write(total_valid && total_kind == KIND_GRAM),
+    .gram_row(total_index[3:2]),
+    .gram_column(total_index[1:0]),
+    .gram_value(total_c),
+    .correlate_write(total_valid && total_kind == KIND_CORRELATE),
+    .correlate_index(total_index[1:0]),
+    .correlate_value(total_c),
+    .start(solve_start),
+    .count(solve_count),
+    .done(solver_done),
+    .delta(solver_delta)
+  );
+
+  always_ff @(posedge clk) begin
+    if (solve_start) begin
+      solve_components <= solve_count;
+    end
+  end
+
+  // insert, rounded in the cycle after the request
+  logic insert_held;
+  logic [1:0] insert_held_index;
+  logic [FREQ_BITS-1:0] insert_held_w;
+  logic [1:0][AMP_BITS-1:0] insert_held_x;
+  logic signed [25:0] insert_rounded [2];
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      insert_rounded[p] = 26'($signed(insert_c[p]) >>> 7)
+                        + 26'(insert_c[p][6] && (|insert_c[p][5:0] || insert_c[p][7]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      insert_held <= 1'b0;
+    end else begin
+      insert_held <= insert_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (insert_valid) begin
+      insert_held_index <= insert_index;
+      insert_held_w <= insert_w;
+      for (int p = 0; p < 2; p++) begin
+        insert_held_x[p] <= AMP_BITS'(saturate(49'(insert_rounded[p]), AMP_BITS));
+      end
+    end
+  end
+
+  // component table
+  always_ff @(posedge clk) begin
+    if (rst || table_clear) begin
+      comp_w <= '0;
+      comp_x <= '0;
+      comp_delta <= '0;
+    end else begin
+      for (int n = 0; n < MAX_TARGETS; n++) begin
+        if (quotient_valid && side_index[3] == 2'(n)) begin
+          comp_w[n] <= comp_w[n] + step_addend + FREQ_BITS'(step_carry);
+        end
+        if (insert_held && insert_held_index == 2'(n)) begin
+          comp_w[n] <= insert_held_w;
+          comp_x[n] <= insert_held_x;
+        end
+        if (solver_done && n < int'(solve_components)) begin
+          comp_delta[n] <= solver_delta[n];
+          for (int p = 0; p < 2; p++) begin
+            comp_x[n][p] <= AMP_BITS'(saturate(49'($signed(comp_x[n][p])) + 49'($signed(solver_delta[n][p])), AMP_BITS));
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      angle_done <= 1'b0;
+      solve_done <= 1'b0;
+    end else begin
+      angle_done <= quotient_valid;
+      solve_done <= solver_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(sums_valid && sums_tag[TAG_BITS-1:6] > KIND_REBUILD)) else $error("unknown pass kind %0d", sums_tag[TAG_BITS-1:6]);
+      assert (!(insert_held && quotient_valid && insert_held_index == side_index[3])) else $error("insert meets an angle write");
+      assert (!(insert_held && solver_done)) else $error("insert meets a solve write");
+    end
+  end
+
+endmodule
