@@ -43,17 +43,22 @@ def test_positions():
 
 # review cases
 
-@pytest.mark.parametrize("name", ["midway", "wrap_plus", "wrap_minus"])
-def test_single_target(name):
+def single_target(name):
     truth = [w for w, _, _ in SCENES[name].targets]
     found = found_angles(name)
     assert len(found) == 1
     assert_near(truth, found)
+    return found[0]
 
 
-def test_wrap_is_signed():
-    assert found_angles("wrap_plus")[0] > 0
-    assert found_angles("wrap_minus")[0] < 0
+def test_midway():
+    assert SCENES["midway"].targets[0][0] % model.COARSE_STEP == model.COARSE_STEP // 2
+    single_target("midway")
+
+
+def test_wrap():
+    assert single_target("wrap_plus") > 0
+    assert single_target("wrap_minus") < 0
     assert distance(32700, -32740) == 96
 
 
@@ -66,7 +71,7 @@ def test_close_pair():
     assert_near(truth, found)
 
 
-def test_weak_target():
+def test_weaker_target():
     scene = SCENES["weak_target"]
     strong, weak = scene.targets
     assert strong[1] / weak[1] >= 10 ** 0.5
