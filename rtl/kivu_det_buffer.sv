@@ -1,8 +1,7 @@
 // Detection buffer: eight slots of 32 beats in two 256 x 64 SRAMs side by side.
-// Beats from the west port registers are written one cycle later from a
-// write register. Slots fill and drain in ring order, so the loader always
-// reads the oldest complete detection. A write takes the SRAM before a load
-// read in the same cycle, and the read data come two cycles after the grant.
+// Slots fill and drain in ring order, so the loader always reads the oldest
+// complete detection. A taken beat is written one cycle later from a write
+// register, and that write wins over a load read in the same cycle.
 module kivu_det_buffer (
   input  logic clk,
   input  logic rst,

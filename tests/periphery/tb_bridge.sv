@@ -1,4 +1,4 @@
-// Register port and bridge testbench: register map, errors, resets during transfers
+// Register port and bridge testbench
 `timescale 1ps / 1ps
 
 module tb_bridge #(

@@ -1,4 +1,4 @@
-// West-to-east buses testbench: detection feed-through and result chain
+// Detection bus and result chain testbench
 `timescale 1ps / 1ps
 
 module tb_buses;

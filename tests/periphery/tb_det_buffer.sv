@@ -1,4 +1,4 @@
-// Detection buffer testbench: capture, overflow, abort, load priority
+// Detection buffer testbench
 `timescale 1ps / 1ps
 
 module tb_det_buffer;
