@@ -59,8 +59,8 @@ covers it. Bench runs are named by their ``+test=`` argument.
        latency no longer avoids conflicts
      - medium
      - ``LANES`` set from the placed cell count; latency 7 at two to four
-       lanes; five and six lanes need lane-local write queues, which the RTL
-       does not have, so it refuses them at elaboration
+       lanes; five and six lanes get an eight-entry write queue for each
+       bank, draining while the bank is not read
      - the residual store's one-access assertion in every bench run; bench
        ``workload`` figure ``newton_cycles``
    * - R6
@@ -83,7 +83,7 @@ covers it. Bench runs are named by their ``+test=`` argument.
      - early residual read and a load merged into the first coarse pass save
        no cycle; with the catch-up passes the old schedule took 12,005 cycles
      - medium
-     - both dropped; with the coarse sub-array the schedule is about 8,900
+     - both dropped; with the coarse sub-array the schedule is about 8,970
        cycles at four lanes with a refit after every component
      - model test ``test_four_target_cycles``; bench ``workload`` figure
        ``detection_cycles``

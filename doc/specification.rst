@@ -248,7 +248,7 @@ write.
 
 The model counts the cycles of every pass, and its count equals the RTL's
 ``DET_CYCLES``. At ``LANES = 4`` a detection with four targets takes about
-8,900 cycles, against the target of 12,000.
+8,970 cycles, against the target of 12,000.
 
 .. list-table:: Four-target detection, cycles (model)
    :header-rows: 1
@@ -258,24 +258,24 @@ The model counts the cycles of every pass, and its count equals the RTL's
      - Newton update
      - update limit
    * - 2
-     - 16,075
-     - 88
+     - 16,134
+     - 86
      - 88
    * - 3
-     - 11,499
-     - 67
+     - 11,558
+     - 65
      - 67
    * - 4
-     - 8,907
-     - 56
+     - 8,966
+     - 54
      - 56
    * - 5
-     - 7,563
-     - 50
+     - 7,654
+     - 48
      - 50
    * - 6
-     - 6,667
-     - 46
+     - 6,770
+     - 44
      - 46
 
 Two lanes miss the throughput target, and three pass it with little margin.
@@ -333,7 +333,10 @@ reads banks 0 to 3 on even cycles and 4 to 7 on odd cycles, and writes each
 element seven cycles after its read, on the other set of banks. Seven is odd,
 so the writes always land on the banks that are not being read. The same
 latency is free of conflicts at two and three lanes. At five and six lanes one
-pass's reads and writes exceed one access per bank per cycle.
+pass's reads and writes exceed one access per bank per cycle, so each bank gets
+an eight-entry write queue that drains in the cycles its bank is not read.
+Reads keep priority, and a pass that reads a half waits until that half has no
+queued write. At two to four lanes the writes go straight to the banks.
 
 Each SRAM wrapper gates the macro's clock with its chip enable, so idle macros
 draw no clock power, and asserts that its macro never gets two accesses in one
