@@ -1,0 +1,65 @@
+# Kivu-DOA layout settings for the ORFS make flow
+
+FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# design
+export DESIGN_NAME = kivu_doa
+export PLATFORM = asap7
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/kivu_doa.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/kivu_doa_func.sdc
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_32x46.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_32x46.lib
+
+# The platform assigns this list after reading the design's settings, and
+# its list bars every scan flop from resizing. Override it so that the
+# resizer may size scan flops, while new clock gates stay barred.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*
+
+# floorplan
+# The width is a whole number of 1.728 um units (32 sites, 27 M7 tracks), and
+# the height is 1.4 times the width. A 2.16 um margin puts rows, sites and M4
+# tracks on one grid with the die's lower left corner.
+DIE_UNITS ?= 73
+DIE_WIDTH := $(shell awk 'BEGIN { printf "%.3f", $(DIE_UNITS) * 1.728 }')
+DIE_HEIGHT := $(shell awk 'BEGIN { printf "%.3f", $(DIE_UNITS) * 1.728 * 1.4 }')
+CORE_RIGHT := $(shell awk 'BEGIN { printf "%.3f", $(DIE_WIDTH) - 2.16 }')
+CORE_TOP := $(shell awk 'BEGIN { printf "%.3f", 2.16 + int(($(DIE_HEIGHT) - 4.32) / 0.27) * 0.27 }')
+export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
+export CORE_AREA = 2.16 2.16 $(CORE_RIGHT) $(CORE_TOP)
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+
+# macros and taps
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export ROW_MIN_WIDTH = 14
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+
+# power grid
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/reserve_m7.tcl
+export M7_TRACK_PITCH = 0.064
+export M7_TRACK_OFFSET = 0.016
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.66
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = 16
+export SCAN_CFG_CHAIN = 15
+export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
