@@ -1,0 +1,68 @@
+# Kivu-DOA: synthesis, layout through placement, and their checks
+
+LANES ?= 4
+NUM_CORES ?= 8
+BUILD := build
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+
+SYNTH_NETLIST ?= $(BUILD)/synth/kivu_doa.v
+FUNC_SDC ?= constraints/kivu_doa_func.sdc
+LAYOUT_DIR ?= $(BUILD)/layout
+
+.PHONY: all floorplan place picture check-floorplan check-floorplan-mutants early FORCE
+all: place
+
+include tools/synthesis.mk
+include tools/layout.mk
+
+floorplan: $(LAYOUT_DIR)/floorplan.def
+place: $(LAYOUT_DIR)/place.def
+
+# content hashes
+# A stage's hash file is rewritten only when the hash of its inputs
+# changes, so the stage reruns on content, not on dates.
+FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(FUNC_SDC) flow/config.mk flow/pins.tcl \
+  flow/floorplan.tcl flow/tapcell.tcl flow/pdn.tcl flow/reserve_m7.tcl flow/scan_swap.tcl \
+  tools/layout.mk
+PLACE_INPUTS := $(LAYOUT_DIR)/floorplan.sha flow/scan_stitch.tcl flow/place_timing.tcl
+
+define content_hash
+	@mkdir -p $(@D)
+	@{ echo "LANES=$(LANES) DIE_UNITS=$(DIE_UNITS)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+$(LAYOUT_DIR)/floorplan.sha: $(FLOORPLAN_INPUTS) FORCE
+	$(content_hash)
+
+$(LAYOUT_DIR)/place.sha: $(PLACE_INPUTS) FORCE
+	$(content_hash)
+
+# layout picture
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_32x46.lef
+PICTURE ?= $(LAYOUT_DIR)/place.png
+
+picture: $(PICTURE)
+
+$(PICTURE): $(LAYOUT_DIR)/place.def flow/picture.tcl
+	LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash flow/picture.tcl
+
+# floorplan check
+check-floorplan: $(LAYOUT_DIR)/place.def
+	$(PYTHON) scripts/check_floorplan.py --def $< --config flow/config.mk \
+	  --lef $(LAYOUT_LEFS)
+
+check-floorplan-mutants: $(LAYOUT_DIR)/place.def
+	$(PYTHON) tests/check_floorplan_mutants.py --def $< --config flow/config.mk \
+	  --lef $(LAYOUT_LEFS)
+
+# constraints and taps ahead of routing
+early: $(LAYOUT_DIR)/place.def
+	signoff run signoff/kivu_doa.toml --early $< --out $(BUILD)/signoff_early
+
+FORCE:
