@@ -1,0 +1,37 @@
+# Layout stages on laypnr through the ORFS make flow
+
+FLOW_HOME ?= /opt/orfs/flow
+LAYOUT_EXE := /usr/local/bin/laypnr
+ORFS_WORK = $(abspath $(LAYOUT_DIR))/orfs
+ORFS_RESULTS = $(ORFS_WORK)/results/asap7/kivu_doa/base
+
+# The netlist and SDC are copied in by hand and passed with -o, so the flow
+# never runs its own synthesis and never redoes a stage because of dates.
+# Stages are redone here when the content hashes of their inputs change.
+ORFS_MAKE = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(ORFS_WORK) \
+  OPENROAD_EXE=$(LAYOUT_EXE) \
+  NUM_CORES=$(NUM_CORES) \
+  SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
+  SDC_FILE=$(abspath $(FUNC_SDC)) \
+  $(if $(DIE_UNITS),DIE_UNITS=$(DIE_UNITS)) \
+  -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
+
+$(LAYOUT_DIR)/floorplan.def: $(LAYOUT_DIR)/floorplan.sha
+	rm -rf $(ORFS_WORK)
+	mkdir -p $(ORFS_RESULTS)
+	cp $(SYNTH_NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS_MAKE) floorplan
+	$(ORFS_MAKE) 2_floorplan.odb.def
+	cp $(ORFS_RESULTS)/2_floorplan.odb.def $@
+
+$(LAYOUT_DIR)/place.def: $(LAYOUT_DIR)/place.sha $(LAYOUT_DIR)/floorplan.def
+	rm -f $(ORFS_RESULTS)/3_*
+	$(ORFS_MAKE) -o $(ORFS_RESULTS)/2_floorplan.odb -o $(ORFS_RESULTS)/2_floorplan.sdc place
+	$(ORFS_MAKE) 3_place.odb.def
+	$(ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/place_timing.tcl) RUN_LOG_NAME_STEM=3_place_timing \
+	  PLACE_TIMING_REPORT=$(abspath $(LAYOUT_DIR))/place_timing.rpt
+	cp $(ORFS_RESULTS)/3_place.odb.def $@
