@@ -41,7 +41,7 @@
     "files": ["tb/kivu_doa_tb.sv"],
     "inc": ["tests/cases"],
     "data": ["tests/cases"],
-    "seconds": 40,
+    "seconds": 5,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=detect",

@@ -141,15 +141,6 @@ module kivu_doa_tb;
     return int'(case_mem[number][95:64]);
   endfunction
 
-  // failures
-  int errors = 0;
-
-  function automatic void fail(input string message);
-    errors++;
-    $display("BENCH FAIL: %s (at %0t, core cycle %0d)", message, $realtime, core_cycle);
-    $error("%s", message);
-  endfunction
-
   // core cycle count and reset state, as seen at each core_clk edge
   longint core_cycle = 0;
   int core_low = 0;
@@ -165,6 +156,15 @@ module kivu_doa_tb;
       core_high <= 0;
     end
   end
+
+  // failures
+  int errors = 0;
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("BENCH FAIL: %s (at %0t, core cycle %0d)", message, $realtime, core_cycle);
+    $error("%s", message);
+  endfunction
 
   function automatic logic [31:0] random_word();
     return $urandom;
@@ -241,19 +241,16 @@ module kivu_doa_tb;
 
   // expected result words, tag in bits 67:64
   logic [67:0] expect_words [$];
-  bit expect_any_copy [$];
   int rx_sequence = 0;
   longint last_word_cycles [$];
   int words_received = 0;
 
-  // copy_any accepts either copy number for a detection whose number changed under it
-  task automatic expect_case(input int number, input int copy, input bit copy_any = 1'b0);
+  task automatic expect_case(input int number, input int copy);
     logic [67:0] word;
     for (int n = 0; n < case_words(number); n++) begin
       word = expected_mem[number * CASE_WORDS + n];
       word[65:64] = 2'(copy);
       expect_words.push_back(word);
-      expect_any_copy.push_back(copy_any);
     end
   endtask
 
@@ -264,16 +261,13 @@ module kivu_doa_tb;
 
   function automatic void take_word(input logic [67:0] word);
     logic [67:0] expected;
-    bit copy_any;
     words_received++;
     if (expect_words.size() == 0) begin
       fail($sformatf("unexpected result word %h", word));
       return;
     end
     expected = expect_words.pop_front();
-    copy_any = expect_any_copy.pop_front();
     if (!expected[66]) expected[15:0] = 16'(rx_sequence);
-    if (copy_any) expected[65:64] = word[65:64];
     if (word !== expected) fail($sformatf("result word %h, expected %h", word, expected));
     if (!expected[66]) rx_sequence++;
     if (word[67]) last_word_cycles.push_back(core_cycle);
@@ -336,7 +330,6 @@ module kivu_doa_tb;
     end
     if (core_low >= 3) begin
       expect_words.delete();
-      expect_any_copy.delete();
       rx_sequence = 0;
       det_probes.delete();
       res_probes.delete();
@@ -1197,8 +1190,9 @@ module kivu_doa_tb;
     wait_results();
     check_counts(1, 0);
 
-    // number changed to 3 during a capture with tag 1: that detection completes
-    expect_case(CASE_SINGLE_0, 1, 1'b1);
+    // Number changed to 3 during a capture with tag 1: that detection completes, and its words
+    // carry 3 because it starts to load only after its last beat.
+    expect_case(CASE_SINGLE_0, 3);
     queue_detection(CASE_SINGLE_0, 1, 7);
     while (det_history[0].first !== 1'b1 || det_history[0].valid !== 1'b1) @(posedge core_clk);
     set_ctrl(3, 1'b1, case_limit(CASE_SINGLE_0));
