@@ -262,7 +262,6 @@ module kivu_lane
 
   // product conj(a_A) u, S10 to S12
   logic [2*PROD_BITS-1:0] product;
-  logic signed [PROD_BITS-1:0] product_s13 [2];
 
   kivu_complex_multiply #(
     .CONJUGATE(1'b1)
@@ -273,51 +272,43 @@ module kivu_lane
     .result(product)
   );
 
-  always_ff @(posedge clk) begin
-    for (int part = 0; part < 2; part++) begin
-      product_s13[part] <= product[part*PROD_BITS +: PROD_BITS];
-    end
-  end
-
-  // moment weighting, S13
-  logic [2*POS_BITS-1:0] square_s13;
-
-  always_ff @(posedge clk) begin
-    square_s13 <= position_at[12] * position_at[12];
-  end
-
-  // The p^2 weighting is split at bit 12 of the product into two multiplies of
-  // at most 16x16, which the accumulator adds with one more operand.
-  localparam int SPLIT = 12;
+  // moment weighting, S12 and S13
+  // The p^2 weighting is formed as p * (p * prod), so each stage has one multiply
+  // by the 8-bit position. Idle elements are zeroed here, before both multiplies.
   localparam int M1_TERM_BITS = PROD_BITS + POS_BITS;
-  localparam int M2_LOW_BITS = SPLIT + 2 * POS_BITS + 1;
-  localparam int M2_HIGH_BITS = PROD_BITS - SPLIT + 2 * POS_BITS;
+  localparam int M2_TERM_BITS = PROD_BITS + 2 * POS_BITS;
 
-  logic signed [PROD_BITS-1:0] c_term [2];
-  logic signed [M1_TERM_BITS-1:0] m1_term [2];
-  logic signed [M2_LOW_BITS-1:0] m2_low [2];
-  logic signed [M2_HIGH_BITS-1:0] m2_high [2];
+  logic signed [PROD_BITS-1:0] product_s13 [2];
+  logic signed [M1_TERM_BITS-1:0] m1_s13 [2];
 
   always_ff @(posedge clk) begin
     for (int part = 0; part < 2; part++) begin
-      if (valid_at[13]) begin
-        c_term[part] <= product_s13[part];
-        m1_term[part] <= M1_TERM_BITS'(product_s13[part] * $signed({1'b0, position_at[13]}));
-        m2_low[part] <= $signed(M2_LOW_BITS'(product_s13[part][SPLIT-1:0] * square_s13));
-        m2_high[part] <= M2_HIGH_BITS'($signed(product_s13[part][PROD_BITS-1:SPLIT])
-                                       * $signed({1'b0, square_s13}));
+      if (valid_at[12]) begin
+        product_s13[part] <= product[part*PROD_BITS +: PROD_BITS];
+        m1_s13[part] <= M1_TERM_BITS'($signed(product[part*PROD_BITS +: PROD_BITS])
+                                      * $signed({1'b0, position_at[12]}));
       end else begin
-        c_term[part] <= '0;
-        m1_term[part] <= '0;
-        m2_low[part] <= '0;
-        m2_high[part] <= '0;
+        product_s13[part] <= '0;
+        m1_s13[part] <= '0;
       end
     end
   end
 
+  logic signed [PROD_BITS-1:0] c_term [2];
+  logic signed [M1_TERM_BITS-1:0] m1_term [2];
+  logic signed [M2_TERM_BITS-1:0] m2_term [2];
+
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < 2; part++) begin
+      c_term[part] <= product_s13[part];
+      m1_term[part] <= m1_s13[part];
+      m2_term[part] <= M2_TERM_BITS'(m1_s13[part] * $signed({1'b0, position_at[13]}));
+    end
+  end
+
   // accumulation, S14
-  // The sums of a pass are held in the output registers while the accumulators
-  // restart with the next pass's first group.
+  // The accumulators drive the sum ports. They hold a pass's sums in S_last + 15,
+  // because the next pass's first group reaches them one cycle later at the earliest.
   logic [TAG_BITS-1:0] tag_mid;
   logic [TAG_BITS-1:0] tag_sum;
 
@@ -325,7 +316,7 @@ module kivu_lane
     if (first_at[7]) begin
       tag_mid <= tag_pass;
     end
-    if (first_at[13]) begin
+    if (first_at[14]) begin
       tag_sum <= tag_mid;
     end
   end
@@ -333,34 +324,25 @@ module kivu_lane
   logic signed [C_BITS-1:0] c_acc [2];
   logic signed [M1_BITS-1:0] m1_acc [2];
   logic signed [M2_BITS-1:0] m2_acc [2];
-  logic signed [C_BITS-1:0] c_next [2];
-  logic signed [M1_BITS-1:0] m1_next [2];
-  logic signed [M2_BITS-1:0] m2_next [2];
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int part = 0; part < 2; part++) begin
-      c_next[part] = C_BITS'(c_term[part]);
-      m1_next[part] = M1_BITS'(m1_term[part]);
-      m2_next[part] = (M2_BITS'(m2_high[part]) <<< SPLIT) + M2_BITS'(m2_low[part]);
-      if (!first_at[14]) begin
-        c_next[part] += c_acc[part];
-        m1_next[part] += m1_acc[part];
-        m2_next[part] += m2_acc[part];
+      if (first_at[14]) begin
+        c_acc[part] <= C_BITS'(c_term[part]);
+        m1_acc[part] <= M1_BITS'(m1_term[part]);
+        m2_acc[part] <= M2_BITS'(m2_term[part]);
+      end else begin
+        c_acc[part] <= c_acc[part] + C_BITS'(c_term[part]);
+        m1_acc[part] <= m1_acc[part] + M1_BITS'(m1_term[part]);
+        m2_acc[part] <= m2_acc[part] + M2_BITS'(m2_term[part]);
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    c_acc <= c_next;
-    m1_acc <= m1_next;
-    m2_acc <= m2_next;
-    if (last_at[14]) begin
-      sums_tag <= tag_sum;
-      sum_c <= {c_next[1], c_next[0]};
-      sum_m1 <= {m1_next[1], m1_next[0]};
-      sum_m2 <= {m2_next[1], m2_next[0]};
-    end
-  end
+  assign sums_tag = tag_sum;
+  assign sum_c = {c_acc[1], c_acc[0]};
+  assign sum_m1 = {m1_acc[1], m1_acc[0]};
+  assign sum_m2 = {m2_acc[1], m2_acc[0]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
