@@ -55,9 +55,9 @@ module kivu_step_divider #(
   endfunction
 
   logic [3:0] stage_valid;
-  wide_t rest [3];
-  wide_t single [3];
-  wide_t triple [3];
+  logic [DIVIDEND_BITS-1:0] rest [3];
+  logic [DIVISOR_BITS-1:0] single [3];
+  logic [DIVISOR_BITS+1:0] triple [3];
   logic [4:0] bits [3];
 
   always_ff @(posedge clk) begin
@@ -82,12 +82,10 @@ module kivu_step_divider #(
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      bits[0] <= {4'd0, !over_half[WIDE-1]};
-      rest[0] <= over_half[WIDE-1] ? first_dividend : over_half;
-      single[0] <= first_divisor;
-      triple[0] <= first_divisor + (first_divisor << 1);
-    end
+    bits[0] <= {4'd0, !over_half[WIDE-1]};
+    rest[0] <= DIVIDEND_BITS'(over_half[WIDE-1] ? first_dividend : over_half);
+    single[0] <= divisor;
+    triple[0] <= (DIVISOR_BITS+2)'(first_divisor + (first_divisor << 1));
   end
 
   // bits 5 and 4, then 3 and 2
@@ -95,37 +93,31 @@ module kivu_step_divider #(
   digit_t third;
 
   always_comb begin
-    second = radix4(rest[0], single[0] << 4, triple[0] << 4);
-    third = radix4(rest[1], single[1] << 2, triple[1] << 2);
+    second = radix4(WIDE'(rest[0]), WIDE'(single[0]) << 4, WIDE'(triple[0]) << 4);
+    third = radix4(WIDE'(rest[1]), WIDE'(single[1]) << 2, WIDE'(triple[1]) << 2);
   end
 
   always_ff @(posedge clk) begin
-    if (stage_valid[0]) begin
-      bits[1] <= {bits[0][2:0], second.digit};
-      rest[1] <= second.rest;
-      single[1] <= single[0];
-      triple[1] <= triple[0];
-    end
-    if (stage_valid[1]) begin
-      bits[2] <= {bits[1][2:0], third.digit};
-      rest[2] <= third.rest;
-      single[2] <= single[1];
-      triple[2] <= triple[1];
-    end
+    bits[1] <= {bits[0][2:0], second.digit};
+    rest[1] <= DIVIDEND_BITS'(second.rest);
+    single[1] <= single[0];
+    triple[1] <= triple[0];
+    bits[2] <= {bits[1][2:0], third.digit};
+    rest[2] <= DIVIDEND_BITS'(third.rest);
+    single[2] <= single[1];
+    triple[2] <= triple[1];
   end
 
   // bits 1 and 0, and the rounding of the half step
   digit_t last;
 
   always_comb begin
-    last = radix4(rest[2], single[2], triple[2]);
+    last = radix4(WIDE'(rest[2]), WIDE'(single[2]), WIDE'(triple[2]));
   end
 
   always_ff @(posedge clk) begin
-    if (stage_valid[2]) begin
-      quotient <= {bits[2], last.digit};
-      round_up <= last.digit[0] && (last.rest_nonzero || last.digit[1]);
-    end
+    quotient <= {bits[2], last.digit};
+    round_up <= last.digit[0] && (last.rest_nonzero || last.digit[1]);
   end
 
   assign out_valid = stage_valid[3];
