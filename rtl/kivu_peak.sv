@@ -31,13 +31,12 @@ module kivu_peak
   assign total_kind = total_tag[TAG_BITS-1:6];
   assign accepted = total_valid && (total_kind == KIND_COARSE || total_kind == KIND_ZOOM);
 
-  // The stages carry the kind, the index, c and the frequency that a zoom atom
-  // would give, so the decision has all of them at hand.
+  // The stages carry the kind, the index and c, so the decision has all of
+  // them at hand.
   logic [2:0] stage_valid;
   logic stage_zoom [3];
   logic [5:0] stage_index [3];
   logic [1:0][C_BITS-1:0] stage_c [3];
-  logic [FREQ_BITS-1:0] stage_w [3];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -48,19 +47,13 @@ module kivu_peak
   end
 
   always_ff @(posedge clk) begin
-    if (accepted) begin
-      stage_zoom[0] <= total_kind == KIND_ZOOM;
-      stage_index[0] <= total_tag[5:0];
-      stage_c[0] <= total_c;
-      stage_w[0] <= coarse_best_w + FREQ_BITS'({total_tag[2:0], 7'd0}) - FREQ_BITS'(448);
-    end
+    stage_zoom[0] <= total_kind == KIND_ZOOM;
+    stage_index[0] <= total_tag[5:0];
+    stage_c[0] <= total_c;
     for (int s = 1; s < 3; s++) begin
-      if (stage_valid[s - 1]) begin
-        stage_zoom[s] <= stage_zoom[s - 1];
-        stage_index[s] <= stage_index[s - 1];
-        stage_c[s] <= stage_c[s - 1];
-        stage_w[s] <= stage_w[s - 1];
-      end
+      stage_zoom[s] <= stage_zoom[s - 1];
+      stage_index[s] <= stage_index[s - 1];
+      stage_c[s] <= stage_c[s - 1];
     end
   end
 
@@ -71,35 +64,28 @@ module kivu_peak
   logic [POWER_WIDTH-1:0] power;
 
   always_ff @(posedge clk) begin
-    if (accepted) begin
-      for (int p = 0; p < 2; p++) begin
-        rounded[p] <= ROUNDED_BITS'($signed(total_c[p]) >>> 8)
-                    + ROUNDED_BITS'(total_c[p][7] && (|total_c[p][6:0] || total_c[p][8]));
-      end
+    for (int p = 0; p < 2; p++) begin
+      rounded[p] <= ROUNDED_BITS'($signed(total_c[p]) >>> 8)
+                  + ROUNDED_BITS'(total_c[p][7] && (|total_c[p][6:0] || total_c[p][8]));
+      square_low[p] <= rounded[p] * $signed({1'b0, rounded[p][11:0]});
+      square_high[p] <= rounded[p] * $signed(rounded[p][24:12]);
     end
-    if (stage_valid[0]) begin
-      for (int p = 0; p < 2; p++) begin
-        square_low[p] <= rounded[p] * $signed({1'b0, rounded[p][11:0]});
-        square_high[p] <= rounded[p] * $signed(rounded[p][24:12]);
-      end
-    end
-    if (stage_valid[1]) begin
-      power <= POWER_WIDTH'((49'(square_high[0]) <<< 12) + 49'(square_low[0])
-                          + (49'(square_high[1]) <<< 12) + 49'(square_low[1]));
-    end
+    power <= POWER_WIDTH'((49'(square_high[0]) <<< 12) + 49'(square_low[0])
+                        + (49'(square_high[1]) <<< 12) + 49'(square_low[1]));
   end
 
   // best of the run
   logic [POWER_WIDTH-1:0] best_power;
   logic [5:0] best_index;
-  logic [FREQ_BITS-1:0] best_w;
   logic [1:0][C_BITS-1:0] best_c;
   logic replace;
+  logic [2:0] zoom_best_index;
   logic new_below;
   logic best_below;
 
   always_comb begin
     replace = stage_index[2] == 6'd0 || power > best_power;
+    zoom_best_index = replace ? stage_index[2][2:0] : best_index[2:0];
     new_below = 32'(power >> 16) < thresh;
     best_below = 32'(best_power >> 16) < thresh;
   end
@@ -108,7 +94,6 @@ module kivu_peak
     if (stage_valid[2] && replace) begin
       best_power <= power;
       best_index <= stage_index[2];
-      best_w <= stage_w[2];
       best_c <= stage_c[2];
     end
   end
@@ -131,7 +116,7 @@ module kivu_peak
       end
       if (stage_valid[2] && stage_zoom[2] && stage_index[2] == 6'(ZOOM_ATOMS - 1)) begin
         zoom_done <= 1'b1;
-        zoom_best_w <= replace ? stage_w[2] : best_w;
+        zoom_best_w <= coarse_best_w + FREQ_BITS'({zoom_best_index, 7'd0}) - FREQ_BITS'(448);
         zoom_best_c <= replace ? stage_c[2] : best_c;
       end
     end
