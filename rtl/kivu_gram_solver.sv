@@ -93,31 +93,36 @@ module kivu_gram_solver
     return 3'((int'(row) * (int'(row) - 1)) / 2 + int'(column));
   endfunction
 
-  // totals, G rounded by 7 bits and stored with its imaginary part negated
+  // Matrix store. G arrives rounded by 7 bits with its imaginary part negated.
+  // The factorisation then reuses every slot after its last read of G, so
+  // L[i][j] replaces G[j][i], D[j] replaces the real part of G[j][j] and 1/D[j]
+  // its imaginary part, which the solve never reads.
   localparam int GRAM_SLOTS = MAX_TARGETS * (MAX_TARGETS + 1) / 2;
   localparam int LOW_SLOTS = MAX_TARGETS * (MAX_TARGETS - 1) / 2;
 
-  logic signed [25:0] gram_re [GRAM_SLOTS];
-  logic signed [25:0] gram_im_negated [GRAM_SLOTS];
-  logic signed [C_BITS-1:0] correlate_re [MAX_TARGETS];
-  logic signed [C_BITS-1:0] correlate_im [MAX_TARGETS];
+  logic signed [25:0] matrix_re [GRAM_SLOTS];
+  logic signed [25:0] matrix_im [GRAM_SLOTS];
 
-  always_ff @(posedge clk) begin
-    if (gram_write && gram_row <= gram_column) begin
-      gram_re[gram_slot(gram_row, gram_column)] <= round7(gram_value[0]);
-      gram_im_negated[gram_slot(gram_row, gram_column)] <= -round7(gram_value[1]);
-    end
-    if (correlate_write) begin
-      correlate_re[correlate_index] <= correlate_value[0];
-      correlate_im[correlate_index] <= correlate_value[1];
-    end
-  end
-
-  // factors and vector
+  // views of the factors
   logic signed [LOW_BITS-1:0] low_re [LOW_SLOTS];
   logic signed [LOW_BITS-1:0] low_im [LOW_SLOTS];
   logic signed [DIAG_BITS-1:0] diag [MAX_TARGETS];
   logic [DIAG_BITS-1:0] inverse [MAX_TARGETS];
+
+  always_comb begin
+    for (int i = 1; i < MAX_TARGETS; i++) begin
+      for (int j = 0; j < i; j++) begin
+        low_re[low_slot(2'(i), 2'(j))] = LOW_BITS'(matrix_re[gram_slot(2'(j), 2'(i))]);
+        low_im[low_slot(2'(i), 2'(j))] = LOW_BITS'(matrix_im[gram_slot(2'(j), 2'(i))]);
+      end
+    end
+    for (int j = 0; j < MAX_TARGETS; j++) begin
+      diag[j] = DIAG_BITS'(matrix_re[gram_slot(2'(j), 2'(j))]);
+      inverse[j] = DIAG_BITS'(matrix_im[gram_slot(2'(j), 2'(j))]);
+    end
+  end
+
+  // The vector starts as b, and z, y and v each replace it entry by entry.
   logic signed [VEC_BITS-1:0] vec_re [MAX_TARGETS];
   logic signed [VEC_BITS-1:0] vec_im [MAX_TARGETS];
   logic signed [ACC_BITS-1:0] acc_re;
@@ -275,46 +280,43 @@ module kivu_gram_solver
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
-      operand_a <= issue_a;
-      operand_b <= issue_b;
-      stage_first[1] <= issue_first;
-      stage_last[1] <= issue_last;
-      stage_negate[1] <= issue_negate;
-      stage_target[1] <= issue_target;
-      stage_row[1] <= row_index;
-      stage_column[1] <= column_index;
-    end
-    if (stage_valid[0]) begin
-      slice_low <= operand_a * $signed({1'b0, operand_b[8:0]});
-      slice_middle <= operand_a * $signed({1'b0, operand_b[16:9]});
-      slice_high <= operand_a * $signed(operand_b[24:17]);
-      stage_first[2] <= stage_first[1];
-      stage_last[2] <= stage_last[1];
-      stage_negate[2] <= stage_negate[1];
-      stage_target[2] <= stage_target[1];
-      stage_row[2] <= stage_row[1];
-      stage_column[2] <= stage_column[1];
-    end
-    if (stage_valid[1]) begin
-      product <= (PRODUCT_BITS'(slice_high) <<< 17)
-               + (PRODUCT_BITS'(slice_middle) <<< 9)
-               + PRODUCT_BITS'(slice_low);
-      stage_first[3] <= stage_first[2];
-      stage_last[3] <= stage_last[2];
-      stage_negate[3] <= stage_negate[2];
-      stage_target[3] <= stage_target[2];
-      stage_row[3] <= stage_row[2];
-      stage_column[3] <= stage_column[2];
-    end
-    if (stage_valid[2]) begin
-      pair <= (stage_first[3] ? PAIR_BITS'(0) : pair)
-            + (stage_negate[3] ? -PAIR_BITS'(product) : PAIR_BITS'(product));
-      stage_last[4] <= stage_last[3];
-      stage_target[4] <= stage_target[3];
-      stage_row[4] <= stage_row[3];
-      stage_column[4] <= stage_column[3];
-    end
+    operand_a <= issue_a;
+    operand_b <= issue_b;
+    stage_first[1] <= issue_first;
+    stage_last[1] <= issue_last;
+    stage_negate[1] <= issue_negate;
+    stage_target[1] <= issue_target;
+    stage_row[1] <= row_index;
+    stage_column[1] <= column_index;
+
+    slice_low <= operand_a * $signed({1'b0, operand_b[8:0]});
+    slice_middle <= operand_a * $signed({1'b0, operand_b[16:9]});
+    slice_high <= operand_a * $signed(operand_b[24:17]);
+    stage_first[2] <= stage_first[1];
+    stage_last[2] <= stage_last[1];
+    stage_negate[2] <= stage_negate[1];
+    stage_target[2] <= stage_target[1];
+    stage_row[2] <= stage_row[1];
+    stage_column[2] <= stage_column[1];
+
+    product <= (PRODUCT_BITS'(slice_high) <<< 17)
+             + (PRODUCT_BITS'(slice_middle) <<< 9)
+             + PRODUCT_BITS'(slice_low);
+    stage_first[3] <= stage_first[2];
+    stage_last[3] <= stage_last[2];
+    stage_negate[3] <= stage_negate[2];
+    stage_target[3] <= stage_target[2];
+    stage_row[3] <= stage_row[2];
+    stage_column[3] <= stage_column[2];
+
+    // The two products of a pair leave the multiplier in consecutive cycles,
+    // so pair needs no hold between them.
+    pair <= (stage_first[3] ? PAIR_BITS'(0) : pair)
+          + (stage_negate[3] ? -PAIR_BITS'(product) : PAIR_BITS'(product));
+    stage_last[4] <= stage_last[3];
+    stage_target[4] <= stage_target[3];
+    stage_row[4] <= stage_row[3];
+    stage_column[4] <= stage_column[3];
   end
 
   // rounded result of a finished pair
@@ -362,9 +364,7 @@ module kivu_gram_solver
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
-      done <= 1'b0;
     end else begin
-      done <= 1'b0;
       case (state)
         IDLE: begin
           if (start) begin
@@ -457,7 +457,6 @@ module kivu_gram_solver
         end
         FINISH: begin
           state <= IDLE;
-          done <= 1'b1;
         end
         DRAIN: begin
           // The last product is written at the end of its fourth stage, so the
@@ -550,15 +549,15 @@ module kivu_gram_solver
   always_ff @(posedge clk) begin
     case (state)
       DIAG_LOAD: begin
-        acc_re <= ACC_BITS'(gram_re[gram_slot(column_index, column_index)]);
+        acc_re <= ACC_BITS'(matrix_re[gram_slot(column_index, column_index)]);
       end
       OFF_LOAD: begin
-        acc_re <= ACC_BITS'(gram_re[gram_slot(column_index, row_index)]);
-        acc_im <= ACC_BITS'(gram_im_negated[gram_slot(column_index, row_index)]);
+        acc_re <= ACC_BITS'(matrix_re[gram_slot(column_index, row_index)]);
+        acc_im <= ACC_BITS'(matrix_im[gram_slot(column_index, row_index)]);
       end
       FORWARD_LOAD: begin
-        acc_re <= ACC_BITS'(correlate_re[row_index]);
-        acc_im <= ACC_BITS'(correlate_im[row_index]);
+        acc_re <= ACC_BITS'(vec_re[row_index]);
+        acc_im <= ACC_BITS'(vec_im[row_index]);
       end
       BACK_LOAD: begin
         acc_re <= ACC_BITS'(vec_re[row_index]);
@@ -567,11 +566,19 @@ module kivu_gram_solver
       default: begin
       end
     endcase
+    if (gram_write && gram_row <= gram_column) begin
+      matrix_re[gram_slot(gram_row, gram_column)] <= round7(gram_value[0]);
+      matrix_im[gram_slot(gram_row, gram_column)] <= -round7(gram_value[1]);
+    end
+    if (correlate_write) begin
+      vec_re[correlate_index] <= correlate_value[0];
+      vec_im[correlate_index] <= correlate_value[1];
+    end
     if (state == DIAG_END) begin
-      diag[column_index] <= diag_new;
+      matrix_re[gram_slot(column_index, column_index)] <= 26'(diag_new);
     end
     if (state == RECIPROCAL && reciprocal_done) begin
-      inverse[column_index] <= reciprocal_result;
+      matrix_im[gram_slot(column_index, column_index)] <= 26'(reciprocal_result);
     end
     if (state == FORWARD_END || state == BACK_END) begin
       vec_re[row_index] <= VEC_BITS'(saturate(49'(acc_re), VEC_BITS));
@@ -583,21 +590,21 @@ module kivu_gram_solver
         TO_ACC_IM: acc_im <= acc_im - ACC_BITS'(term);
         TO_TEMP_RE: temp_re <= TEMP_BITS'(term);
         TO_TEMP_IM: temp_im <= TEMP_BITS'(term);
-        TO_LOW_RE: low_re[low_slot(stage_row[4], stage_column[4])] <= term_low;
-        TO_LOW_IM: low_im[low_slot(stage_row[4], stage_column[4])] <= term_low;
+        TO_LOW_RE: matrix_re[gram_slot(stage_column[4], stage_row[4])] <= 26'(term_low);
+        TO_LOW_IM: matrix_im[gram_slot(stage_column[4], stage_row[4])] <= 26'(term_low);
         TO_VEC_RE: vec_re[stage_row[4]] <= term_vec;
         default: vec_im[stage_row[4]] <= term_vec;
       endcase
     end
   end
 
-  // corrections
-  always_ff @(posedge clk) begin
-    if (state == FINISH) begin
-      for (int n = 0; n < MAX_TARGETS; n++) begin
-        delta[n][0] <= n < int'(components) ? AMP_BITS'(saturate(49'(round7(vec_re[n])), AMP_BITS)) : '0;
-        delta[n][1] <= n < int'(components) ? AMP_BITS'(saturate(49'(round7(vec_im[n])), AMP_BITS)) : '0;
-      end
+  // corrections, valid while done is high
+  assign done = state == FINISH;
+
+  always_comb begin
+    for (int n = 0; n < MAX_TARGETS; n++) begin
+      delta[n][0] = AMP_BITS'(saturate(49'(round7(vec_re[n])), AMP_BITS));
+      delta[n][1] = AMP_BITS'(saturate(49'(round7(vec_im[n])), AMP_BITS));
     end
   end
 

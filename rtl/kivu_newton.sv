@@ -79,7 +79,9 @@ module kivu_newton
     return 49'(kept) + 49'(half && (sticky || kept[0]));
   endfunction
 
-  // transport
+  // Transport. Only the first stage waits for sums_valid, because the lanes'
+  // sums move on. Every later register loads each cycle from held values, and
+  // the valid flags qualify what it holds.
   logic [1:0] hop_valid;
   logic [TAG_BITS-1:0] hop_tag [2];
   logic [LANES-1:0][1:0][C_BITS-1:0] hop_c [2];
@@ -101,12 +103,10 @@ module kivu_newton
       hop_m1[0] <= sum_m1;
       hop_m2[0] <= sum_m2;
     end
-    if (hop_valid[0]) begin
-      hop_tag[1] <= hop_tag[0];
-      hop_c[1] <= hop_c[0];
-      hop_m1[1] <= hop_m1[0];
-      hop_m2[1] <= hop_m2[0];
-    end
+    hop_tag[1] <= hop_tag[0];
+    hop_c[1] <= hop_c[0];
+    hop_m1[1] <= hop_m1[0];
+    hop_m2[1] <= hop_m2[0];
   end
 
   // adder tree, two groups of up to three lanes
@@ -145,12 +145,10 @@ module kivu_newton
   end
 
   always_ff @(posedge clk) begin
-    if (hop_valid[1]) begin
-      group_tag <= hop_tag[1];
-      group_c <= group_c_next;
-      group_m1 <= group_m1_next;
-      group_m2 <= group_m2_next;
-    end
+    group_tag <= hop_tag[1];
+    group_c <= group_c_next;
+    group_m1 <= group_m1_next;
+    group_m2 <= group_m2_next;
   end
 
   // Totals. The magnitude of c is formed beside its sum from the sum minus one,
@@ -182,14 +180,12 @@ module kivu_newton
   end
 
   always_ff @(posedge clk) begin
-    if (group_valid) begin
-      sum_tag <= group_tag;
-      magnitude_or <= magnitude_next;
-      for (int p = 0; p < 2; p++) begin
-        sum_total_c[p] <= total_c_next[p];
-        sum_total_m1[p] <= group_m1[0][p] + group_m1[1][p];
-        sum_total_m2[p] <= group_m2[0][p] + group_m2[1][p];
-      end
+    sum_tag <= group_tag;
+    magnitude_or <= magnitude_next;
+    for (int p = 0; p < 2; p++) begin
+      sum_total_c[p] <= total_c_next[p];
+      sum_total_m1[p] <= group_m1[0][p] + group_m1[1][p];
+      sum_total_m2[p] <= group_m2[0][p] + group_m2[1][p];
     end
   end
 
@@ -233,13 +229,11 @@ module kivu_newton
   end
 
   always_ff @(posedge clk) begin
-    if (newton_total) begin
-      shift_index <= total_index[1:0];
-      shift <= shift_next;
-      shift_c <= sum_total_c;
-      shift_m1 <= sum_total_m1;
-      shift_m2 <= sum_total_m2;
-    end
+    shift_index <= total_index[1:0];
+    shift <= shift_next;
+    shift_c <= sum_total_c;
+    shift_m1 <= sum_total_m1;
+    shift_m2 <= sum_total_m2;
   end
 
   // normalise
@@ -258,13 +252,11 @@ module kivu_newton
   end
 
   always_ff @(posedge clk) begin
-    if (shift_valid) begin
-      norm_index <= shift_index;
-      for (int p = 0; p < 2; p++) begin
-        norm_c[p] <= NORM_C_BITS'(saturate(round_shift(M2_BITS'(shift_c[p]), shift), NORM_C_BITS));
-        norm_m1[p] <= NORM_M1_BITS'(saturate(round_shift(M2_BITS'(shift_m1[p]), shift), NORM_M1_BITS));
-        norm_m2[p] <= NORM_M2_BITS'(saturate(round_shift(shift_m2[p], shift), NORM_M2_BITS));
-      end
+    norm_index <= shift_index;
+    for (int p = 0; p < 2; p++) begin
+      norm_c[p] <= NORM_C_BITS'(saturate(round_shift(M2_BITS'(shift_c[p]), shift), NORM_C_BITS));
+      norm_m1[p] <= NORM_M1_BITS'(saturate(round_shift(M2_BITS'(shift_m1[p]), shift), NORM_M1_BITS));
+      norm_m2[p] <= NORM_M2_BITS'(saturate(round_shift(shift_m2[p], shift), NORM_M2_BITS));
     end
   end
 
@@ -284,17 +276,15 @@ module kivu_newton
   end
 
   always_ff @(posedge clk) begin
-    if (norm_valid) begin
-      part_index <= norm_index;
-      for (int p = 0; p < 2; p++) begin
-        part_num[p][0] <= norm_m1[1 - p] * $signed({1'b0, norm_c[p][7:0]});
-        part_num[p][1] <= norm_m1[1 - p] * $signed(norm_c[p][15:8]);
-        part_square[p][0] <= norm_m1[p] * $signed({1'b0, norm_m1[p][7:0]});
-        part_square[p][1] <= norm_m1[p] * $signed({1'b0, norm_m1[p][15:8]});
-        part_square[p][2] <= norm_m1[p] * $signed(norm_m1[p][23:16]);
-        part_cross[p][0] <= norm_m2[p] * $signed({1'b0, norm_c[p][7:0]});
-        part_cross[p][1] <= norm_m2[p] * $signed(norm_c[p][15:8]);
-      end
+    part_index <= norm_index;
+    for (int p = 0; p < 2; p++) begin
+      part_num[p][0] <= norm_m1[1 - p] * $signed({1'b0, norm_c[p][7:0]});
+      part_num[p][1] <= norm_m1[1 - p] * $signed(norm_c[p][15:8]);
+      part_square[p][0] <= norm_m1[p] * $signed({1'b0, norm_m1[p][7:0]});
+      part_square[p][1] <= norm_m1[p] * $signed({1'b0, norm_m1[p][15:8]});
+      part_square[p][2] <= norm_m1[p] * $signed(norm_m1[p][23:16]);
+      part_cross[p][0] <= norm_m2[p] * $signed({1'b0, norm_c[p][7:0]});
+      part_cross[p][1] <= norm_m2[p] * $signed(norm_c[p][15:8]);
     end
   end
 
@@ -314,14 +304,12 @@ module kivu_newton
   end
 
   always_ff @(posedge clk) begin
-    if (part_valid) begin
-      full_index <= part_index;
-      full_num <= (41'(part_num[0][1]) <<< 8) + 41'(part_num[0][0])
-                - (41'(part_num[1][1]) <<< 8) - 41'(part_num[1][0]);
-      for (int p = 0; p < 2; p++) begin
-        full_square[p] <= (48'(part_square[p][2]) <<< 16) + (48'(part_square[p][1]) <<< 8) + 48'(part_square[p][0]);
-        full_cross[p] <= (48'(part_cross[p][1]) <<< 8) + 48'(part_cross[p][0]);
-      end
+    full_index <= part_index;
+    full_num <= (41'(part_num[0][1]) <<< 8) + 41'(part_num[0][0])
+              - (41'(part_num[1][1]) <<< 8) - 41'(part_num[1][0]);
+    for (int p = 0; p < 2; p++) begin
+      full_square[p] <= (48'(part_square[p][2]) <<< 16) + (48'(part_square[p][1]) <<< 8) + 48'(part_square[p][0]);
+      full_cross[p] <= (48'(part_cross[p][1]) <<< 8) + 48'(part_cross[p][0]);
     end
   end
 
@@ -346,14 +334,12 @@ module kivu_newton
   end
 
   always_ff @(posedge clk) begin
-    if (full_valid) begin
-      scaled_index <= full_index;
-      scaled_negative <= full_negative;
-      scaled_num <= DIVIDEND_BITS'(full_flipped) * DIVIDEND_BITS'(K_STEP)
-                  + (full_negative ? DIVIDEND_BITS'(K_STEP) : '0);
-      scaled_den2 <= ((DEN2_BITS'(full_cross[0]) + DEN2_BITS'(full_cross[1]))
-                    - (DEN2_BITS'(full_square[0]) + DEN2_BITS'(full_square[1]))) <<< 1;
-    end
+    scaled_index <= full_index;
+    scaled_negative <= full_negative;
+    scaled_num <= DIVIDEND_BITS'(full_flipped) * DIVIDEND_BITS'(K_STEP)
+                + (full_negative ? DIVIDEND_BITS'(K_STEP) : '0);
+    scaled_den2 <= ((DEN2_BITS'(full_cross[0]) + DEN2_BITS'(full_cross[1]))
+                  - (DEN2_BITS'(full_square[0]) + DEN2_BITS'(full_square[1]))) <<< 1;
   end
 
   // divide
@@ -379,11 +365,9 @@ module kivu_newton
   );
 
   always_ff @(posedge clk) begin
-    if (scaled_valid) begin
-      side_index[0] <= scaled_index;
-      side_negative[0] <= scaled_negative;
-      side_skip[0] <= scaled_den2 <= 0;
-    end
+    side_index[0] <= scaled_index;
+    side_negative[0] <= scaled_negative;
+    side_skip[0] <= scaled_den2 <= 0;
     for (int s = 1; s < 4; s++) begin
       side_index[s] <= side_index[s - 1];
       side_negative[s] <= side_negative[s - 1];
@@ -457,14 +441,16 @@ module kivu_newton
   end
 
   always_ff @(posedge clk) begin
-    if (insert_valid) begin
-      insert_held_index <= insert_index;
-      insert_held_w <= insert_w;
-      for (int p = 0; p < 2; p++) begin
-        insert_held_x[p] <= AMP_BITS'(saturate(49'(insert_rounded[p]), AMP_BITS));
-      end
+    insert_held_index <= insert_index;
+    insert_held_w <= insert_w;
+    for (int p = 0; p < 2; p++) begin
+      insert_held_x[p] <= AMP_BITS'(saturate(49'(insert_rounded[p]), AMP_BITS));
     end
   end
+
+  // The solver's corrections go into comp_delta first, and comp_x adds them in
+  // the next cycle.
+  logic solve_apply;
 
   // component table
   always_ff @(posedge clk) begin
@@ -483,8 +469,10 @@ module kivu_newton
         end
         if (solver_done && n < int'(solve_components)) begin
           comp_delta[n] <= solver_delta[n];
+        end
+        if (solve_apply && n < int'(solve_components)) begin
           for (int p = 0; p < 2; p++) begin
-            comp_x[n][p] <= AMP_BITS'(saturate(49'($signed(comp_x[n][p])) + 49'($signed(solver_delta[n][p])), AMP_BITS));
+            comp_x[n][p] <= AMP_BITS'(saturate(49'($signed(comp_x[n][p])) + 49'($signed(comp_delta[n][p])), AMP_BITS));
           end
         end
       end
@@ -494,10 +482,12 @@ module kivu_newton
   always_ff @(posedge clk) begin
     if (rst) begin
       angle_done <= 1'b0;
+      solve_apply <= 1'b0;
       solve_done <= 1'b0;
     end else begin
       angle_done <= quotient_valid;
-      solve_done <= solver_done;
+      solve_apply <= solver_done;
+      solve_done <= solve_apply;
     end
   end
 
@@ -505,7 +495,7 @@ module kivu_newton
     if (!rst) begin
       assert (!(sums_valid && sums_tag[TAG_BITS-1:6] > KIND_REBUILD)) else $error("unknown pass kind %0d", sums_tag[TAG_BITS-1:6]);
       assert (!(insert_held && quotient_valid && insert_held_index == side_index[3])) else $error("insert meets an angle write");
-      assert (!(insert_held && solver_done)) else $error("insert meets a solve write");
+      assert (!(insert_held && (solver_done || solve_apply))) else $error("insert meets a solve write");
     end
   end
 
