@@ -146,19 +146,23 @@ module kivu_lane
   // steering streams, S2 to S6
   logic [2*STEER_BITS-1:0] atom_a_s6;
   logic [2*STEER_BITS-1:0] atom_b_s6;
+  logic [STEER_BITS:0] atom_a_sum_s6;
+  logic [STEER_BITS:0] atom_b_sum_s6;
 
   kivu_steer u_steer_a (
     .clk(clk),
     .w(w_a_s2),
     .position(position_at[2]),
-    .steer(atom_a_s6)
+    .steer(atom_a_s6),
+    .steer_sum(atom_a_sum_s6)
   );
 
   kivu_steer u_steer_b (
     .clk(clk),
     .w(w_b_s2),
     .position(position_at[2]),
-    .steer(atom_b_s6)
+    .steer(atom_b_s6),
+    .steer_sum(atom_b_sum_s6)
   );
 
   logic [2*STEER_BITS-1:0] atom_a_at [7:10];
@@ -177,11 +181,17 @@ module kivu_lane
   // amplitudes for the terms, S6
   logic [2*AMP_BITS-1:0] x_in_term;
   logic [2*AMP_BITS-1:0] x_out_term;
+  logic [AMP_BITS:0] x_in_sum;
+  logic [AMP_BITS:0] x_out_sum;
 
   always_ff @(posedge clk) begin
     if (first_at[5]) begin
       x_in_term <= x_in_pass;
       x_out_term <= x_out_pass;
+      x_in_sum <= (AMP_BITS+1)'($signed(x_in_pass[AMP_BITS-1:0]))
+                  + (AMP_BITS+1)'($signed(x_in_pass[2*AMP_BITS-1:AMP_BITS]));
+      x_out_sum <= (AMP_BITS+1)'($signed(x_out_pass[AMP_BITS-1:0]))
+                   + (AMP_BITS+1)'($signed(x_out_pass[2*AMP_BITS-1:AMP_BITS]));
     end
   end
 
@@ -194,7 +204,9 @@ module kivu_lane
   ) u_term_in (
     .clk(clk),
     .value(x_in_term),
+    .value_sum(x_in_sum),
     .steer(atom_a_s6),
+    .steer_sum(atom_a_sum_s6),
     .result(term_in)
   );
 
@@ -203,7 +215,9 @@ module kivu_lane
   ) u_term_out (
     .clk(clk),
     .value(x_out_term),
+    .value_sum(x_out_sum),
     .steer(atom_b_s6),
+    .steer_sum(atom_b_sum_s6),
     .result(term_out)
   );
 
@@ -268,7 +282,9 @@ module kivu_lane
   ) u_product (
     .clk(clk),
     .value(update_s10),
+    .value_sum('0),
     .steer(atom_a_at[10]),
+    .steer_sum('0),
     .result(product)
   );
 

@@ -9,7 +9,8 @@ module kivu_sincos
 (
   input  logic clk,
   input  logic [15:0] theta,
-  output logic [2*STEER_BITS-1:0] steer
+  output logic [2*STEER_BITS-1:0] steer,
+  output logic [STEER_BITS:0] steer_sum
 );
 
   logic [7:0] table_index;
@@ -411,6 +412,27 @@ module kivu_sincos
       2'd2: steer <= {negated_sin, negated_cos};
       default: steer <= {negated_cos, rotated_sin};
     endcase
+  end
+
+  // cos + sin for the three-multiply terms
+  // The sum is +-(C - sb) +- (S + cb) by quadrant. Each negated operand is inverted
+  // here and its +1 goes into one constant, so this is one four-operand add.
+  logic negate_cos_part;
+  logic negate_sin_part;
+  logic [STEER_BITS:0] cos_mask;
+  logic [STEER_BITS:0] sin_mask;
+
+  assign negate_cos_part = quadrant_s2[1];
+  assign negate_sin_part = quadrant_s2[1] ^ quadrant_s2[0];
+  assign cos_mask = {(STEER_BITS+1){negate_cos_part}};
+  assign sin_mask = {(STEER_BITS+1){negate_sin_part}};
+
+  always_ff @(posedge clk) begin
+    steer_sum <= ((STEER_BITS+1)'(cosine_s2) ^ cos_mask)
+                 + ((STEER_BITS+1)'(sine_beta_s2) ^ ~cos_mask)
+                 + ((STEER_BITS+1)'(sine_s2) ^ sin_mask)
+                 + ((STEER_BITS+1)'(cosine_beta_s2) ^ sin_mask)
+                 + (STEER_BITS+1)'({negate_sin_part, 1'b1});
   end
 
 endmodule

@@ -5,7 +5,8 @@ module kivu_steer
   input  logic clk,
   input  logic [FREQ_BITS-1:0] w,
   input  logic [POS_BITS-1:0] position,
-  output logic [2*STEER_BITS-1:0] steer
+  output logic [2*STEER_BITS-1:0] steer,
+  output logic [STEER_BITS:0] steer_sum
 );
 
   // phase, modulo one turn
@@ -18,7 +19,8 @@ module kivu_steer
   kivu_sincos u_sincos (
     .clk(clk),
     .theta(theta),
-    .steer(steer)
+    .steer(steer),
+    .steer_sum(steer_sum)
   );
 
 endmodule

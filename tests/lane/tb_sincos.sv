@@ -8,13 +8,16 @@ module tb_sincos;
   logic clk = 1'b0;
   logic [15:0] theta = '0;
   logic [2*STEER_BITS-1:0] steer;
+  logic [STEER_BITS:0] steer_sum;
+  logic [STEER_BITS:0] expected_sum;
 
   always #5 clk = ~clk;
 
   kivu_sincos dut (
     .clk(clk),
     .theta(theta),
-    .steer(steer)
+    .steer(steer),
+    .steer_sum(steer_sum)
   );
 
   logic [15:0] thetas [MAX_VECTORS];
@@ -54,11 +57,15 @@ module tb_sincos;
     errors = 0;
     for (int cycle = 0; cycle < count + LATENCY; cycle++) begin
       @(negedge clk);
-      if (cycle >= LATENCY && steer !== expected[cycle-LATENCY]) begin
-        errors++;
-        if (errors <= 20) begin
-          $display("  theta %h: steer %h, expected %h", thetas[cycle-LATENCY], steer,
-                   expected[cycle-LATENCY]);
+      if (cycle >= LATENCY) begin
+        expected_sum = (STEER_BITS+1)'($signed(expected[cycle-LATENCY][STEER_BITS-1:0]))
+                       + (STEER_BITS+1)'($signed(expected[cycle-LATENCY][2*STEER_BITS-1:STEER_BITS]));
+        if (steer !== expected[cycle-LATENCY] || steer_sum !== expected_sum) begin
+          errors++;
+          if (errors <= 20) begin
+            $display("  theta %h: steer %h sum %h, expected %h sum %h", thetas[cycle-LATENCY],
+                     steer, steer_sum, expected[cycle-LATENCY], expected_sum);
+          end
         end
       end
       if (cycle < count) theta = thetas[cycle];
