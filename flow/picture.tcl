@@ -1,11 +1,15 @@
-# Picture of a placed DEF: cells, macros and pins, without the power grid
+# Picture of a placed DEF: outline, macros, pins and placement density
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
 read_def $::env(DEF_FILE)
 
-save_image -width 800 \
-  -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
-  -display_option {Blockages/Routing false} \
+# At 700 pixels the cells are too small to draw one by one, so the density
+# map stands in for them and the file stays small.
+save_image -width 700 \
+  -display_option {{Nets/Power} false} \
+  -display_option {{Nets/Ground} false} \
+  -display_option {{Blockages/Routing} false} \
+  -display_option {{Misc/Instances/Pins} false} \
+  -display_option {{Heat Maps/Placement Density} true} \
   $::env(IMAGE_FILE)
