@@ -29,7 +29,7 @@ PLACE_INPUTS := $(LAYOUT_DIR)/floorplan.sha flow/scan_stitch.tcl flow/place_timi
 
 define content_hash
 	@mkdir -p $(@D)
-	@{ echo "LANES=$(LANES) DIE_UNITS=$(DIE_UNITS)"; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@{ echo "LANES=$(LANES) DIE_UNITS=$(DIE_UNITS) $(LAYOUT_TOOL)"; sha256sum $(filter-out FORCE,$^); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
