@@ -2,6 +2,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 LAYOUT_EXE := /usr/local/bin/laypnr
+LAYOUT_TOOL := $(shell $(LAYOUT_EXE) --version 2>/dev/null)
 ORFS_WORK = $(abspath $(LAYOUT_DIR))/orfs
 ORFS_RESULTS = $(ORFS_WORK)/results/asap7/kivu_doa/base
 
