@@ -1219,6 +1219,17 @@ module kivu_doa_tb;
     check_counts(4, 0);
   endtask
 
+  // design assertions wait for the resets
+  // From a random start state the design's flops hold arbitrary values until the
+  // synchronised resets act, so its assertions are held off until both reset pins
+  // have been low for four cfg_clk and eight core_clk cycles.
+  initial begin
+    $assertoff;
+    repeat (4) @(posedge cfg_clk);
+    repeat (8) @(posedge core_clk);
+    $asserton;
+  end
+
   // watchdog
   initial begin
     realtime limit_ns;
