@@ -1,6 +1,6 @@
 # Kivu-DOA: synthesis, layout through placement, and their checks
 
-LANES ?= 4
+LANES ?= 2
 NUM_CORES ?= 8
 BUILD := build
 FLOW_HOME ?= /opt/orfs/flow

@@ -13,7 +13,7 @@ import kivu_model as model
 
 COMMAND = "python3 model/gen_cases.py"
 POSITION_SEED = 7
-LANES = 4
+LANES = 2
 WORDS_PER_CASE = 1 + model.MAX_TARGETS
 BEATS = 32
 
@@ -212,7 +212,8 @@ def main():
     write(os.path.join(args.out, "cases.hex"), case_lines)
 
     header = ["localparam int CASE_COUNT = %d;" % len(names),
-              "localparam int CASE_WORDS = %d;" % WORDS_PER_CASE]
+              "localparam int CASE_WORDS = %d;" % WORDS_PER_CASE,
+              "localparam int CASE_LANES = %d;" % LANES]
     header += ["localparam int CASE_%s = %d;" % (name.upper(), n) for n, name in enumerate(names)]
     write(os.path.join(args.out, "cases.svh"), header)
 

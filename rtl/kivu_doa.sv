@@ -1,6 +1,6 @@
 // Kivu-DOA hard macro
 module kivu_doa #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic core_clk,
   input  logic cfg_clk,

@@ -698,7 +698,7 @@ module kivu_doa_tb;
     logic [31:0] newton;
     reg_read(ADDR_DET_CYCLES, cycles);
     reg_read(ADDR_NEWTON_MAX, newton);
-    if (lanes == 4 && cycles != case_cycles(number))
+    if (lanes == CASE_LANES && cycles != case_cycles(number))
       fail($sformatf("case %0d: DET_CYCLES %0d, model %0d", number, cycles, case_cycles(number)));
     if (newton > (128 + lanes - 1) / lanes + 24)
       fail($sformatf("NEWTON_MAX %0d over %0d", newton, (128 + lanes - 1) / lanes + 24));
@@ -722,7 +722,7 @@ module kivu_doa_tb;
     lanes = int'(id[7:0]);
     if (id[31:16] !== 16'h0001 || id[15:8] !== 8'h00 || lanes < 2 || lanes > 6)
       fail($sformatf("ID reads %h", id));
-    if (lanes != 4) $display("note: LANES is %0d, the model's cycle counts are for 4 and are not compared", lanes);
+    if (lanes != CASE_LANES) $display("note: LANES is %0d, the model's cycle counts are for %0d and are not compared", lanes, CASE_LANES);
   endtask
 
   task automatic startup(input int copy);
@@ -875,7 +875,7 @@ module kivu_doa_tb;
     reg_refused(1'b1, ADDR_DET_COUNT, 32'd0);
     reg_refused(1'b1, ADDR_DET_CYCLES, 32'd0);
     reg_check(ADDR_DET_COUNT, 32'd2, "DET_COUNT after a refused write");
-    if (lanes == 4) reg_check(ADDR_DET_CYCLES, case_cycles(CASE_ZERO_THRESH), "DET_CYCLES after a refused write");
+    if (lanes == CASE_LANES) reg_check(ADDR_DET_CYCLES, case_cycles(CASE_ZERO_THRESH), "DET_CYCLES after a refused write");
   endtask
 
   // Core reset alone during a Newton pass, a coarse pass and the first result word, each time
@@ -1148,12 +1148,13 @@ module kivu_doa_tb;
     apply_settings(CASE_ZERO_THRESH);
     slot_percent = 100;
     for (sent = 0; sent < 8; sent++) send_case(CASE_ZERO_THRESH);
+    // A header-only detection takes about 4,400 / LANES cycles.
     for (; sent < 14; sent++) begin
-      repeat (1100) @(posedge core_clk);
+      repeat (4400 / lanes + 100) @(posedge core_clk);
       send_case(CASE_ZERO_THRESH);
     end
     wait_sent();
-    repeat (3000) @(posedge core_clk);
+    repeat (3 * (4400 / lanes + 100)) @(posedge core_clk);
     reg_read(ADDR_STATUS, status);
     $display("chain blocked: STATUS %h, %0d words waiting", status, expect_words.size());
     if (status[10:8] != 3'd7) fail($sformatf("STATUS %h, expected seven results queued", status));

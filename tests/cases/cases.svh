@@ -1,6 +1,7 @@
 // python3 model/gen_cases.py
 localparam int CASE_COUNT = 20;
 localparam int CASE_WORDS = 5;
+localparam int CASE_LANES = 2;
 localparam int CASE_MIDWAY = 0;
 localparam int CASE_WRAP_PLUS = 1;
 localparam int CASE_WRAP_MINUS = 2;

@@ -158,3 +158,13 @@ def test_cases_current(tmp_path):
     names = sorted(os.listdir(tmp_path))
     match, mismatch, errors = filecmp.cmpfiles(committed, tmp_path, names, shallow=False)
     assert mismatch == [] and errors == [], (mismatch, errors)
+
+
+@pytest.mark.xfail(strict=True, reason="at the chosen LANES = 2 a four-target detection takes about 16,100 cycles, over the 12,000 target; LANES follows the size rule")
+@pytest.mark.parametrize("index", range(6))
+def test_four_target_cycles_chosen_lanes(index):
+    name = "workload_%d" % index
+    found, _, solver = gen_cases.solve(SCENES[name], TABLE, lanes=gen_cases.LANES)
+    print("%s: %d cycles at LANES=%d, Newton update %d cycles" % (name, solver.cycles, gen_cases.LANES, solver.newton_max))
+    assert solver.newton_max - 128 // gen_cases.LANES <= 24
+    assert solver.cycles <= 12000
