@@ -1,6 +1,6 @@
 # Synthesis and equivalence of kivu_doa, with gatesyn and eqcheck
 
-LANES ?= 4
+LANES ?= 2
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 
