@@ -65,4 +65,37 @@ check-floorplan-mutants: $(LAYOUT_DIR)/place.def
 early: $(LAYOUT_DIR)/place.def
 	signoff run signoff/kivu_doa.toml --early $< --out $(BUILD)/signoff_early
 
+# placed netlist, for the equivalence check
+PLACED_NETLIST := $(LAYOUT_DIR)/place.v
+
+$(PLACED_NETLIST): $(LAYOUT_DIR)/place.def flow/write_netlist.tcl
+	LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=$< NETLIST_FILE=$@ \
+	  openroad -exit -no_init -no_splash flow/write_netlist.tcl > $(LAYOUT_DIR)/write_netlist.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_DIR)/write_netlist.log; exit 1; }
+
+.PHONY: eqcheck-placed
+eqcheck-placed: $(PLACED_NETLIST)
+	$(MAKE) eqcheck NETLIST=$(PLACED_NETLIST) EQCHECK_HINTS=$(BUILD)/synth/stages
+
+# continuous integration
+# Checks that need no layout come first, so that a fault there ends the run early.
+.PHONY: ci test-model test-units test-bench signoff-bench
+ci: test-model test-units test-bench signoff-bench synth place check-floorplan \
+  check-floorplan-mutants early eqcheck eqcheck-placed
+
+test-model:
+	$(PYTHON) -m pytest -q tests/model
+
+test-units:
+	bash tests/lane/run.sh
+	bash tests/newton/run.sh
+	bash tests/engine/run.sh
+	bash tests/periphery/run.sh
+
+test-bench:
+	bash tests/tb/run.sh
+
+signoff-bench:
+	signoff run signoff/kivu_doa.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
+
 FORCE:

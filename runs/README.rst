@@ -1,0 +1,42 @@
+Runs
+====
+
+One row for each run that decided something. Slack is setup at SS, hold as
+estimated at that stage; a dash is a figure the stage does not give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - lanes
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - die (um)
+   * - ``trial-l4``
+     - bdebe94
+     - 4
+     - placement
+     - -82.3
+     - -64.7
+     - -10.4
+     - -
+     - -
+     - 175,949
+     - 184.9 x 258.8
+   * - ``trial-l2``
+     - 4fed0d9
+     - 2
+     - placement
+     - -105.6
+     - -31.8
+     - -10.5
+     - -
+     - -
+     - 104,739
+     - 143.4 x 200.8
