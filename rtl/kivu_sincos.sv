@@ -354,27 +354,91 @@ module kivu_sincos
   end
   // end generated tables
 
+  // fine step recoding
+  // beta is recoded into radix-4 digits here, a cycle ahead of its products, and each
+  // product gets its own copy of the digit selects to keep their fan-out low. The
+  // rounding constant 2^19 and the +1 of every negative digit form one constant row.
+  localparam int DIGITS = 7;
+  localparam int ROW_BITS = 28;
+
+  logic [DIGITS-1:0] digit_one;
+  logic [DIGITS-1:0] digit_two;
+  logic [DIGITS-1:0] digit_negative;
+  logic [ROW_BITS-1:0] digit_constant;
+  logic [14:0] beta_bits;
+
+  assign beta_bits = {1'b0, beta, 1'b0};
+
+  always_comb begin
+    digit_constant = ROW_BITS'(1 << 19);
+    for (int k = 0; k < DIGITS; k++) begin
+      digit_one[k] = beta_bits[2*k+1] ^ beta_bits[2*k];
+      digit_two[k] = (beta_bits[2*k+2] & ~beta_bits[2*k+1] & ~beta_bits[2*k])
+                     | (~beta_bits[2*k+2] & beta_bits[2*k+1] & beta_bits[2*k]);
+      digit_negative[k] = beta_bits[2*k+2];
+      digit_constant = digit_constant + (ROW_BITS'(digit_negative[k]) << (2 * k));
+    end
+  end
+
   // table stage
   logic [14:0] sine_s1;
   logic [14:0] cosine_s1;
-  logic [12:0] beta_s1;
   logic [1:0] quadrant_s1;
+  logic [DIGITS-1:0] sine_one;
+  logic [DIGITS-1:0] sine_two;
+  logic [DIGITS-1:0] sine_negative;
+  logic [DIGITS-1:0] cosine_one;
+  logic [DIGITS-1:0] cosine_two;
+  logic [DIGITS-1:0] cosine_negative;
+  logic [ROW_BITS-1:0] constant_s1;
 
   always_ff @(posedge clk) begin
     sine_s1 <= table_sine;
     cosine_s1 <= table_cosine;
-    beta_s1 <= beta;
     quadrant_s1 <= theta[15:14];
+    sine_one <= digit_one;
+    sine_two <= digit_two;
+    sine_negative <= digit_negative;
+    cosine_one <= digit_one;
+    cosine_two <= digit_two;
+    cosine_negative <= digit_negative;
+    constant_s1 <= digit_constant;
   end
 
   // fine rotation products
   // No table entry times a fine step lands exactly halfway (model/gen_sincos.py
-  // checks this), so rounding half up by adding 2^19 equals rounding to nearest even.
+  // checks this), so rounding half up equals rounding to nearest even.
+  logic [ROW_BITS-1:0] sine_row [DIGITS];
+  logic [ROW_BITS-1:0] cosine_row [DIGITS];
+  logic [ROW_BITS-1:0] sine_product;
+  logic [ROW_BITS-1:0] cosine_product;
+
+  always_comb begin
+    sine_product = constant_s1;
+    cosine_product = constant_s1;
+    for (int k = 0; k < DIGITS; k++) begin
+      sine_row[k] = '0;
+      if (sine_one[k]) begin
+        sine_row[k] = ROW_BITS'(sine_s1);
+      end else if (sine_two[k]) begin
+        sine_row[k] = ROW_BITS'(sine_s1) << 1;
+      end
+      cosine_row[k] = '0;
+      if (cosine_one[k]) begin
+        cosine_row[k] = ROW_BITS'(cosine_s1);
+      end else if (cosine_two[k]) begin
+        cosine_row[k] = ROW_BITS'(cosine_s1) << 1;
+      end
+      sine_product = sine_product + ((sine_row[k] ^ {ROW_BITS{sine_negative[k]}}) << (2 * k));
+      cosine_product = cosine_product + ((cosine_row[k] ^ {ROW_BITS{cosine_negative[k]}}) << (2 * k));
+    end
+  end
+
   logic [7:0] sine_beta;
   logic [7:0] cosine_beta;
 
-  assign sine_beta = 8'((sine_s1 * beta_s1 + 28'd524288) >> 20);
-  assign cosine_beta = 8'((cosine_s1 * beta_s1 + 28'd524288) >> 20);
+  assign sine_beta = sine_product[27:20];
+  assign cosine_beta = cosine_product[27:20];
 
   logic [7:0] sine_beta_s2;
   logic [7:0] cosine_beta_s2;
