@@ -56,10 +56,26 @@ foreach inst $buffers {
   set buffer_y [expr {$buffer_y + $buffer_height + 2 * $halo_y}]
 }
 
+# lane count
+# The netlist tells how many lanes it has, by the lane instances in its paths.
+set lane_numbers [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {g_lane\\?\[([0-9]+)\\?\]} [$inst getName] -> lane]} {
+    dict set lane_numbers $lane 1
+  }
+}
+set lanes [dict size $lane_numbers]
+if {$lanes < 2} {
+  utl::error FLW 914 "floorplan.tcl: found $lanes lanes in the netlist"
+}
+
 # residual banks
-# Lane l owns banks l and l + 4. Each lane's pair stands back to back with
-# its neighbour's on the vertical centre line, pins facing the lane's own
-# quadrant, an eighth of the die height away from the middle band's centre.
+# Bank b belongs to lane b mod LANES. The first half of the lanes sits north
+# of the middle band and the rest south (lanes 0 and 1 north at four lanes,
+# lane 0 north at two). A row's banks stand in two columns back to back on
+# the vertical centre line, taken in bank order west, east, west, east from
+# the band outwards, with pins facing the lane logic on either side. The
+# columns start an eighth of the die height from the middle.
 set banks [macros_of fakeram_32x46]
 if {[llength $banks] != 8} {
   utl::error FLW 912 "floorplan.tcl: [llength $banks] residual bank macros, expected 8"
@@ -68,26 +84,37 @@ lassign [macro_size [lindex $banks 0]] bank_width bank_height
 set centre_x [expr {$die_width / 2}]
 set band_half [expr {$die_height / 8}]
 set stack_pitch [expr {$bank_height + 2 * $halo_y}]
+set north_lanes [expr {($lanes + 1) / 2}]
 
+set rows [dict create north {} south {}]
 foreach inst $banks {
   if {![regexp {bank[^0-9]*([0-9]+)} [$inst getName] -> bank]} {
     utl::error FLW 913 "floorplan.tcl: no bank number in [$inst getName]"
   }
-  set quadrant [expr {$bank % 4}]
-  set level [expr {$bank / 4}]
-  if {$quadrant % 2 == 0} {
-    set x [expr {$centre_x - $halo_x - $bank_width}]
-    set orientation R0
-  } else {
-    set x [expr {$centre_x + $halo_x}]
-    set orientation MY
+  set row [expr {$bank % $lanes < $north_lanes ? "north" : "south"}]
+  dict lappend rows $row [list $bank $inst]
+}
+
+dict for {row members} $rows {
+  set slot 0
+  foreach entry [lsort -integer -index 0 $members] {
+    set inst [lindex $entry 1]
+    set level [expr {$slot / 2}]
+    if {$slot % 2 == 0} {
+      set x [expr {$centre_x - $halo_x - $bank_width}]
+      set orientation R0
+    } else {
+      set x [expr {$centre_x + $halo_x}]
+      set orientation MY
+    }
+    if {$row == "north"} {
+      set y [expr {$die_height / 2 + $band_half + $level * $stack_pitch}]
+    } else {
+      set y [expr {$die_height / 2 - $band_half - $bank_height - $level * $stack_pitch}]
+    }
+    put_macro $inst $x $y $orientation
+    incr slot
   }
-  if {$quadrant < 2} {
-    set y [expr {$die_height / 2 + $band_half + $level * $stack_pitch}]
-  } else {
-    set y [expr {$die_height / 2 - $band_half - $bank_height - $level * $stack_pitch}]
-  }
-  put_macro $inst $x $y $orientation
 }
 
 # halos
