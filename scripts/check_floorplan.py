@@ -580,14 +580,23 @@ def check_pins(layout, settings, report):
                   f"{len(west)} west, {len(east)} east, {len(north)} north pins{band}")
 
 
+def lane_count(layout):
+    lanes = {match.group(1) for name in layout.components
+             for match in [re.search(r"g_lane\[([0-9]+)\]", name)] if match}
+    if len(lanes) < 2:
+        raise CheckError(f"found {len(lanes)} lanes in the component names")
+    return len(lanes)
+
+
 def check_macros(layout, masters, report):
-    dbu = layout.dbu
     x0, y0, x1, y1 = layout.die
     centre_x = (x0 + x1) / 2
     centre_y = (y0 + y1) / 2
+    lanes = lane_count(layout)
+    north_lanes = (lanes + 1) // 2
     problems = []
     buffers = 0
-    banks = 0
+    banks = {}
     for name, master, x, y, orient in macros_in(layout, masters):
         rect = macro_rect(layout, master, x, y, orient)
         middle_x = (rect[0] + rect[2]) / 2
@@ -600,26 +609,35 @@ def check_macros(layout, masters, report):
             if middle_x > centre_x or abs(middle_y - centre_y) > (y1 - y0) / 4:
                 problems.append(f"detection buffer {name} is not in the west of the middle band")
         elif master.name == "fakeram_32x46":
-            banks += 1
             match = re.search(r"bank[^0-9]*([0-9]+)", name)
             if not match:
                 problems.append(f"{name} carries no bank number")
                 continue
-            quadrant = int(match.group(1)) % 4
-            west_half = quadrant % 2 == 0
-            north_half = quadrant < 2
-            if (middle_x < centre_x) != west_half or (middle_y > centre_y) != north_half:
-                problems.append(f"bank {name} is outside the quadrant of lane {quadrant}")
-            if abs(middle_x - centre_x) > min(middle_x - x0, x1 - middle_x):
-                problems.append(f"bank {name} is not on the side of its quadrant facing the centre")
-            wanted = "west" if west_half else "east"
-            if side != wanted:
-                problems.append(f"bank {name} has its pins on the {side}, not the {wanted}")
+            banks[int(match.group(1))] = (name, middle_x, middle_y, side)
         else:
             problems.append(f"unexpected macro {name} ({master.name})")
-    if (buffers, banks) != (2, 8):
-        problems.append(f"{buffers} detection buffer and {banks} bank macros, expected 2 and 8")
-    report.result("macros", problems, f"{buffers} detection buffer and {banks} bank macros")
+    if (buffers, len(banks)) != (2, 8):
+        problems.append(f"{buffers} detection buffer and {len(banks)} bank macros, expected 2 and 8")
+
+    # Each row of lanes has its banks in two columns on the centre line,
+    # taken in bank order west, east, west, east.
+    for north in (True, False):
+        row = sorted(bank for bank in banks if (bank % lanes < north_lanes) == north)
+        for slot, bank in enumerate(row):
+            name, middle_x, middle_y, side = banks[bank]
+            lane = bank % lanes
+            west = slot % 2 == 0
+            if (middle_y > centre_y) != north:
+                problems.append(f"bank {name} of lane {lane} is on the wrong side of the middle band")
+            if (middle_x < centre_x) != west:
+                problems.append(f"bank {name} is in the wrong column")
+            if abs(middle_x - centre_x) > min(middle_x - x0, x1 - middle_x):
+                problems.append(f"bank {name} is not on the side of its lane facing the centre")
+            wanted = "west" if west else "east"
+            if side != wanted:
+                problems.append(f"bank {name} has its pins on the {side}, not the {wanted}")
+    report.result("macros", problems,
+                  f"{buffers} detection buffer and {len(banks)} bank macros, {lanes} lanes")
 
 
 class Netlist:
