@@ -65,18 +65,45 @@ module kivu_newton
     return value;
   endfunction
 
-  // Rounds value / 2^shift to nearest even: the kept part goes up by one when
-  // the dropped part is over one half, or exactly one half with an odd kept part.
-  function automatic logic signed [48:0] round_shift(input logic signed [M2_BITS-1:0] value, input logic [4:0] shift);
+  // First half of the normalising shift, by a multiple of four. The bit just
+  // below the cut (guard) and the OR of the bits under it (sticky) travel along,
+  // so the fine shift can still round to nearest even.
+  function automatic logic [M2_BITS+1:0] coarse_shift(input logic signed [M2_BITS-1:0] value, input logic [2:0] coarse);
+    logic [M2_BITS+1:0] result;
+    logic [M2_BITS-1:0] below;
+    result = {value, 2'b00};
+    for (int k = 1; k <= 4; k++) begin
+      below = value & ((M2_BITS'(1) << (4 * k - 1)) - M2_BITS'(1));
+      if (coarse == 3'(k)) begin
+        result = {M2_BITS'(value >>> (4 * k)), value[4 * k - 1], |below};
+      end
+    end
+    return result;
+  endfunction
+
+  // Second half: the fine shift of 0 to 3, rounding to nearest even and
+  // saturation to bits. Only the low bits are incremented, because a value in
+  // range that would round past the top is the saturated value already.
+  function automatic logic [NORM_M2_BITS-1:0] fine_shift(input logic [M2_BITS+1:0] coarse, input logic [1:0] fine, input int bits);
+    logic signed [M2_BITS:0] extended;
     logic signed [M2_BITS-1:0] kept;
-    logic [M2_BITS-1:0] half_bit;
-    logic half;
-    logic sticky;
-    kept = value >>> shift;
-    half_bit = shift == 5'd0 ? '0 : M2_BITS'(1) << (shift - 5'd1);
-    half = |(value & half_bit);
-    sticky = |(value & (half_bit - M2_BITS'(1)));
-    return 49'(kept) + 49'(half && (sticky || kept[0]));
+    logic signed [M2_BITS-1:0] top;
+    logic signed [M2_BITS-1:0] high;
+    logic [M2_BITS:0] below;
+    logic up;
+    extended = coarse[M2_BITS+1:1];
+    kept = M2_BITS'(extended >>> (3'(fine) + 3'd1));
+    below = extended & ((M2_BITS+1)'(1) << fine) - (M2_BITS+1)'(1);
+    up = extended[fine] && (coarse[0] || |below || kept[0]);
+    top = kept >>> (bits - 1);
+    high = (M2_BITS'(1) << (bits - 1)) - M2_BITS'(1);
+    if (top != '0 && top != '1) begin
+      return kept[M2_BITS-1] ? NORM_M2_BITS'(~high) : NORM_M2_BITS'(high);
+    end
+    if (kept == high) begin
+      return NORM_M2_BITS'(kept);
+    end
+    return NORM_M2_BITS'(kept + M2_BITS'(up));
   endfunction
 
   // Transport. Only the first stage waits for sums_valid, because the lanes'
@@ -199,15 +226,17 @@ module kivu_newton
   assign total_kind = sum_tag[TAG_BITS-1:6];
   assign total_index = sum_tag[3:0];
 
-  // Newton step: shared shift
+  // Newton step: coarse shift
   logic newton_total;
   logic [4:0] shift_next;
   logic shift_valid;
   logic [1:0] shift_index;
-  logic [4:0] shift;
-  logic signed [C_BITS-1:0] shift_c [2];
-  logic signed [M1_BITS-1:0] shift_m1 [2];
-  logic signed [M2_BITS-1:0] shift_m2 [2];
+  logic [1:0] fine_c;
+  logic [1:0] fine_m1;
+  logic [1:0] fine_m2;
+  logic [C_BITS+1:0] coarse_c [2];
+  logic [M1_BITS+1:0] coarse_m1 [2];
+  logic [M2_BITS+1:0] coarse_m2 [2];
 
   assign newton_total = total_valid && total_kind == KIND_NEWTON;
 
@@ -228,12 +257,17 @@ module kivu_newton
     end
   end
 
+  // The fine shift is registered once per operand to keep its fan-out low.
   always_ff @(posedge clk) begin
     shift_index <= total_index[1:0];
-    shift <= shift_next;
-    shift_c <= sum_total_c;
-    shift_m1 <= sum_total_m1;
-    shift_m2 <= sum_total_m2;
+    fine_c <= shift_next[1:0];
+    fine_m1 <= shift_next[1:0];
+    fine_m2 <= shift_next[1:0];
+    for (int p = 0; p < 2; p++) begin
+      coarse_c[p] <= (C_BITS+2)'(coarse_shift(M2_BITS'(sum_total_c[p]), shift_next[4:2]));
+      coarse_m1[p] <= (M1_BITS+2)'(coarse_shift(M2_BITS'(sum_total_m1[p]), shift_next[4:2]));
+      coarse_m2[p] <= coarse_shift(sum_total_m2[p], shift_next[4:2]);
+    end
   end
 
   // normalise
@@ -254,9 +288,9 @@ module kivu_newton
   always_ff @(posedge clk) begin
     norm_index <= shift_index;
     for (int p = 0; p < 2; p++) begin
-      norm_c[p] <= NORM_C_BITS'(saturate(round_shift(M2_BITS'(shift_c[p]), shift), NORM_C_BITS));
-      norm_m1[p] <= NORM_M1_BITS'(saturate(round_shift(M2_BITS'(shift_m1[p]), shift), NORM_M1_BITS));
-      norm_m2[p] <= NORM_M2_BITS'(saturate(round_shift(shift_m2[p], shift), NORM_M2_BITS));
+      norm_c[p] <= NORM_C_BITS'(fine_shift({{(M2_BITS-C_BITS){coarse_c[p][C_BITS+1]}}, coarse_c[p]}, fine_c, NORM_C_BITS));
+      norm_m1[p] <= NORM_M1_BITS'(fine_shift({{(M2_BITS-M1_BITS){coarse_m1[p][M1_BITS+1]}}, coarse_m1[p]}, fine_m1, NORM_M1_BITS));
+      norm_m2[p] <= NORM_M2_BITS'(fine_shift(coarse_m2[p], fine_m2, NORM_M2_BITS));
     end
   end
 
