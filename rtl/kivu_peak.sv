@@ -57,21 +57,25 @@ module kivu_peak
     end
   end
 
-  // power: rounding, partial squares, sum
+  // Power: rounding, partial squares, sum. Each rounded part is split into a
+  // signed high half and an unsigned low half of 13 and 12 bits, and its square
+  // is high^2 2^24 + high low 2^13 + low^2.
   logic signed [ROUNDED_BITS-1:0] rounded [2];
-  logic signed [37:0] square_low [2];
-  logic signed [37:0] square_high [2];
+  logic [23:0] square_low [2];
+  logic signed [24:0] square_cross [2];
+  logic signed [25:0] square_high [2];
   logic [POWER_WIDTH-1:0] power;
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       rounded[p] <= ROUNDED_BITS'($signed(total_c[p]) >>> 8)
                   + ROUNDED_BITS'(total_c[p][7] && (|total_c[p][6:0] || total_c[p][8]));
-      square_low[p] <= rounded[p] * $signed({1'b0, rounded[p][11:0]});
-      square_high[p] <= rounded[p] * $signed(rounded[p][24:12]);
+      square_low[p] <= rounded[p][11:0] * rounded[p][11:0];
+      square_cross[p] <= $signed(rounded[p][24:12]) * $signed({1'b0, rounded[p][11:0]});
+      square_high[p] <= $signed(rounded[p][24:12]) * $signed(rounded[p][24:12]);
     end
-    power <= POWER_WIDTH'((49'(square_high[0]) <<< 12) + 49'(square_low[0])
-                        + (49'(square_high[1]) <<< 12) + 49'(square_low[1]));
+    power <= POWER_WIDTH'((49'(square_high[0]) <<< 24) + (49'(square_cross[0]) <<< 13) + 49'(square_low[0])
+                        + (49'(square_high[1]) <<< 24) + (49'(square_cross[1]) <<< 13) + 49'(square_low[1]));
   end
 
   // best of the run
