@@ -452,19 +452,11 @@ module kivu_newton
     end
   end
 
-  // insert, rounded in the cycle after the request
+  // insert, rounded by 7 bits in the cycle after the request
   logic insert_held;
   logic [1:0] insert_held_index;
   logic [FREQ_BITS-1:0] insert_held_w;
   logic [1:0][AMP_BITS-1:0] insert_held_x;
-  logic signed [25:0] insert_rounded [2];
-
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      insert_rounded[p] = 26'($signed(insert_c[p]) >>> 7)
-                        + 26'(insert_c[p][6] && (|insert_c[p][5:0] || insert_c[p][7]));
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -478,7 +470,7 @@ module kivu_newton
     insert_held_index <= insert_index;
     insert_held_w <= insert_w;
     for (int p = 0; p < 2; p++) begin
-      insert_held_x[p] <= AMP_BITS'(saturate(49'(insert_rounded[p]), AMP_BITS));
+      insert_held_x[p] <= AMP_BITS'(fine_shift(coarse_shift(M2_BITS'($signed(insert_c[p])), 3'd1), 2'd3, AMP_BITS));
     end
   end
 
