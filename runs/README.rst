@@ -40,3 +40,14 @@ estimated at that stage; a dash is a figure the stage does not give.
      - -
      - 104,739
      - 143.4 x 200.8
+   * - ``place-l2``
+     - a45bf41
+     - 2
+     - placement
+     - -62.8
+     - -1.25
+     - -10.4
+     - -
+     - -
+     - 106,679
+     - 143.4 x 200.8
