@@ -41,8 +41,8 @@ proc macro_size {inst} {
 
 # detection buffer
 # Both halves stand in one column next to the west port registers, pins to
-# the east. The column west of them is 11 width units of 1.728 um wide, so
-# its rows stay longer than the 14 um that a row needs for its taps.
+# the east, 11 width units (19.008 um) from the west edge. The rows west of
+# them then stay longer than the 14 um that a row needs for its taps.
 set buffers [macros_of fakeram_256x64]
 if {[llength $buffers] != 2} {
   utl::error FLW 911 "floorplan.tcl: [llength $buffers] detection buffer macros, expected 2"

@@ -224,7 +224,7 @@ dict for {chain members} $chains {
     }
   }
 
-  # The RTL ties scan_out low; the chain's last flop drives it through a buffer.
+  # The RTL ties scan_out low. The chain's last flop drives it through a buffer instead.
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set out_net [$scan_out getNet]
   foreach iterm [$out_net getITerms] {
