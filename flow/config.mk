@@ -26,9 +26,10 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*
 # The width is a whole number of 1.728 um units (32 sites, 27 M7 tracks), and
 # the height is 1.4 times the width. A 2.16 um margin puts rows, sites and M4
 # tracks on one grid with the die's lower left corner. The first estimate was
-# 73 units. At two lanes the synthesized netlist needs 83 (143.4 by 200.8 um)
-# for about 63% utilisation after placement; four lanes needed 107.
-DIE_UNITS ?= 83
+# 73 units. At two lanes the placed area of about 17,600 um2 wants 86 units
+# (148.6 by 208.0 um) for about 60% utilisation after placement, which leaves
+# room for the clock tree and hold buffers; four lanes needed 107.
+DIE_UNITS ?= 86
 DIE_WIDTH := $(shell awk 'BEGIN { printf "%.3f", $(DIE_UNITS) * 1.728 }')
 DIE_HEIGHT := $(shell awk 'BEGIN { printf "%.3f", $(DIE_UNITS) * 1.728 * 1.4 }')
 CORE_RIGHT := $(shell awk 'BEGIN { printf "%.3f", $(DIE_WIDTH) - 2.16 }')
