@@ -32,7 +32,9 @@ $(LAYOUT_DIR)/floorplan.def: $(LAYOUT_DIR)/floorplan.sha
 $(LAYOUT_DIR)/place.def: $(LAYOUT_DIR)/place.sha $(LAYOUT_DIR)/floorplan.def
 	rm -f $(ORFS_RESULTS)/3_*
 	$(ORFS_MAKE) -o $(ORFS_RESULTS)/2_floorplan.odb -o $(ORFS_RESULTS)/2_floorplan.sdc place
-	$(ORFS_MAKE) 3_place.odb.def
+	$(ORFS_MAKE) -o $(ORFS_RESULTS)/3_5_place_dp.odb -o $(ORFS_RESULTS)/3_place.sdc place_repair_timing
+	cp $(ORFS_RESULTS)/3_6_place_repair_timing.odb $(ORFS_RESULTS)/3_place.odb
+	$(ORFS_MAKE) -o $(ORFS_RESULTS)/3_place.odb 3_place.odb.def
 	$(ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/place_timing.tcl) RUN_LOG_NAME_STEM=3_place_timing \
 	  PLACE_TIMING_REPORT=$(abspath $(LAYOUT_DIR))/place_timing.rpt
 	cp $(ORFS_RESULTS)/3_place.odb.def $@
