@@ -51,3 +51,14 @@ estimated at that stage; a dash is a figure the stage does not give.
      - -
      - 106,679
      - 143.4 x 200.8
+   * - ``place-l2-repair``
+     - 4dc0d0c (RTL a45bf41)
+     - 2
+     - placement, repaired
+     - +16.5
+     - 0
+     - +18.1
+     - -
+     - -
+     - 105,860
+     - 148.6 x 208.1
