@@ -280,6 +280,25 @@ The model counts the cycles of every pass, and its count equals the RTL's
 
 Two lanes miss the throughput target, and three pass it with little margin.
 
+Size
+~~~~
+
+``LANES`` is set to the value whose placed cell count comes nearest the
+planned 86,000. Synthesis at the slow corner gives about 22,200 cells a lane
+and about 54,800 for the rest of the design, and placement adds about 5%
+(1.047 to 1.058 in the trials), so two lanes place about 106,000 cells, three
+about 128,500 and four about 152,000. The lane count is therefore two, and a
+four-target detection takes 16,135 cycles, which misses the 12,000-cycle
+target. The lanes and the Newton unit are 1.4 and 3.7 times their first
+estimates (16,000 and 10,000 cells), mostly in multiplier slices and in the
+registers that the stage budget at 694 ps needs, and their area work goes on.
+
+At two lanes the placed cells and macros take about 17,200 um2. At 60%
+placement utilisation that is a core of about 28,700 um2, which the 1.4 aspect
+ratio and the 1.728 um width unit round to 86 units (148.608 by 208.051 um).
+Placement then lands at 58.5%, which leaves room for the clock tree and the
+hold buffers before the routed layout's 62%.
+
 Newton loop
 ~~~~~~~~~~~
 
