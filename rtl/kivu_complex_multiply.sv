@@ -1,10 +1,10 @@
 // Complex product of a 23-bit value and a steering value, rounded by 14 bits.
 // CONJUGATE = 0 forms value * steer (the model's term) with three multiplies, from the
-// operand sums that the caller registers beside the operands. CONJUGATE = 1 forms
-// conj(steer) * value (the model's product) with four. Every multiply is cut into two
-// slices by the low and high byte of the steering operand, so the first cycle holds a
-// 24 x 9 product at most. The second cycle adds the slices, and the rounded result is
-// ready in the third cycle for the caller to register.
+// operand sums that the caller registers beside the operands, each cut into two 24 x 9
+// slices by the low and high byte of the steering operand. CONJUGATE = 1 forms
+// conj(steer) * value (the model's product) from radix-4 digits of steer_next, the
+// steering value one cycle ahead, and ignores steer. The second cycle adds the slices,
+// and the rounded result is ready in the third cycle for the caller to register.
 module kivu_complex_multiply
   import kivu_pkg::*;
 #(
@@ -15,6 +15,7 @@ module kivu_complex_multiply
   input  logic [RES_BITS:0] value_sum,
   input  logic [2*STEER_BITS-1:0] steer,
   input  logic [STEER_BITS:0] steer_sum,
+  input  logic [2*STEER_BITS-1:0] steer_next,
   output logic [2*PROD_BITS-1:0] result
 );
 
@@ -40,8 +41,14 @@ module kivu_complex_multiply
   logic signed [FULL_BITS-1:0] full_next [2];
 
   if (CONJUGATE) begin : g_conjugate
-    localparam int LOW_BITS = RES_BITS + SLICE + 1;
-    localparam int HIGH_BITS = RES_BITS + STEER_BITS - SLICE;
+    // The steering value is recoded into radix-4 digits a cycle early from steer_next.
+    // Digits 0 to 3 make the low slice and digits 4 to 7 the high slice, and the two add
+    // up to the value exactly. Each part sums one slice of both its products in the
+    // first cycle. The +1 of every negative digit and the rounding constant form one
+    // constant row per slice.
+    localparam int DIGITS = STEER_BITS / 2;
+    localparam int SLICE_DIGITS = DIGITS / 2;
+    localparam int ROW_BITS = 32;
 
     logic signed [RES_BITS-1:0] value_part [2];
 
@@ -51,25 +58,114 @@ module kivu_complex_multiply
       end
     end
 
-    // slice products, [value part][steer part]
-    logic signed [LOW_BITS-1:0] low [2][2];
-    logic signed [HIGH_BITS-1:0] high [2][2];
+    // steering digits, [steer part]
+    logic [STEER_BITS:0] steer_bits [2];
+    logic [DIGITS-1:0] digit_one [2];
+    logic [DIGITS-1:0] digit_two [2];
+    logic [DIGITS-1:0] digit_negative [2];
 
-    always_ff @(posedge clk) begin
-      for (int v = 0; v < 2; v++) begin
-        for (int s = 0; s < 2; s++) begin
-          low[v][s] <= value_part[v] * steer_low[s];
-          high[v][s] <= value_part[v] * steer_high[s];
+    always_comb begin
+      for (int s = 0; s < 2; s++) begin
+        steer_bits[s] = {steer_next[s*STEER_BITS +: STEER_BITS], 1'b0};
+        for (int k = 0; k < DIGITS; k++) begin
+          digit_one[s][k] = steer_bits[s][2*k+1] ^ steer_bits[s][2*k];
+          digit_two[s][k] = (steer_bits[s][2*k+2] & ~steer_bits[s][2*k+1] & ~steer_bits[s][2*k])
+                            | (~steer_bits[s][2*k+2] & steer_bits[s][2*k+1] & steer_bits[s][2*k]);
+          digit_negative[s][k] = steer_bits[s][2*k+2];
         end
       end
     end
 
-    // re = a0 u0 + a1 u1, im = a0 u1 - a1 u0
+    // selects and constants, [result part][product]
+    // re = a0 u0 + a1 u1 and im = a0 u1 - a1 u0, so the second product of the
+    // imaginary part takes the digits of a1 negated.
+    logic [DIGITS-1:0] select_one [2][2];
+    logic [DIGITS-1:0] select_two [2][2];
+    logic [DIGITS-1:0] select_negative [2][2];
+    logic [DIGITS-1:0] next_negative [2][2];
+    logic [ROW_BITS-1:0] next_low_constant [2];
+    logic [ROW_BITS-1:0] next_high_constant [2];
+    logic [ROW_BITS-1:0] low_constant [2];
+    logic [ROW_BITS-1:0] high_constant [2];
+
     always_comb begin
-      full_next[0] = ((FULL_BITS'(high[0][0]) + FULL_BITS'(high[1][1])) <<< SLICE)
-                     + FULL_BITS'(low[0][0]) + FULL_BITS'(low[1][1]) + HALF;
-      full_next[1] = ((FULL_BITS'(high[1][0]) - FULL_BITS'(high[0][1])) <<< SLICE)
-                     + FULL_BITS'(low[1][0]) - FULL_BITS'(low[0][1]) + HALF;
+      for (int out = 0; out < 2; out++) begin
+        next_low_constant[out] = ROW_BITS'(HALF);
+        next_high_constant[out] = '0;
+        for (int t = 0; t < 2; t++) begin
+          next_negative[out][t] = digit_negative[t] ^ {DIGITS{out == 1 && t == 1}};
+          for (int k = 0; k < DIGITS; k++) begin
+            if (k < SLICE_DIGITS) begin
+              next_low_constant[out] = next_low_constant[out]
+                                       + (ROW_BITS'(next_negative[out][t][k]) << (2 * k));
+            end else begin
+              next_high_constant[out] = next_high_constant[out]
+                                        + (ROW_BITS'(next_negative[out][t][k]) << (2 * (k - SLICE_DIGITS)));
+            end
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int out = 0; out < 2; out++) begin
+        for (int t = 0; t < 2; t++) begin
+          select_one[out][t] <= digit_one[t];
+          select_two[out][t] <= digit_two[t];
+          select_negative[out][t] <= next_negative[out][t];
+        end
+        low_constant[out] <= next_low_constant[out];
+        high_constant[out] <= next_high_constant[out];
+      end
+    end
+
+    // slice sums, [result part]
+    logic signed [RES_BITS-1:0] operand [2][2];
+    logic [ROW_BITS-1:0] row [2][2][DIGITS];
+    logic [ROW_BITS-1:0] low_next [2];
+    logic [ROW_BITS-1:0] high_next [2];
+
+    always_comb begin
+      operand[0][0] = value_part[0];
+      operand[0][1] = value_part[1];
+      operand[1][0] = value_part[1];
+      operand[1][1] = value_part[0];
+      for (int out = 0; out < 2; out++) begin
+        low_next[out] = low_constant[out];
+        high_next[out] = high_constant[out];
+        for (int t = 0; t < 2; t++) begin
+          for (int k = 0; k < DIGITS; k++) begin
+            row[out][t][k] = '0;
+            if (select_one[out][t][k]) begin
+              row[out][t][k] = ROW_BITS'(operand[out][t]);
+            end else if (select_two[out][t][k]) begin
+              row[out][t][k] = ROW_BITS'(operand[out][t]) << 1;
+            end
+            row[out][t][k] = row[out][t][k] ^ {ROW_BITS{select_negative[out][t][k]}};
+            if (k < SLICE_DIGITS) begin
+              low_next[out] = low_next[out] + (row[out][t][k] << (2 * k));
+            end else begin
+              high_next[out] = high_next[out] + (row[out][t][k] << (2 * (k - SLICE_DIGITS)));
+            end
+          end
+        end
+      end
+    end
+
+    logic signed [ROW_BITS-1:0] low [2];
+    logic signed [ROW_BITS-1:0] high [2];
+
+    always_ff @(posedge clk) begin
+      for (int out = 0; out < 2; out++) begin
+        low[out] <= low_next[out];
+        high[out] <= high_next[out];
+      end
+    end
+
+    always_comb begin
+      for (int out = 0; out < 2; out++) begin
+        full_next[out] = (FULL_BITS'(high[out]) <<< SLICE) + FULL_BITS'(low[out]);
+      end
     end
   end else begin : g_direct
     // x a = (x0 a0 - x1 a1) + j ((x0 + x1)(a0 + a1) - x0 a0 - x1 a1)

@@ -165,14 +165,13 @@ module kivu_lane
     .steer_sum(atom_b_sum_s6)
   );
 
-  logic [2*STEER_BITS-1:0] atom_a_at [7:10];
+  logic [2*STEER_BITS-1:0] atom_a_at [7:9];
   logic [2*STEER_BITS-1:0] atom_b_at [7:9];
 
   always_ff @(posedge clk) begin
     atom_a_at[7] <= atom_a_s6;
     atom_a_at[8] <= atom_a_at[7];
     atom_a_at[9] <= atom_a_at[8];
-    atom_a_at[10] <= atom_a_at[9];
     atom_b_at[7] <= atom_b_s6;
     atom_b_at[8] <= atom_b_at[7];
     atom_b_at[9] <= atom_b_at[8];
@@ -207,6 +206,7 @@ module kivu_lane
     .value_sum(x_in_sum),
     .steer(atom_a_s6),
     .steer_sum(atom_a_sum_s6),
+    .steer_next('0),
     .result(term_in)
   );
 
@@ -218,6 +218,7 @@ module kivu_lane
     .value_sum(x_out_sum),
     .steer(atom_b_s6),
     .steer_sum(atom_b_sum_s6),
+    .steer_next('0),
     .result(term_out)
   );
 
@@ -283,8 +284,9 @@ module kivu_lane
     .clk(clk),
     .value(update_s10),
     .value_sum('0),
-    .steer(atom_a_at[10]),
+    .steer('0),
     .steer_sum('0),
+    .steer_next(atom_a_at[9]),
     .result(product)
   );
 
