@@ -379,6 +379,7 @@ module kivu_newton
   // divide
   logic quotient_valid;
   logic [6:0] quotient;
+  logic [4:0] quotient_early;
   logic quotient_round;
   logic [1:0] side_index [4];
   logic side_negative [4];
@@ -395,6 +396,7 @@ module kivu_newton
     .divisor(scaled_den2[DIVISOR_BITS-1:0]),
     .out_valid(quotient_valid),
     .quotient(quotient),
+    .quotient_early(quotient_early),
     .round_up(quotient_round)
   );
 
@@ -409,19 +411,77 @@ module kivu_newton
     end
   end
 
-  // The step is (q2 >> 1) plus the rounding, negated for a negative num. It
-  // reaches the angle as one addend and a carry-in, since w - size - round
-  // equals w + ~size + (1 - round).
-  logic [FREQ_BITS-1:0] step_addend;
-  logic step_carry;
+  // insert, rounded by 7 bits in the cycle after the request
+  logic insert_held;
+  logic [1:0] insert_held_index;
+  logic [FREQ_BITS-1:0] insert_held_w;
+  logic [1:0][AMP_BITS-1:0] insert_held_x;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      insert_held <= 1'b0;
+    end else begin
+      insert_held <= insert_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    insert_held_index <= insert_index;
+    insert_held_w <= insert_w;
+    for (int p = 0; p < 2; p++) begin
+      insert_held_x[p] <= AMP_BITS'(fine_shift(coarse_shift(M2_BITS'($signed(insert_c[p])), 3'd1), 2'd3, AMP_BITS));
+    end
+  end
+
+  // The step size is 2 q + d + r, where q holds the quotient's top five bits,
+  // d is its bit 1 and r the rounding. Only d and r come from the divider's last
+  // digit, so the three angles for d + r = 0, 1 and 2 are formed a cycle ahead,
+  // and the write only picks one.
+  logic [FREQ_BITS-1:0] angle_choice [3];
+  logic [FREQ_BITS-1:0] angle_next;
+  logic [FREQ_BITS-1:0] angle_held;
+  logic [FREQ_BITS-1:0] angle_base;
+  logic [FREQ_BITS-1:0] angle_offset [3];
+  logic forward_insert;
+  logic forward_angle;
 
   always_comb begin
-    if (side_skip[3]) begin
-      step_addend = '0;
-      step_carry = 1'b0;
-    end else begin
-      step_addend = FREQ_BITS'(quotient[6:1]) ^ {FREQ_BITS{side_negative[3]}};
-      step_carry = quotient_round ^ side_negative[3];
+    case ({quotient[1], quotient_round})
+      2'b00: angle_next = angle_choice[0];
+      2'b11: angle_next = angle_choice[2];
+      default: angle_next = angle_choice[1];
+    endcase
+  end
+
+  // The angle is read a cycle before its write, so any table write in that
+  // cycle to the same entry is forwarded, with the table's own priorities.
+  assign forward_insert = insert_held && insert_held_index == side_index[2];
+  assign forward_angle = quotient_valid && side_index[3] == side_index[2];
+
+  always_comb begin
+    angle_held = comp_w[side_index[2]];
+    if (forward_insert) begin
+      angle_held = insert_held_w;
+    end
+    angle_base = angle_held;
+    if (forward_angle && !forward_insert) begin
+      angle_base = angle_next;
+    end
+    for (int k = 0; k < 3; k++) begin
+      angle_offset[k] = FREQ_BITS'({quotient_early, 1'b0}) + FREQ_BITS'(k);
+      if (side_negative[2]) begin
+        angle_offset[k] = -angle_offset[k];
+      end
+      if (side_skip[2]) begin
+        angle_offset[k] = '0;
+      end
+    end
+  end
+
+  // A table clear takes effect after the add, to keep it off the adder's input.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++) begin
+      angle_choice[k] <= table_clear ? angle_offset[k] : angle_base + angle_offset[k];
     end
   end
 
@@ -452,28 +512,6 @@ module kivu_newton
     end
   end
 
-  // insert, rounded by 7 bits in the cycle after the request
-  logic insert_held;
-  logic [1:0] insert_held_index;
-  logic [FREQ_BITS-1:0] insert_held_w;
-  logic [1:0][AMP_BITS-1:0] insert_held_x;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      insert_held <= 1'b0;
-    end else begin
-      insert_held <= insert_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    insert_held_index <= insert_index;
-    insert_held_w <= insert_w;
-    for (int p = 0; p < 2; p++) begin
-      insert_held_x[p] <= AMP_BITS'(fine_shift(coarse_shift(M2_BITS'($signed(insert_c[p])), 3'd1), 2'd3, AMP_BITS));
-    end
-  end
-
   // The solver's corrections go into comp_delta first, and comp_x adds them in
   // the next cycle.
   logic solve_apply;
@@ -487,7 +525,7 @@ module kivu_newton
     end else begin
       for (int n = 0; n < MAX_TARGETS; n++) begin
         if (quotient_valid && side_index[3] == 2'(n)) begin
-          comp_w[n] <= comp_w[n] + step_addend + FREQ_BITS'(step_carry);
+          comp_w[n] <= angle_next;
         end
         if (insert_held && insert_held_index == 2'(n)) begin
           comp_w[n] <= insert_held_w;

@@ -10,6 +10,7 @@ module kivu_step_divider #(
   input  logic [DIVISOR_BITS-1:0] divisor,
   output logic out_valid,
   output logic [6:0] quotient,
+  output logic [4:0] quotient_early,
   output logic round_up
 );
 
@@ -120,6 +121,8 @@ module kivu_step_divider #(
     round_up <= last.digit[0] && (last.rest_nonzero || last.digit[1]);
   end
 
+  // The top five quotient bits are ready a cycle before the rest.
+  assign quotient_early = bits[2];
   assign out_valid = stage_valid[3];
 
 endmodule
