@@ -325,7 +325,10 @@ module kivu_newton
   // products: num and the four products of den
   logic full_valid;
   logic [1:0] full_index;
-  logic signed [ABS_NUM_BITS:0] full_num;
+  logic full_negative;
+  logic [ABS_NUM_BITS-1:0] full_magnitude;
+  logic signed [ABS_NUM_BITS:0] num_next;
+  logic signed [ABS_NUM_BITS:0] num_negated;
   logic signed [47:0] full_square [2];
   logic signed [47:0] full_cross [2];
 
@@ -337,27 +340,30 @@ module kivu_newton
     end
   end
 
+  // Both num and -num are summed, so the magnitude is only a mux behind them.
+  always_comb begin
+    num_next = (41'(part_num[0][1]) <<< 8) + 41'(part_num[0][0])
+             - (41'(part_num[1][1]) <<< 8) - 41'(part_num[1][0]);
+    num_negated = (41'(part_num[1][1]) <<< 8) + 41'(part_num[1][0])
+                - (41'(part_num[0][1]) <<< 8) - 41'(part_num[0][0]);
+  end
+
   always_ff @(posedge clk) begin
     full_index <= part_index;
-    full_num <= (41'(part_num[0][1]) <<< 8) + 41'(part_num[0][0])
-              - (41'(part_num[1][1]) <<< 8) - 41'(part_num[1][0]);
+    full_negative <= num_next[ABS_NUM_BITS];
+    full_magnitude <= ABS_NUM_BITS'(num_next[ABS_NUM_BITS] ? num_negated : num_next);
     for (int p = 0; p < 2; p++) begin
       full_square[p] <= (48'(part_square[p][2]) <<< 16) + (48'(part_square[p][1]) <<< 8) + 48'(part_square[p][0]);
       full_cross[p] <= (48'(part_cross[p][1]) <<< 8) + 48'(part_cross[p][0]);
     end
   end
 
-  // products: |num| K_STEP, with |num| taken as (num ^ sign) + sign inside the product, and -2 den
+  // products: |num| K_STEP and -2 den
   logic scaled_valid;
   logic [1:0] scaled_index;
   logic scaled_negative;
   logic [DIVIDEND_BITS-1:0] scaled_num;
   logic signed [DEN2_BITS-1:0] scaled_den2;
-  logic full_negative;
-  logic [ABS_NUM_BITS-1:0] full_flipped;
-
-  assign full_negative = full_num[ABS_NUM_BITS];
-  assign full_flipped = ABS_NUM_BITS'(full_num) ^ {ABS_NUM_BITS{full_negative}};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -370,8 +376,7 @@ module kivu_newton
   always_ff @(posedge clk) begin
     scaled_index <= full_index;
     scaled_negative <= full_negative;
-    scaled_num <= DIVIDEND_BITS'(full_flipped) * DIVIDEND_BITS'(K_STEP)
-                + (full_negative ? DIVIDEND_BITS'(K_STEP) : '0);
+    scaled_num <= DIVIDEND_BITS'(full_magnitude) * DIVIDEND_BITS'(K_STEP);
     scaled_den2 <= ((DEN2_BITS'(full_cross[0]) + DEN2_BITS'(full_cross[1]))
                   - (DEN2_BITS'(full_square[0]) + DEN2_BITS'(full_square[1]))) <<< 1;
   end
