@@ -125,14 +125,14 @@ module kivu_lane
     .group_position(group_position)
   );
 
-  logic [POS_BITS-1:0] position_at [2:11];
+  logic [POS_BITS-1:0] position_at [2:13];
   logic [FREQ_BITS-1:0] w_a_s2;
   logic [FREQ_BITS-1:0] w_b_s2;
   logic gram_at [2:9];
 
   always_ff @(posedge clk) begin
     position_at[2] <= group_position;
-    for (int stage = 3; stage <= 11; stage++) begin
+    for (int stage = 3; stage <= 13; stage++) begin
       position_at[stage] <= position_at[stage-1];
     end
     w_a_s2 <= w_a_s1;
@@ -290,88 +290,11 @@ module kivu_lane
     .result(product)
   );
 
-  // position digits, S11 and S12
-  // The position is recoded into radix-4 digits a cycle ahead of each weighting multiply,
-  // and each part keeps its own copy of the selects to keep their fan-out low. The +1 of
-  // every negative digit is added as a constant row.
-  localparam int POS_DIGITS = POS_BITS / 2 + 1;
-
-  logic [POS_BITS+2:0] position_bits;
-  logic [POS_DIGITS-1:0] position_one;
-  logic [POS_DIGITS-1:0] position_two;
-  logic [POS_DIGITS-1:0] position_negative;
-  logic [POS_BITS+1:0] position_constant;
-
-  assign position_bits = {2'b00, position_at[11], 1'b0};
-
-  always_comb begin
-    position_constant = '0;
-    for (int k = 0; k < POS_DIGITS; k++) begin
-      position_one[k] = position_bits[2*k+1] ^ position_bits[2*k];
-      position_two[k] = (position_bits[2*k+2] & ~position_bits[2*k+1] & ~position_bits[2*k])
-                        | (~position_bits[2*k+2] & position_bits[2*k+1] & position_bits[2*k]);
-      position_negative[k] = position_bits[2*k+2];
-      position_constant = position_constant + ((POS_BITS+2)'(position_negative[k]) << (2 * k));
-    end
-  end
-
-  // select copies, [part][half of the row]
-  logic [POS_DIGITS-1:0] m1_one [2][2];
-  logic [POS_DIGITS-1:0] m1_two [2][2];
-  logic [POS_DIGITS-1:0] m1_negative [2][2];
-  logic [POS_BITS+1:0] m1_constant;
-  logic [POS_DIGITS-1:0] m2_one [2][2];
-  logic [POS_DIGITS-1:0] m2_two [2][2];
-  logic [POS_DIGITS-1:0] m2_negative [2][2];
-  logic [POS_BITS+1:0] m2_constant;
-
-  always_ff @(posedge clk) begin
-    for (int part = 0; part < 2; part++) begin
-      for (int half = 0; half < 2; half++) begin
-        m1_one[part][half] <= position_one;
-        m1_two[part][half] <= position_two;
-        m1_negative[part][half] <= position_negative;
-        m2_one[part][half] <= m1_one[part][half];
-        m2_two[part][half] <= m1_two[part][half];
-        m2_negative[part][half] <= m1_negative[part][half];
-      end
-    end
-    m1_constant <= position_constant;
-    m2_constant <= m1_constant;
-  end
-
   // moment weighting, S12 and S13
   // The p^2 weighting is formed as p * (p * prod), so each stage has one multiply
   // by the 8-bit position. Idle elements are zeroed here, before both multiplies.
   localparam int M1_TERM_BITS = PROD_BITS + POS_BITS;
   localparam int M2_TERM_BITS = PROD_BITS + 2 * POS_BITS;
-
-  logic [M1_TERM_BITS-1:0] m1_multiple [2][2];
-  logic [M1_TERM_BITS-1:0] m1_row [2][2][POS_DIGITS];
-  logic [M1_TERM_BITS-1:0] m1_next [2];
-
-  always_comb begin
-    for (int part = 0; part < 2; part++) begin
-      m1_multiple[part][0] = M1_TERM_BITS'($signed(product[part*PROD_BITS +: PROD_BITS]));
-      m1_multiple[part][1] = m1_multiple[part][0] << 1;
-      m1_next[part] = M1_TERM_BITS'(m1_constant);
-      for (int k = 0; k < POS_DIGITS; k++) begin
-        for (int half = 0; half < 2; half++) begin
-          m1_row[part][half][k] = '0;
-          if (m1_one[part][half][k]) begin
-            m1_row[part][half][k] = m1_multiple[part][0];
-          end else if (m1_two[part][half][k]) begin
-            m1_row[part][half][k] = m1_multiple[part][1];
-          end
-          m1_row[part][half][k] = m1_row[part][half][k]
-                                  ^ {M1_TERM_BITS{m1_negative[part][half][k]}};
-        end
-        m1_next[part] = m1_next[part]
-                        + ({m1_row[part][1][k][M1_TERM_BITS-1:M1_TERM_BITS/2],
-                            m1_row[part][0][k][M1_TERM_BITS/2-1:0]} << (2 * k));
-      end
-    end
-  end
 
   logic signed [PROD_BITS-1:0] product_s13 [2];
   logic signed [M1_TERM_BITS-1:0] m1_s13 [2];
@@ -380,37 +303,11 @@ module kivu_lane
     for (int part = 0; part < 2; part++) begin
       if (valid_at[12]) begin
         product_s13[part] <= product[part*PROD_BITS +: PROD_BITS];
-        m1_s13[part] <= m1_next[part];
+        m1_s13[part] <= M1_TERM_BITS'($signed(product[part*PROD_BITS +: PROD_BITS])
+                                      * $signed({1'b0, position_at[12]}));
       end else begin
         product_s13[part] <= '0;
         m1_s13[part] <= '0;
-      end
-    end
-  end
-
-  logic [M2_TERM_BITS-1:0] m2_multiple [2][2];
-  logic [M2_TERM_BITS-1:0] m2_row [2][2][POS_DIGITS];
-  logic [M2_TERM_BITS-1:0] m2_next [2];
-
-  always_comb begin
-    for (int part = 0; part < 2; part++) begin
-      m2_multiple[part][0] = M2_TERM_BITS'(m1_s13[part]);
-      m2_multiple[part][1] = m2_multiple[part][0] << 1;
-      m2_next[part] = M2_TERM_BITS'(m2_constant);
-      for (int k = 0; k < POS_DIGITS; k++) begin
-        for (int half = 0; half < 2; half++) begin
-          m2_row[part][half][k] = '0;
-          if (m2_one[part][half][k]) begin
-            m2_row[part][half][k] = m2_multiple[part][0];
-          end else if (m2_two[part][half][k]) begin
-            m2_row[part][half][k] = m2_multiple[part][1];
-          end
-          m2_row[part][half][k] = m2_row[part][half][k]
-                                  ^ {M2_TERM_BITS{m2_negative[part][half][k]}};
-        end
-        m2_next[part] = m2_next[part]
-                        + ({m2_row[part][1][k][M2_TERM_BITS-1:M2_TERM_BITS/2],
-                            m2_row[part][0][k][M2_TERM_BITS/2-1:0]} << (2 * k));
       end
     end
   end
@@ -423,7 +320,7 @@ module kivu_lane
     for (int part = 0; part < 2; part++) begin
       c_term[part] <= product_s13[part];
       m1_term[part] <= m1_s13[part];
-      m2_term[part] <= m2_next[part];
+      m2_term[part] <= M2_TERM_BITS'(m1_s13[part] * $signed({1'b0, position_at[13]}));
     end
   end
 
