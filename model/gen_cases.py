@@ -27,6 +27,7 @@ class Scene:
     thresh: int = 0
     limit: int = model.MAX_TARGETS
     note: str = ""
+    points: dict = field(default_factory=dict)      # element: (I, Q) in place of the sum
 
 
 def positions():
@@ -39,6 +40,9 @@ def samples(scene, table):
     rng = random.Random(scene.seed)
     result = []
     for e in range(model.ELEMENTS):
+        if scene.points:
+            result.append(scene.points.get(e, (0, 0)))
+            continue
         re = 0.0
         im = 0.0
         for w, amplitude, angle in scene.targets:
@@ -58,23 +62,27 @@ def solve(scene, table, lanes=LANES):
     return found, powers, solver
 
 
-# Newton steps without a maximum
+# Newton passes seen by the model
 
-def flat_steps(scene, table):
-    """Newton passes of a scene whose step was refused because den >= 0."""
+def step_terms(c, m1, m2):
+    """Normalising shift, num and den of a Newton pass, as newton_step forms them."""
+    magnitude = max(abs(c[0]), abs(c[1]))
+    shift = max(0, magnitude.bit_length() - 15)
+    cn = model.csat(model.crne(c, shift), 16)
+    m1n = model.csat(model.crne(m1, shift), 24)
+    m2n = model.csat(model.crne(m2, shift), 32)
+    num = cn[0] * m1n[1] - cn[1] * m1n[0]
+    den = m1n[0] * m1n[0] + m1n[1] * m1n[1] - (cn[0] * m2n[0] + cn[1] * m2n[1])
+    return shift, num, den
+
+
+def newton_sums(scene, table):
+    """(c, m1, m2) of every Newton pass of a scene, in order."""
     seen = []
     original = model.newton_step
 
     def spy(c, m1, m2):
-        magnitude = max(abs(c[0]), abs(c[1]))
-        shift = max(0, magnitude.bit_length() - 15)
-        cn = model.csat(model.crne(c, shift), 16)
-        m1n = model.csat(model.crne(m1, shift), 24)
-        m2n = model.csat(model.crne(m2, shift), 32)
-        num = cn[0] * m1n[1] - cn[1] * m1n[0]
-        den = m1n[0] * m1n[0] + m1n[1] * m1n[1] - (cn[0] * m2n[0] + cn[1] * m2n[1])
-        if den >= 0 and num != 0:
-            seen.append((c, m1, m2))
+        seen.append((c, m1, m2))
         return original(c, m1, m2)
 
     model.newton_step = spy
@@ -82,6 +90,16 @@ def flat_steps(scene, table):
         solve(scene, table)
     finally:
         model.newton_step = original
+    return seen
+
+
+def flat_steps(scene, table):
+    """Newton passes of a scene whose step was refused because den >= 0."""
+    seen = []
+    for sums in newton_sums(scene, table):
+        _, num, den = step_terms(*sums)
+        if den >= 0 and num != 0:
+            seen.append(sums)
     return seen
 
 
@@ -96,6 +114,23 @@ def find_flat_scene(table):
         if flat_steps(scene, table):
             return scene
     raise RuntimeError("no scene with a flat Newton pass in 200 seeds")
+
+
+# Newton passes on tiny sums
+
+# Samples at elements 0 and 1 alone (positions 0 and 1) give c = P0 + P1 and
+# m1 = m2 = P1 in a Newton pass, so num = Im(conj(P0) P1), den = -Re(conj(P0) P1),
+# and the sums stay below the normalising shift. Element 0 is never turned, so P0
+# is its sample, and a unit sample at element 1 stays (-1, 0) for angles within
+# about 30 degrees. With P0 = (-907, -1) we get q2 = 41722 / (2 * 907) = 23 exactly,
+# a tie with an odd half, because K_STEP = 2 * 23 * 907.
+def small_sum_scenes():
+    return [
+        Scene("newton_tie", [], noise=0, limit=1, points={0: (-907, -1), 1: (-1, 0)},
+              note="every Newton step an exact tie of q2 = 23"),
+        Scene("small_sums", [], noise=0, limit=1, points={21: (-43, -83), 23: (-127, 15)},
+              note="m2 keeps its low bits, no normalising shift"),
+    ]
 
 
 # scenes
@@ -134,7 +169,7 @@ def scenes(table):
     ]
     workload = [workload_scene(n) for n in range(6)]
     single = [single_scene(n) for n in range(4)]
-    return review + workload + single
+    return review + workload + single + small_sum_scenes()
 
 
 # result words, tag in bits 67:64, copy number and sequence number left zero

@@ -1,5 +1,5 @@
 // python3 model/gen_cases.py
-localparam int CASE_COUNT = 20;
+localparam int CASE_COUNT = 22;
 localparam int CASE_WORDS = 5;
 localparam int CASE_LANES = 2;
 localparam int CASE_MIDWAY = 0;
@@ -22,3 +22,5 @@ localparam int CASE_SINGLE_0 = 16;
 localparam int CASE_SINGLE_1 = 17;
 localparam int CASE_SINGLE_2 = 18;
 localparam int CASE_SINGLE_3 = 19;
+localparam int CASE_NEWTON_TIE = 20;
+localparam int CASE_SMALL_SUMS = 21;
