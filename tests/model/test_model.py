@@ -136,6 +136,28 @@ def test_newton_step_direction_and_clamp():
     assert model.newton_step((1 << 14, 0), (100, 0), (1 << 20, 0)) == 0
 
 
+def test_newton_tie_scene():
+    passes = gen_cases.newton_sums(SCENES["newton_tie"], TABLE)
+    assert passes
+    for c, m1, m2 in passes:
+        shift, num, den = gen_cases.step_terms(c, m1, m2)
+        n = abs(num) * model.K_STEP
+        q2, rest = divmod(n, -2 * den)
+        assert (shift, q2, rest) == (0, 23, 0)
+        assert abs(model.newton_step(c, m1, m2)) == 12
+
+
+def test_small_sums_scene():
+    # Clearing bit 12 of m2 must change at least one step, so the bit reaches the result.
+    changed = 0
+    for c, m1, m2 in gen_cases.newton_sums(SCENES["small_sums"], TABLE):
+        shift, _, _ = gen_cases.step_terms(c, m1, m2)
+        cleared = (m2[0] & ~(1 << 12), m2[1] & ~(1 << 12))
+        if shift == 0 and model.newton_step(c, m1, cleared) != model.newton_step(c, m1, m2):
+            changed += 1
+    assert changed
+
+
 # cycle count
 
 @pytest.mark.parametrize("index", range(6))
