@@ -746,7 +746,7 @@ module kivu_doa_tb;
   task automatic run_detect();
     int cases [$] = '{CASE_MIDWAY, CASE_WRAP_PLUS, CASE_WRAP_MINUS, CASE_CLOSE_PAIR, CASE_WEAK_TARGET,
                       CASE_SATURATED, CASE_ZERO_THRESH, CASE_ZERO_FREE, CASE_NEWTON_FLAT, CASE_LIMIT_TWO,
-                      CASE_SINGLE_0, CASE_WORKLOAD_0};
+                      CASE_SINGLE_0, CASE_WORKLOAD_0, CASE_NEWTON_TIE, CASE_SMALL_SUMS};
     startup(2);
     slot_percent = 5;
     foreach (cases[n]) begin
