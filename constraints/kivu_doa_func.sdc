@@ -23,6 +23,11 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [get_ports {det_out_* res_out_*}]
 set_load 10 [get_ports {cfg_ack cfg_err cfg_rdata* scan_out*}]
 
+# fanout bound
+# Repair then builds the scan enable and the wide pipeline selects as buffer
+# trees of at most 64 loads a net, the bound the floorplan check holds.
+set_max_fanout 64 [current_design]
+
 # scan_en is low in functional operation, and only shift mode times the scan paths
 # and the clock gates' test override.
 set_case_analysis 0 [get_ports scan_en]

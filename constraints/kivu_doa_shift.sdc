@@ -22,6 +22,11 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fake
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# fanout bound
+# Repair then builds the scan enable and the wide pipeline selects as buffer
+# trees of at most 64 loads a net, the bound the floorplan check holds.
+set_max_fanout 64 [current_design]
+
 # Shift holds scan_en high, which selects the scan inputs of the flops and holds
 # every clock gate open through its test enable.
 set_case_analysis 1 [get_ports scan_en]
