@@ -62,3 +62,14 @@ estimated at that stage; a dash is a figure the stage does not give.
      - -
      - 105,860
      - 148.6 x 208.1
+   * - ``place-l2-final``
+     - 3bb8a92
+     - 2
+     - placement, repaired
+     - +13.6
+     - 0
+     - +17.9
+     - -
+     - -
+     - 105,777
+     - 148.6 x 208.1
