@@ -15,6 +15,7 @@ all: place
 
 include tools/synthesis.mk
 include tools/layout.mk
+include tools/fourstate.mk
 
 floorplan: $(LAYOUT_DIR)/floorplan.def
 place: $(LAYOUT_DIR)/place.def
@@ -80,7 +81,7 @@ eqcheck-placed: $(PLACED_NETLIST)
 # continuous integration
 # Checks that need no layout come first, so that a fault there ends the run early.
 .PHONY: ci test-model test-units test-bench signoff-bench
-ci: test-model test-units test-bench signoff-bench synth place check-floorplan \
+ci: test-model test-units test-bench test-fourstate signoff-bench synth place check-floorplan \
   check-floorplan-mutants early eqcheck eqcheck-placed
 
 test-model:
