@@ -23,8 +23,9 @@ covers it. Bench runs are named by their ``+test=`` argument.
      - every gate enable is ORed with its domain's synchronised reset; the
        minimum reset length counts the synchroniser, the gate and the flops
      - bench ``core_reset`` (reset mid-pass, then a detection checked
-       against the model); the four-state reset simulation is planned with
-       the first full pass and has not run
+       against the model); the four-state reset simulation
+       (``tests/fourstate``, ``make test-fourstate``), from an unknown start
+       at the minimum reset lengths
    * - R2
      - toggle handshake idle at 1/1 after an odd number of accesses; a core
        reset alone clears the core half, which replays the last write
