@@ -80,8 +80,8 @@ eqcheck-placed: $(PLACED_NETLIST)
 
 # continuous integration
 # Checks that need no layout come first, so that a fault there ends the run early.
-.PHONY: ci test-model test-units test-bench signoff-bench
-ci: test-model test-units test-bench test-fourstate signoff-bench synth place check-floorplan \
+.PHONY: ci test-model test-units test-bench test-pair signoff-bench
+ci: test-model test-units test-bench test-pair test-fourstate signoff-bench synth place check-floorplan \
   check-floorplan-mutants early eqcheck eqcheck-placed
 
 test-model:
@@ -95,6 +95,9 @@ test-units:
 
 test-bench:
 	bash tests/tb/run.sh
+
+test-pair:
+	bash tests/pair/run.sh
 
 signoff-bench:
 	signoff run signoff/kivu_doa.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
