@@ -45,8 +45,8 @@ covers it. Bench runs are named by their ``+test=`` argument.
        the copy's own number; east outputs are invalid in reset; quiet buses
        around a reset of one copy in the integration notes
      - bench ``core_reset`` (no capture before the number is written); the
-       two-copy simulation is planned with the first full pass and has not
-       run
+       two-copy simulation (``tests/pair``, ``make test-pair``): own
+       detections, free slots only, one copy reset alone
    * - R4
      - filled array, one target at ``w = 512``, midway between coarse atoms
        0 and 1; every coarse correlation is zero and no target is found
