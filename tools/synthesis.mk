@@ -17,7 +17,7 @@ SYNTH_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,
   $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
   $(ASAP7_LIB_DIR)/fakeram_256x64.lib $(ASAP7_LIB_DIR)/fakeram_32x46.lib
 
-.PHONY: synth eqcheck FORCE
+.PHONY: synth eqcheck equiv FORCE
 
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they
 # change, so a stage reruns on content, never on file dates.
@@ -57,9 +57,13 @@ $(SYNTH_DIR)/cells.txt: $(SYNTH_DIR)/cells.sha256
 # it runs in the real run folder with its inputs in in/.
 NETLIST ?= $(SYNTH_NETLIST)
 EQCHECK_DIR := build/eqcheck/$(basename $(notdir $(NETLIST)))
-EQCHECK_HINTS := $(if $(filter $(abspath $(NETLIST)),$(abspath $(SYNTH_NETLIST))),$(SYNTH_DIR)/stages)
+EQUIV_HINTS ?=
+EQCHECK_HINTS := $(or $(EQUIV_HINTS),$(if $(filter $(abspath $(NETLIST)),$(abspath $(SYNTH_NETLIST))),$(SYNTH_DIR)/stages))
 
 eqcheck: $(EQCHECK_DIR)/passed
+
+# the name the top Makefile uses
+equiv: eqcheck
 
 $(EQCHECK_DIR)/inputs.sha256: FORCE
 	@test -f $(NETLIST) || { echo "no netlist $(NETLIST)"; exit 1; }
