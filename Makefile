@@ -74,15 +74,15 @@ $(PLACED_NETLIST): $(LAYOUT_DIR)/place.def flow/write_netlist.tcl
 	  openroad -exit -no_init -no_splash flow/write_netlist.tcl > $(LAYOUT_DIR)/write_netlist.log 2>&1 \
 	  || { tail -n 20 $(LAYOUT_DIR)/write_netlist.log; exit 1; }
 
-.PHONY: eqcheck-placed
-eqcheck-placed: $(PLACED_NETLIST)
-	$(MAKE) eqcheck NETLIST=$(PLACED_NETLIST) EQCHECK_HINTS=$(BUILD)/synth/stages
+.PHONY: equiv-placed
+equiv-placed: $(PLACED_NETLIST)
+	$(MAKE) equiv NETLIST=$(PLACED_NETLIST) EQUIV_HINTS=$(BUILD)/synth/stages
 
 # continuous integration
 # Checks that need no layout come first, so that a fault there ends the run early.
 .PHONY: ci test-model test-units test-bench test-pair signoff-bench
 ci: test-model test-units test-bench test-pair test-fourstate signoff-bench synth place check-floorplan \
-  check-floorplan-mutants early eqcheck eqcheck-placed
+  check-floorplan-mutants early equiv equiv-placed
 
 test-model:
 	$(PYTHON) -m pytest -q tests/model
