@@ -10,8 +10,8 @@ SYNTH_NETLIST ?= $(BUILD)/synth/kivu_doa.v
 FUNC_SDC ?= constraints/kivu_doa_func.sdc
 LAYOUT_DIR ?= $(BUILD)/layout
 
-.PHONY: all floorplan place picture check-floorplan check-floorplan-mutants early FORCE
-all: place
+.PHONY: all floorplan place cts route final picture check-floorplan check-floorplan-mutants early FORCE
+all: final
 
 include tools/synthesis.mk
 include tools/layout.mk
@@ -19,6 +19,9 @@ include tools/fourstate.mk
 
 floorplan: $(LAYOUT_DIR)/floorplan.def
 place: $(LAYOUT_DIR)/place.def
+cts: $(LAYOUT_DIR)/cts.def
+route: $(LAYOUT_DIR)/route.def
+final: $(LAYOUT_DIR)/final.def
 
 # content hashes
 # A stage's hash file is rewritten only when the hash of its inputs
@@ -27,6 +30,9 @@ FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(FUNC_SDC) flow/config.mk flow/pins.tcl \
   flow/floorplan.tcl flow/tapcell.tcl flow/pdn.tcl flow/reserve_m7.tcl flow/scan_swap.tcl \
   tools/layout.mk
 PLACE_INPUTS := $(LAYOUT_DIR)/floorplan.sha flow/scan_stitch.tcl flow/place_timing.tcl
+CTS_INPUTS := $(LAYOUT_DIR)/place.sha flow/clock_trunk.tcl flow/cts_repair.tcl
+ROUTE_INPUTS := $(LAYOUT_DIR)/cts.sha
+FINAL_INPUTS := $(LAYOUT_DIR)/route.sha flow/final_rc.tcl
 
 define content_hash
 	@mkdir -p $(@D)
@@ -38,6 +44,15 @@ $(LAYOUT_DIR)/floorplan.sha: $(FLOORPLAN_INPUTS) FORCE
 	$(content_hash)
 
 $(LAYOUT_DIR)/place.sha: $(PLACE_INPUTS) FORCE
+	$(content_hash)
+
+$(LAYOUT_DIR)/cts.sha: $(CTS_INPUTS) FORCE
+	$(content_hash)
+
+$(LAYOUT_DIR)/route.sha: $(ROUTE_INPUTS) FORCE
+	$(content_hash)
+
+$(LAYOUT_DIR)/final.sha: $(FINAL_INPUTS) FORCE
 	$(content_hash)
 
 # layout picture

@@ -9,6 +9,11 @@ export PLATFORM = asap7
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 
+# Repair sees the slow corner for setup and the fast one for hold.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/kivu_doa.v
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/kivu_doa_func.sdc
 
@@ -66,3 +71,21 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = 16
 export SCAN_CFG_CHAIN = 15
 export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
+
+# clock tree
+# The tree is built from LVT buffers on M4 and above, with wire estimated at
+# M5's resistance, to stay inside the 380 ps insertion limit without SLVT.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
+export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export KIVU_FUNC_SDC = $(SDC_FILE)
+
+# repair margins
+# Hold is repaired 10 ps past zero at both corners, because flat timing of
+# two abutted copies reads hold a few ps worse than the block alone.
+export HOLD_SLACK_MARGIN = 10
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_rc.tcl
