@@ -38,3 +38,29 @@ $(LAYOUT_DIR)/place.def: $(LAYOUT_DIR)/place.sha $(LAYOUT_DIR)/floorplan.def
 	$(ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/place_timing.tcl) RUN_LOG_NAME_STEM=3_place_timing \
 	  PLACE_TIMING_REPORT=$(abspath $(LAYOUT_DIR))/place_timing.rpt
 	cp $(ORFS_RESULTS)/3_place.odb.def $@
+
+# Options that the tree builder of laypnr has beyond OpenROAD's: a bound on
+# skew, so that it does not spend skew on timing.
+CTS_OPTIONS := -sink_clustering_enable -repair_clock_nets -max_skew 40
+ORFS_LAYOUT_OPTIONS = CTS_ARGS="$(CTS_OPTIONS) -buf_list {$(CTS_BUFFERS)}"
+CTS_BUFFERS = $(shell sed -n 's/^export CTS_BUF_LIST = //p' flow/config.mk)
+
+$(LAYOUT_DIR)/cts.def: $(LAYOUT_DIR)/cts.sha $(LAYOUT_DIR)/place.def
+	rm -f $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
+	$(ORFS_MAKE) $(ORFS_LAYOUT_OPTIONS) -o $(ORFS_RESULTS)/3_place.odb -o $(ORFS_RESULTS)/3_place.sdc cts
+	$(ORFS_MAKE) -o $(ORFS_RESULTS)/4_cts.odb 4_cts.odb.def
+	cp $(ORFS_RESULTS)/4_cts.odb.def $@
+
+$(LAYOUT_DIR)/route.def: $(LAYOUT_DIR)/route.sha $(LAYOUT_DIR)/cts.def
+	rm -f $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
+	$(ORFS_MAKE) $(ORFS_LAYOUT_OPTIONS) -o $(ORFS_RESULTS)/4_cts.odb -o $(ORFS_RESULTS)/4_cts.sdc route
+	$(ORFS_MAKE) -o $(ORFS_RESULTS)/5_route.odb 5_route.odb.def
+	cp $(ORFS_RESULTS)/5_route.odb.def $@
+
+$(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/final.sha $(LAYOUT_DIR)/route.def
+	rm -f $(ORFS_RESULTS)/6_*
+	$(ORFS_MAKE) $(ORFS_LAYOUT_OPTIONS) -o $(ORFS_RESULTS)/5_route.odb -o $(ORFS_RESULTS)/5_route.sdc finish
+	cp $(ORFS_RESULTS)/6_final.def $@
+	cp $(ORFS_RESULTS)/6_final.v $(LAYOUT_DIR)/final.v
+	cp $(ORFS_RESULTS)/6_final.gds $(LAYOUT_DIR)/final.gds
+	cp $(ORFS_RESULTS)/6_final.spef $(LAYOUT_DIR)/final.spef
