@@ -1031,6 +1031,97 @@ module kivu_doa_tb;
           first_access_after(kind, offset, target[0]);
   endtask
 
+  // A THRESH read from the current negedge, with core_rst_n falling offset_ns after the request
+  // (none if negative). The reply is sampled as the master does, at the first edge with cfg_ack high.
+  task automatic read_under_core_reset(input real offset_ns, output logic [31:0] data, output logic error,
+                                       output realtime ack_time);
+    logic [31:0] read_data;
+    bit read_error;
+    bit aborted;
+    realtime request_time;
+    request_time = $realtime;
+    data = 'x;
+    error = 1'bx;
+    ack_time = 0;
+    fork
+      access(1'b0, ADDR_THRESH, '0, read_data, read_error, aborted, 1'b1);
+      begin
+        for (int count = 0; count <= ACK_TIMEOUT; count++) begin
+          @(posedge cfg_clk);
+          if (cfg_ack === 1'b1) begin
+            data = cfg_rdata;
+            error = cfg_err;
+            ack_time = $realtime - request_time;
+            break;
+          end
+          if (cfg_ack !== 1'b0) fail("cfg_ack unknown during a read");
+        end
+      end
+      if (offset_ns >= 0.0) begin
+        #(offset_ns);
+        core_reset_assert();
+        hold_low(32, 4);
+        @(negedge core_clk);
+        core_reset_release();
+      end
+    join
+    if (aborted) fail("THRESH read aborted by a core reset");
+  endtask
+
+  // Core reset swept in steps of STEP_NS from the request of a THRESH read to two cfg_clk cycles
+  // past its acknowledge. Each read gives the value with cfg_err low, or zero with cfg_err high.
+  // The value is accepted because a reset that reaches the core after it has answered may let
+  // the read complete, but zero or mixed data without cfg_err never is.
+  task automatic core_reset_in_read();
+    localparam real STEP_NS = 0.125;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic error;
+    realtime ack_time;
+    realtime span;
+    int steps;
+    int answered;
+    int refused;
+    logic last_error;
+
+    wait_ready();
+    value = 32'h5AC3_0F01;
+    set_thresh(value);
+    port_take();
+    @(negedge cfg_clk);
+    read_under_core_reset(-1.0, data, error, span);
+    if (error !== 1'b0 || data !== value) fail($sformatf("THRESH reads %h with cfg_err %b, expected %h", data, error, value));
+    steps = int'((span + 2.0 * cfg_period) / STEP_NS);
+    $display("core register read: acknowledge %0.3f ns after the request, %0d reset offsets", span, steps + 1);
+
+    answered = 0;
+    refused = 0;
+    last_error = 1'bx;
+    for (int offset = 0; offset <= steps; offset++) begin
+      value = {8'hA5, 8'(offset), 16'hC35A ^ 16'(offset << 4)};
+      set_thresh(value);
+      port_take();
+      @(negedge cfg_clk);
+      read_under_core_reset(offset * STEP_NS, data, error, ack_time);
+      if (offset == 0 || error !== last_error)
+        $display("reset %0.3f ns after the request: cfg_err %b, cfg_rdata %h, acknowledge at %0.3f ns",
+                 offset * STEP_NS, error, data, ack_time);
+      last_error = error;
+      if (error === 1'b0 && data === value) begin
+        answered++;
+      end else if (error === 1'b1 && data === '0) begin
+        refused++;
+      end else begin
+        fail($sformatf("core_rst_n fell %0.3f ns after the THRESH request, acknowledge at %0.3f ns: cfg_err %b, cfg_rdata %h, THRESH was %h",
+                       offset * STEP_NS, ack_time, error, data, value));
+      end
+      wait_ready();
+      reg_check(ADDR_THRESH, 32'd0, "THRESH after a core reset during a read");
+    end
+    $display("core reset during a read: %0d answered, %0d refused", answered, refused);
+    if (answered == 0 || refused == 0) fail("bench: the reset sweep did not cover both outcomes of the read");
+  endtask
+
   // a reset in every cfg_clk cycle of a bridge transfer, after odd and even access counts
   task automatic run_bridge_reset();
     logic [31:0] data;
@@ -1095,27 +1186,73 @@ module kivu_doa_tb;
         end
       end
     end
+
+    core_reset_in_read();
   endtask
 
   // detection buffer overflow, and detections cut short by a new first beat
   task automatic run_overflow();
+    int full_cases [$] = '{CASE_MIDWAY, CASE_ZERO_THRESH, CASE_WRAP_PLUS, CASE_CLOSE_PAIR,
+                           CASE_WRAP_MINUS, CASE_WEAK_TARGET, CASE_ZERO_THRESH, CASE_MIDWAY};
     logic [31:0] status;
     logic [31:0] dropped;
     int taken;
+    int polls;
     startup(2);
+
+    // nine back to back into an empty buffer, two of the eight with no target
+    apply_settings(full_cases[0]);
+    foreach (full_cases[n])
+      if (case_thresh(full_cases[n]) != thresh_shadow || case_limit(full_cases[n]) != ctrl_shadow[9:8])
+        fail($sformatf("bench: case %0d needs other settings than case %0d", full_cases[n], full_cases[0]));
+    foreach (full_cases[n]) send_case(full_cases[n]);
+    queue_detection(CASE_CLOSE_PAIR, own_copy);
+    while (det_in_valid !== 1'b1) @(posedge core_clk);
+    for (int beat = 1; beat < 9 * BEATS; beat++) begin
+      @(posedge core_clk);
+      if (det_in_valid !== 1'b1) begin
+        fail($sformatf("bench: idle cycle before beat %0d of the nine detections", beat));
+        break;
+      end
+    end
+
+    // The macros are single-port and take a beat in every cycle, so the first load cannot free
+    // its slot before the ninth first beat arrives. The ninth is dropped, and its beats pass east.
+    wait_sent();
+    reg_read(ADDR_STATUS, status);
+    reg_read(ADDR_DROP_COUNT, dropped);
+    $display("after nine detections: STATUS %h, DROP_COUNT %0d", status, dropped);
+    if (dropped !== 32'd1) fail($sformatf("DROP_COUNT %0d after nine detections into eight slots", dropped));
+    if (status[3:0] < 4'd7 || status[3:0] > 4'd8 || !status[4]) fail($sformatf("STATUS %h with a full buffer", status));
+
+    // a detection sent once a slot is free is taken, and its results follow the eight in order
+    polls = 0;
+    while (status[3:0] > 4'd7 && polls < 200) begin
+      reg_read(ADDR_STATUS, status);
+      polls++;
+    end
+    if (status[3:0] > 4'd7) fail($sformatf("STATUS %h, no slot freed", status));
+    send_case(CASE_WRAP_MINUS);
+    wait_sent();
+    wait_results();
+    check_counts(9, 1);
+    reg_check(ADDR_STATUS, 32'd0, "STATUS after the nine");
+
+    // twelve back to back, where the first load may free a slot during the last three
     apply_settings(CASE_SINGLE_0);
     for (int n = 0; n < 8; n++) send_case(CASE_SINGLE_0 + n % 4);
     for (int n = 0; n < 4; n++) queue_detection(CASE_SINGLE_1, own_copy);
     wait_sent();
     reg_read(ADDR_STATUS, status);
     reg_read(ADDR_DROP_COUNT, dropped);
-    $display("after 12 detections: STATUS %h, DROP_COUNT %0d", status, dropped);
+    dropped = dropped - 32'd1;
+    $display("after 12 detections: STATUS %h, %0d more dropped", status, dropped);
     if (status[3:0] < 4'd7 || status[3:0] > 4'd8 || !status[4]) fail($sformatf("STATUS %h with a full buffer", status));
-    if (dropped < 3 || dropped > 4) fail($sformatf("DROP_COUNT %0d after sending 12 into eight slots", dropped));
+    if (dropped < 3 || dropped > 4) fail($sformatf("%0d dropped after sending 12 into eight slots", dropped));
     taken = 12 - int'(dropped);
     for (int n = 8; n < taken; n++) expect_case(CASE_SINGLE_1, own_copy);
     wait_results();
-    check_counts(taken, int'(dropped));
+    check_counts(9 + taken, 1 + int'(dropped));
 
     // our detection cut by our own first beat, then by another copy's
     queue_beats(CASE_SINGLE_2, own_copy, 0, 11, 0);
@@ -1125,7 +1262,7 @@ module kivu_doa_tb;
     send_case(CASE_SINGLE_0);
     wait_sent();
     wait_results();
-    check_counts(taken + 2, int'(dropped) + 2);
+    check_counts(9 + taken + 2, 1 + int'(dropped) + 2);
     reg_check(ADDR_STATUS, 32'd0, "STATUS at the end");
   endtask
 
