@@ -148,8 +148,12 @@ With :math:`S = |c|^2` and :math:`\theta = \pi w / 2^{15}`, the derivatives are
 :math:`S' = 2\,\mathrm{Im}(\bar c m_1)` and
 :math:`S'' = 2(|m_1|^2 - \mathrm{Re}(\bar c m_2))`. The step is
 :math:`-S'/S''` converted to ``w`` units, rounded and clamped to plus or minus
-64 (half the zoom step). When :math:`S''` is not negative there is no maximum,
-and the step is zero.
+64 (half the zoom step). When :math:`S''` is not negative there is no maximum
+to aim at. This happens when the angle starts past the inflection of
+:math:`|c|^2`, which for the position table of the test cases lies about 100
+units from the peak. The step is then the clamp of 64 in the direction of
+:math:`S'`, and zero if :math:`S'` is zero as well, so a start on the flank
+still climbs toward the peak.
 
 The sums are first shifted right by a common amount so that ``c`` fits 16
 bits, which keeps the products short. The division then needs only eight

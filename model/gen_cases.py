@@ -94,7 +94,7 @@ def newton_sums(scene, table):
 
 
 def flat_steps(scene, table):
-    """Newton passes of a scene whose step was refused because den >= 0."""
+    """Newton passes of a scene with no maximum (den >= 0) and num not zero."""
     seen = []
     for sums in newton_sums(scene, table):
         _, num, den = step_terms(*sums)
@@ -128,7 +128,7 @@ def small_sum_scenes():
     return [
         Scene("newton_tie", [], noise=0, limit=1, points={0: (-907, -1), 1: (-1, 0)},
               note="every Newton step an exact tie of q2 = 23"),
-        Scene("small_sums", [], noise=0, limit=1, points={21: (-43, -83), 23: (-127, 15)},
+        Scene("small_sums", [], noise=0, limit=1, points={2: (18, 193), 37: (12, -140)},
               note="m2 keeps its low bits, no normalising shift"),
     ]
 

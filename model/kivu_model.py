@@ -119,8 +119,12 @@ def newton_step(c, m1, m2):
     m2n = csat(crne(m2, shift), 32)
     num = cn[0] * m1n[1] - cn[1] * m1n[0]
     den = m1n[0] * m1n[0] + m1n[1] * m1n[1] - (cn[0] * m2n[0] + cn[1] * m2n[1])
-    if den >= 0 or num == 0:
+    if num == 0:
         return 0
+    # With no maximum (den >= 0) the angle moves by the clamp toward the rising
+    # side, so a start past the inflection of |c|^2 still reaches the peak.
+    if den >= 0:
+        return STEP_CLAMP if num > 0 else -STEP_CLAMP
     n = abs(num) * K_STEP
     d2 = -2 * den
     q2 = n // d2

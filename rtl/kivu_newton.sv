@@ -50,6 +50,7 @@ module kivu_newton
   localparam int DIVISOR_BITS = 49;
   localparam int DEN2_BITS = 51;
   localparam logic [15:0] K_STEP = 16'd41722;
+  localparam logic [FREQ_BITS-1:0] STEP_CLAMP = 16'd64;
 
   function automatic logic signed [48:0] saturate(input logic signed [48:0] value, input int bits);
     logic signed [48:0] high;
@@ -389,6 +390,7 @@ module kivu_newton
   logic [1:0] side_index [4];
   logic side_negative [4];
   logic side_skip [4];
+  logic side_zero [4];
 
   kivu_step_divider #(
     .DIVIDEND_BITS(DIVIDEND_BITS),
@@ -409,10 +411,12 @@ module kivu_newton
     side_index[0] <= scaled_index;
     side_negative[0] <= scaled_negative;
     side_skip[0] <= scaled_den2 <= 0;
+    side_zero[0] <= scaled_num == '0;
     for (int s = 1; s < 4; s++) begin
       side_index[s] <= side_index[s - 1];
       side_negative[s] <= side_negative[s - 1];
       side_skip[s] <= side_skip[s - 1];
+      side_zero[s] <= side_zero[s - 1];
     end
   end
 
@@ -441,12 +445,15 @@ module kivu_newton
   // The step size is 2 q + d + r, where q holds the quotient's top five bits,
   // d is its bit 1 and r the rounding. Only d and r come from the divider's last
   // digit, so the three angles for d + r = 0, 1 and 2 are formed a cycle ahead,
-  // and the write only picks one.
+  // and the write only picks one. Sums with no maximum (den >= 0) ignore the
+  // quotient and step by the clamp in the direction of num, or not at all when
+  // num is zero.
   logic [FREQ_BITS-1:0] angle_choice [3];
   logic [FREQ_BITS-1:0] angle_next;
   logic [FREQ_BITS-1:0] angle_held;
   logic [FREQ_BITS-1:0] angle_base;
   logic [FREQ_BITS-1:0] angle_offset [3];
+  logic [FREQ_BITS-1:0] flat_offset;
   logic forward_insert;
   logic forward_angle;
 
@@ -472,13 +479,17 @@ module kivu_newton
     if (forward_angle && !forward_insert) begin
       angle_base = angle_next;
     end
+    flat_offset = side_negative[2] ? -STEP_CLAMP : STEP_CLAMP;
+    if (side_zero[2]) begin
+      flat_offset = '0;
+    end
     for (int k = 0; k < 3; k++) begin
       angle_offset[k] = FREQ_BITS'({quotient_early, 1'b0}) + FREQ_BITS'(k);
       if (side_negative[2]) begin
         angle_offset[k] = -angle_offset[k];
       end
       if (side_skip[2]) begin
-        angle_offset[k] = '0;
+        angle_offset[k] = flat_offset;
       end
     end
   end

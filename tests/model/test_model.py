@@ -118,13 +118,19 @@ def test_newton_flat_scene():
     seen = gen_cases.flat_steps(SCENES["newton_flat"], TABLE)
     assert seen
     for c, m1, m2 in seen:
-        assert model.newton_step(c, m1, m2) == 0
+        _, num, _ = gen_cases.step_terms(c, m1, m2)
+        assert model.newton_step(c, m1, m2) == (model.STEP_CLAMP if num > 0 else -model.STEP_CLAMP)
 
 
 def test_newton_step_without_maximum():
-    # den = |m1|^2 - Re(conj(c) m2) = 0 + 100 >= 0 while num != 0
-    assert model.newton_step((1000, 0), (0, 10), (-10, 0)) == 0
-    assert model.newton_step((1000, 0), (0, 10), (0, 0)) == 0
+    # den = |m1|^2 - Re(conj(c) m2) = 100 + 10000 >= 0, so the step is the clamp in the sign of num
+    assert model.newton_step((1000, 0), (0, 10), (-10, 0)) == model.STEP_CLAMP
+    assert model.newton_step((1000, 0), (0, -10), (-10, 0)) == -model.STEP_CLAMP
+    assert model.newton_step((1000, 0), (0, 10), (0, 0)) == model.STEP_CLAMP
+    # den = 0 exactly
+    assert model.newton_step((1, 0), (0, -1), (1, 0)) == -model.STEP_CLAMP
+    # num = 0 and den = 100
+    assert model.newton_step((1000, 0), (10, 0), (0, 0)) == 0
 
 
 def test_newton_step_direction_and_clamp():
@@ -156,6 +162,91 @@ def test_small_sums_scene():
         if shift == 0 and model.newton_step(c, m1, cleared) != model.newton_step(c, m1, m2):
             changed += 1
     assert changed
+
+
+# true angles across a coarse cell
+#
+# Noiseless scenes whose final angles are checked against the true ones. For
+# one target the error is only the rounding of the last Newton step (half a
+# unit) and what the fixed-point sums leave, so we allow 2 units. For two
+# targets each Newton pass subtracts the other component at its zoom or refit
+# amplitude, and that amplitude error pulls the angle. We allow 16 units there,
+# which is 1/16 of the first null of a filled 256-position aperture and leaves
+# an uncancelled part about 19 dB under the target.
+#
+# The threshold of 4 is 6 dB under the coarse power of the weakest target
+# (20000 at -10 dB) midway between two atoms, which is about 15, so any
+# component past the true count is a false target.
+
+SWEEP_CELL = 8 * model.COARSE_STEP
+SWEEP_THRESH = 4
+SINGLE_TOLERANCE = 2
+PAIR_TOLERANCE = 16
+STRONG = 20000
+
+# Offsets in the cell: every 32 units, and starts just past the inflection of
+# |c|^2 (about 100 units) and near the middle of the cell.
+SINGLE_OFFSETS = sorted(set(range(0, model.COARSE_STEP, 32)) | {116, 500, 511, 513, 560})
+PAIR_STRONG = range(0, model.COARSE_STEP, 128)
+PAIR_SPACING = list(range(-880, -399, 48)) + list(range(400, 881, 48))
+PAIR_DB = (6, 10)
+
+# Points that still miss with the rule of the Newton step fixed, and why.
+# biased: the count is right and the last steps are zero, but each angle sits
+# where the other component's amplitude error pulls it. The amplitudes are only
+# refit after the Newton rounds.
+# coarse: the strong target lies 640 units above one atom and 384 below the
+# next. With the weak target close by, the sum of the two makes the lower atom
+# win the first search, its zoom lands between the targets, and Newton settles
+# on a peak of the sum, so a false component follows.
+PAIR_MISSES = {
+    (128, -496, 6): "biased", (256, -496, 6): "biased", (384, -496, 6): "biased",
+    (512, -496, 6): "biased", (768, -496, 6): "biased", (896, -496, 6): "biased",
+    (640, -832, 6): "biased", (640, -784, 6): "biased", (640, -592, 6): "biased",
+    (640, -496, 6): "biased",
+    (640, -688, 10): "coarse", (640, -544, 6): "coarse", (640, -448, 6): "coarse",
+    (640, 400, 6): "coarse", (640, 448, 6): "coarse", (640, 448, 10): "coarse",
+    (640, 496, 6): "coarse", (640, 496, 10): "coarse", (640, 544, 6): "coarse",
+    (640, 544, 10): "coarse", (640, 592, 6): "coarse", (640, 592, 10): "coarse",
+    (640, 640, 6): "coarse", (640, 688, 6): "coarse",
+}
+
+
+def sweep_errors(targets):
+    scene = gen_cases.Scene("sweep", targets, noise=0, thresh=SWEEP_THRESH)
+    found, _, _ = gen_cases.solve(scene, TABLE)
+    angles = [w for w, _ in found]
+    errors = [min(distance(w, f) for f in angles) if angles else None for w, _, _ in targets]
+    return errors, angles
+
+
+@pytest.mark.parametrize("offset", SINGLE_OFFSETS)
+def test_single_target_across_cell(offset):
+    truth = SWEEP_CELL + offset
+    errors, angles = sweep_errors([(truth, 8000, 0.7)])
+    assert len(angles) == 1, angles
+    assert errors[0] <= SINGLE_TOLERANCE, (errors, angles)
+
+
+def pair_points():
+    for strong in PAIR_STRONG:
+        for spacing in PAIR_SPACING:
+            for db in PAIR_DB:
+                key = (strong, spacing, db)
+                marks = []
+                if key in PAIR_MISSES:
+                    marks = [pytest.mark.xfail(strict=True, reason=PAIR_MISSES[key])]
+                yield pytest.param(strong, spacing, db, marks=marks, id="%d%+d-%ddB" % key)
+
+
+@pytest.mark.parametrize("strong, spacing, db", list(pair_points()))
+def test_pair_across_cell(strong, spacing, db):
+    weak = STRONG * 10 ** (-db / 20)
+    truth = SWEEP_CELL + strong
+    targets = [(truth, STRONG, 0.4), (model.wrap16(truth + spacing), weak, 2.1)]
+    errors, angles = sweep_errors(targets)
+    assert len(angles) == 2, [model.wrap16(w - truth) for w in angles]
+    assert max(errors) <= PAIR_TOLERANCE, (errors, [model.wrap16(w - truth) for w in angles])
 
 
 # cycle count

@@ -166,7 +166,7 @@ def step_class(c, m1, m2):
     if m2n != m2r:
         names.add("m2 saturated")
     if den >= 0:
-        names.add("den >= 0")
+        names.add("den >= 0, num %s" % ("zero" if num == 0 else "> 0" if num > 0 else "< 0"))
     elif num == 0:
         names.add("num zero")
     else:
@@ -283,6 +283,24 @@ def clamp_case(rng):
     return c, m1, (km.sat(c[0] * scale, 32), km.sat(c[1] * scale, 32))
 
 
+def flat_case(rng):
+    """Sums with no maximum (den >= 0), num of either sign or zero."""
+    shift = rng.choice([0, 0, rng.randint(1, 16)])
+    cn = (random_signed(rng, 16), random_signed(rng, 16))
+    if rng.random() < 0.25:
+        # m1 a real multiple of c, so num is exactly zero
+        t = rng.randint(-200, 200)
+        m1n = (cn[0] * t, cn[1] * t)
+    else:
+        m1n = (random_signed(rng, rng.randint(2, 23)), random_signed(rng, rng.randint(2, 23)))
+    # Re(conj(c) m2) <= 0 keeps den = |m1|^2 - Re(conj(c) m2) >= 0
+    scale = rng.randint(0, 1 << 15) if rng.random() < 0.8 else 0
+    m2n = (km.sat(-cn[0] * scale, 32), km.sat(-cn[1] * scale, 32))
+    grow = 1 << shift
+    return ((cn[0] * grow, cn[1] * grow), (m1n[0] * grow, m1n[1] * grow),
+            (km.sat(m2n[0] * grow, 48), km.sat(m2n[1] * grow, 48)))
+
+
 def write_step(path, rng, recorder):
     cases = list(recorder.steps)
     cases += [random_step_case(rng) for _ in range(1600)]
@@ -297,7 +315,15 @@ def write_step(path, rng, recorder):
         ((1 << 15, 1 << 15), (1 << 23, 1 << 23), (1 << 31, 1 << 31)),
         ((0, 0), (1000, 1000), (-5, 7)),
         ((100, 0), (0, 0), (1 << 20, 0)),
+        # no maximum: den >= 0 with num > 0, num < 0 and num zero, den = 0 exactly
+        ((1000, 0), (0, 10), (-10, 0)),
+        ((1000, 0), (0, -10), (-10, 0)),
+        ((1000, 0), (10, 0), (0, 0)),
+        ((1, 0), (0, 1), (1, 0)),
+        ((1, 0), (0, -1), (1, 0)),
+        ((0, 0), (0, 0), (5, -5)),
     ]
+    cases += [flat_case(rng) for _ in range(120)]
     counts = {}
     for c, m1, m2 in cases:
         for name in step_class(c, m1, m2):
