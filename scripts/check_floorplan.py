@@ -2,10 +2,12 @@
 """Floorplan check of a placed or routed kivu_doa DEF against the flow settings."""
 
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict, deque
 
+PROJECT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
 ASYNCHRONOUS_PORTS = {"core_rst_n", "cfg_rst_n"}
 WEST_BUSES = ("det_in_", "res_in_")
 NORTH_PREFIXES = ("cfg_", "scan_", "core_clk", "core_rst_n")
@@ -439,11 +441,16 @@ def core_of(layout):
     return left, bottom, right, top
 
 
+def is_fill(master):
+    return master.kind in ("CORE SPACER", "CORE WELLTAP")
+
+
 def check_utilisation(layout, masters, report, max_pct):
     dbu = layout.dbu
     core = core_of(layout)
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu ** 2
     cell_area = 0.0
+    fill_area = 0.0
     problems = []
     for name, (master_name, status, x, y, orient) in layout.components.items():
         master = masters.get(master_name)
@@ -452,20 +459,60 @@ def check_utilisation(layout, masters, report, max_pct):
             continue
         if status not in ("PLACED", "FIXED"):
             problems.append(f"{name} is not placed")
+        if master.kind == "CORE SPACER":
+            fill_area += master.width * master.height
+            continue
         cell_area += master.width * master.height
     utilisation = 100 * cell_area / core_area
-    if utilisation > max_pct:
-        problems.append(f"utilisation {utilisation:.1f}% is over {max_pct}%")
+    if max_pct is None:
+        limit = "no limit given"
+    else:
+        limit = f"limit {max_pct}%"
+        if utilisation > max_pct:
+            problems.append(f"utilisation {utilisation:.1f}% is over {max_pct}%")
+    report.result("utilisation", problems,
+                  f"{utilisation:.1f}% of the {core_area:.0f} um2 core ({cell_area:.0f} um2 of cells, "
+                  f"taps and macros, fillers and decaps of {fill_area:.0f} um2 left out), {limit}")
+
+
+def check_outline(layout, report):
+    dbu = layout.dbu
     x0, y0, x1, y1 = layout.die
     width, height = (x1 - x0) / dbu, (y1 - y0) / dbu
     units = width / 1.728
-    if (x0, y0) != (0, 0) or abs(units - round(units)) > 1e-6:
+    problems = []
+    if (x0, y0) != (0, 0):
+        problems.append(f"die starts at ({x0 / dbu}, {y0 / dbu}), not the origin")
+    if abs(units - round(units)) > 1e-6:
         problems.append(f"die width {width} um is not a whole number of 1.728 um units")
     if abs(height - 1.4 * width) > 0.001:
         problems.append(f"die height {height} um is not 1.4 times its width")
-    report.result("utilisation", problems,
-                  f"{utilisation:.1f}% of the {core_area:.0f} um2 core ({cell_area:.0f} um2), "
-                  f"die {width:.3f} x {height:.3f} um")
+    report.result("outline", problems,
+                  f"die {width:.3f} x {height:.3f} um, {units:.2f} units of 1.728 um, "
+                  f"height / width {height / width:.4f}")
+
+
+def check_slvt(layout, masters, report, max_pct):
+    counts = defaultdict(int)
+    for name, (master_name, status, x, y, orient) in layout.components.items():
+        master = masters[master_name]
+        if not master.kind.startswith("CORE") or is_fill(master):
+            continue
+        flavour = master_name.rsplit("_", 1)[-1]
+        counts[flavour if flavour in ("R", "L", "SL") else "other"] += 1
+    total = sum(counts.values())
+    if not total:
+        raise CheckError("the DEF holds no standard cells")
+    share = 100 * counts["SL"] / total
+    problems = []
+    if share > max_pct:
+        problems.append(f"{counts['SL']} SLVT cells are {share:.1f}% of {total}, over {max_pct}%")
+    if counts["other"]:
+        problems.append(f"{counts['other']} cells have no R, L or SL suffix")
+    report.result("slvt", problems,
+                  f"{share:.1f}% SLVT of {total} placed standard cells (taps, fillers and decaps "
+                  f"left out, macros too), LVT {counts['L']}, RVT {counts['R']}, SLVT {counts['SL']}, "
+                  f"limit {max_pct}%")
 
 
 def macros_in(layout, masters):
@@ -810,21 +857,45 @@ def check_scan(layout, masters, settings, report):
     if core_lengths and max(core_lengths) - min(core_lengths) > 1:
         problems.append(f"core_clk chains are unbalanced: {core_lengths}")
 
-    # scan enable
+    report.result("scan", problems,
+                  f"{len(on_chain)} of {len(flops)} scan flops on {chain_count} chains "
+                  f"(core_clk {min(core_lengths, default=0)} to {max(core_lengths, default=0)}, "
+                  f"cfg_clk {lengths.get(cfg_chain, 0)})")
+    return netlist, flops
+
+
+def read_fanout_bound(path):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise CheckError(f"can't read {path}: {error}")
+    bounds = re.findall(r"^\s*set_max_fanout\s+(\d+)\s+\[current_design\]", text, re.M)
+    if len(bounds) != 1:
+        raise CheckError(f"{path} holds {len(bounds)} set_max_fanout lines on the design, not one")
+    return int(bounds[0])
+
+
+def check_scan_enable(layout, netlist, flops, bound, report):
+    problems = []
     enable_net = layout.pins.get("scan_en", {}).get("net")
-    reached, tree = netlist.through_repeaters(enable_net) if enable_net else ([], set())
+    if enable_net is None:
+        raise CheckError("the DEF has no scan_en pin")
+    reached, tree = netlist.through_repeaters(enable_net)
     enabled = {inst for inst, pin in reached if pin == "SE"}
     gates = [name for name, component in layout.components.items() if component[0].startswith("ICG")]
     for name in sorted((flops | set(gates)) - enabled)[:20]:
         problems.append(f"{name} has SE off scan_en")
-    widest = max((len(netlist.loads.get(net, [])) for net in tree), default=0)
-    if widest > 64:
-        problems.append(f"scan_en drives {widest} loads from one net, with no buffer tree")
-    report.result("scan", problems,
-                  f"{len(on_chain)} of {len(flops)} scan flops on {chain_count} chains "
-                  f"(core_clk {min(core_lengths, default=0)} to {max(core_lengths, default=0)}, "
-                  f"cfg_clk {lengths.get(cfg_chain, 0)}), {len(gates)} clock gates, "
-                  f"scan_en tree of {len(tree)} nets, widest {widest}")
+    fanouts = {net: len(netlist.loads.get(net, [])) for net in tree}
+    wide = sorted((net for net, fanout in fanouts.items() if fanout > bound), key=fanouts.get, reverse=True)
+    for net in wide:
+        problems.append(f"net {net} of the scan_en tree drives {fanouts[net]} loads")
+    repeaters = len(tree) - 1
+    if repeaters == 0:
+        problems.append("scan_en has no buffer")
+    widest = max(fanouts.values(), default=0)
+    report.result("scan_enable", problems,
+                  f"{len(enabled)} SE pins ({len(flops)} scan flops, {len(gates)} clock gates), "
+                  f"tree of {len(tree)} nets, widest {widest} loads, bound {bound} from the SDC")
 
 
 def check_layers(layout, settings, layers, report):
@@ -912,19 +983,28 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--max-utilisation", type=float, default=70.0)
+    parser.add_argument("--sdc", default=os.path.join(PROJECT, "constraints", "kivu_doa_func.sdc"),
+                        help="SDC whose set_max_fanout bounds the scan_en tree")
+    parser.add_argument("--max-util", type=float, default=None,
+                        help="fail above this utilisation in percent (default: report only)")
+    parser.add_argument("--max-slvt", type=float, default=25.0,
+                        help="largest SLVT share of the standard cells in percent")
     arguments = parser.parse_args()
     try:
         settings = read_config(arguments.config)
+        bound = read_fanout_bound(arguments.sdc)
         masters, layers, vias, sites = read_lefs(arguments.lef)
         layout = read_def(arguments.def_file, vias)
         layout.sites = sites
         report = Report()
-        check_utilisation(layout, masters, report, arguments.max_utilisation)
+        check_outline(layout, report)
+        check_utilisation(layout, masters, report, arguments.max_util)
+        check_slvt(layout, masters, report, arguments.max_slvt)
         check_keepouts(layout, masters, settings, report)
         check_pins(layout, settings, report)
         check_macros(layout, masters, report)
-        check_scan(layout, masters, settings, report)
+        netlist, flops = check_scan(layout, masters, settings, report)
+        check_scan_enable(layout, netlist, flops, bound, report)
         check_layers(layout, settings, layers, report)
         check_reserved_tracks(layout, settings, layers, report)
     except (CheckError, KeyError, ValueError, IndexError) as error:

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Mutants of a placed DEF that the floorplan check must reject."""
+"""Mutants of a placed or routed DEF that the floorplan check must reject."""
 
 import argparse
 import os
@@ -49,19 +49,58 @@ def unknown_section(text):
     return text.replace("\nCOMPONENTS ", "\nSCANCHAINS 0 ;\nEND SCANCHAINS\nCOMPONENTS ", 1)
 
 
+def squash_die(text):
+    """The die 1 um lower, so it is no longer 1.4 times as tall as wide."""
+    match = re.search(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \)", text)
+    return text[:match.start(2)] + str(int(match.group(2)) - 1000) + text[match.end(2):]
+
+
+def widen_die(text):
+    """The die 0.2 um wider, off the 1.728 um grid."""
+    match = re.search(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \)", text)
+    return text[:match.start(1)] + str(int(match.group(1)) + 200) + text[match.end(1):]
+
+
+def lvt_to_slvt(text):
+    """Every LVT logic cell swapped for its SLVT twin."""
+    start = text.index("\nCOMPONENTS ")
+    end = text.index("\nEND COMPONENTS")
+    part = re.sub(r"(- \S+ (?!TAPCELL)\w+_ASAP7_75t_)L ", r"\1SL ", text[start:end])
+    return text[:start] + part + text[end:]
+
+
+def flat_scan_enable(text):
+    """Sixty-five scan flops moved onto the scan_en port net itself."""
+    nets = text.index("\nNETS ")
+    loads = []
+    for match in re.finditer(r" \( (\S+) SE \)", text[nets:]):
+        loads.append(match.group(1))
+        if len(loads) == 65:
+            break
+    match = re.search(r"\n    - scan_en \( PIN scan_en \)", text[nets:])
+    at = nets + match.end()
+    return text[:at] + "".join(f" ( {name} SE )" for name in loads) + text[at:]
+
+
+# name, mutation, expected exit, check that must fail, extra options
 MUTANTS = [
-    ("west pin moved", move_west_pin, 1),
-    ("wire on a reserved M7 track", wire_on_reserved_track, 1),
-    ("detection buffer turned", turn_buffer, 1),
-    ("scan chain broken", break_chain, 1),
-    ("DEF cut short", truncate, 2),
-    ("unknown DEF section", unknown_section, 2),
+    ("west pin moved", move_west_pin, 1, "pins", []),
+    ("wire on a reserved M7 track", wire_on_reserved_track, 1, "reserved_tracks", []),
+    ("detection buffer turned", turn_buffer, 1, "macros", []),
+    ("scan chain broken", break_chain, 1, "scan", []),
+    ("die not 1.4 times as tall as wide", squash_die, 1, "outline", []),
+    ("die width off the 1.728 um grid", widen_die, 1, "outline", []),
+    ("utilisation over --max-util 50", None, 1, "utilisation", ["--max-util", "50"]),
+    ("LVT cells turned SLVT", lvt_to_slvt, 1, "slvt", []),
+    ("65 scan flops on the scan_en port net", flat_scan_enable, 1, "scan_enable", []),
+    ("DEF cut short", truncate, 2, None, []),
+    ("unknown DEF section", unknown_section, 2, None, []),
 ]
 
 
-def run_check(def_file, arguments):
+def run_check(def_file, arguments, extra=()):
     command = [sys.executable, CHECK, "--def", def_file, "--config", arguments.config,
-               "--lef", *arguments.lef]
+               "--lef", *arguments.lef, *extra]
     result = subprocess.run(command, capture_output=True, text=True, timeout=600)
     return result.returncode, result.stdout
 
@@ -81,23 +120,25 @@ def main():
     text = open(arguments.def_file).read()
 
     with tempfile.TemporaryDirectory() as folder:
-        cases = [(name, mutate(text), expected) for name, mutate, expected in MUTANTS]
-        cases.append(("missing DEF", None, 2))
-        for name, mutant, expected in cases:
-            path = os.path.join(folder, "mutant.def")
-            if mutant is None:
+        cases = list(MUTANTS) + [("missing DEF", "absent", 2, None, [])]
+        for name, mutate, expected, check, extra in cases:
+            path = arguments.def_file
+            if mutate == "absent":
                 path = os.path.join(folder, "absent.def")
-            else:
+            elif mutate is not None:
+                path = os.path.join(folder, "mutant.def")
                 with open(path, "w") as handle:
-                    handle.write(mutant)
-            code, output = run_check(path, arguments)
+                    handle.write(mutate(text))
+            code, output = run_check(path, arguments, extra)
             reason = [line for line in output.splitlines() if line.startswith(("FAIL", "ERROR"))]
-            if code == expected:
+            caught = check is None or any(line.startswith(f"FAIL {check}:") for line in reason)
+            if code == expected and caught:
                 passed += 1
-                print(f"PASS {name}: exit {code}, {reason[0] if reason else ''}")
+                shown = [line for line in reason if check is None or line.startswith(f"FAIL {check}:")]
+                print(f"PASS {name}: exit {code}, {shown[0] if shown else ''}")
             else:
                 failed += 1
-                print(f"FAIL {name}: exit {code}, expected {expected}\n{output}")
+                print(f"FAIL {name}: exit {code}, expected {expected} with {check} failing\n{output}")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 
