@@ -146,7 +146,7 @@ def interpolate(values, points):
 
 # arcs of the view
 
-def liberty_arcs(library, cell_name, loads, derates):
+def liberty_arcs(library, cell_name, loads, derates, slews):
     templates = {group.args[0]: group for group in library.find("lu_table_template")}
     cells = [cell for cell in library.find("cell") if cell.args and cell.args[0] == cell_name]
     if len(cells) != 1:
@@ -172,14 +172,16 @@ def liberty_arcs(library, cell_name, loads, derates):
                 check = kind.split("_")[0]
                 for rf in ("rise", "fall"):
                     table = Table(timing.find(f"{rf}_constraint")[0], templates)
-                    value = table.lookup(related_pin_transition=0.0, constrained_pin_transition=0.0)
-                    add_arc(arcs, (name, clock, check, rf), value)
+                    for slew in slews:
+                        value = table.lookup(related_pin_transition=slew, constrained_pin_transition=slew)
+                        add_arc(arcs, (name, clock, check, rf, slew), value)
             elif kind == "rising_edge":
                 side = "early" if "sdf_cond" in timing.attrs else "late"
                 for rf in ("rise", "fall"):
                     table = Table(timing.find(f"cell_{rf}")[0], templates)
-                    value = table.lookup(input_net_transition=0.0, total_output_net_capacitance=total)
-                    add_arc(arcs, (name, clock, side, rf), value * derates[side])
+                    for slew in slews:
+                        value = table.lookup(input_net_transition=slew, total_output_net_capacitance=total)
+                        add_arc(arcs, (name, clock, side, rf, slew), value * derates[side])
             elif kind in ("min_pulse_width", "minimum_period", "min_clock_tree_path", "max_clock_tree_path"):
                 continue
             else:
@@ -189,7 +191,7 @@ def liberty_arcs(library, cell_name, loads, derates):
 
 def add_arc(arcs, key, value):
     if key in arcs:
-        raise LibertyError(f"two arcs for {' '.join(key)}")
+        raise LibertyError(f"two arcs for {' '.join(map(str, key))}")
     arcs[key] = value
 
 
@@ -221,10 +223,10 @@ def read_flat(path):
             fields = line.split()
             if not fields:
                 continue
-            if len(fields) != 5 or fields[2] not in ("setup", "hold", "late", "early") \
+            if len(fields) != 6 or fields[2] not in ("setup", "hold", "late", "early") \
                     or fields[3] not in ("rise", "fall"):
                 raise LibertyError(f"{path}:{number}: can't read '{line.strip()}'")
-            arcs[tuple(fields[:4])] = float(fields[4])
+            arcs[(*fields[:4], float(fields[4]))] = float(fields[5])
     if not arcs:
         raise LibertyError(f"{path} holds no arc")
     return arcs
@@ -246,32 +248,35 @@ def main():
             library = parse_liberty(handle.read())
         flat = read_flat(args.flat)
         outputs = sorted({key[0] for key in flat if key[2] in ("late", "early")})
+        slews = sorted({key[4] for key in flat})
         with open(args.sdc) as handle:
             sdc_text = handle.read()
         loads = sdc_loads(sdc_text, outputs)
         derates = sdc_derates(sdc_text)
-        view = liberty_arcs(library, args.cell, loads, derates)
+        view = liberty_arcs(library, args.cell, loads, derates, slews)
     except (LibertyError, OSError, KeyError, IndexError, ValueError) as error:
         print(f"FAIL liberty check {args.corner}: {error}")
         return 1
 
-    lines = [f"# {args.liberty} against {args.flat}, in ps, at zero slew on inputs and clocks",
+    lines = [f"# {args.liberty} against {args.flat}, in ps, at input and clock slews of "
+             f"{', '.join(f'{slew:g}' for slew in slews)} ps",
              f"# clock-to-output arcs at each output's load, with the SDC's derates "
              f"(early {derates['early']}, late {derates['late']}) as a top applies them",
-             f"{'port':24} {'clock':9} {'arc':10} {'liberty':>9} {'flat':>9} {'diff':>8}"]
+             f"{'port':24} {'clock':9} {'arc':10} {'slew':>5} {'liberty':>9} {'flat':>9} {'diff':>8}"]
     misses = []
     worst = {}
     for key in sorted(set(view) | set(flat)):
-        port, clock, kind, rf = key
+        port, clock, kind, rf, slew = key
+        label = f"{port} {clock} {kind} {rf} at {slew:g} ps"
         if key not in view or key not in flat:
             where = "the view" if key not in view else "flat timing"
-            misses.append(f"{' '.join(key)}: missing in {where}")
+            misses.append(f"{label}: missing in {where}")
             continue
         difference = view[key] - flat[key]
-        lines.append(f"{port:24} {clock:9} {kind + ' ' + rf:10} {view[key]:9.2f} {flat[key]:9.2f} {difference:8.2f}"
-                     + ("  MISS" if abs(difference) > args.limit else ""))
+        lines.append(f"{port:24} {clock:9} {kind + ' ' + rf:10} {slew:5g} {view[key]:9.2f} {flat[key]:9.2f} "
+                     f"{difference:8.2f}" + ("  MISS" if abs(difference) > args.limit else ""))
         if abs(difference) > args.limit:
-            misses.append(f"{' '.join(key)}: {difference:+.2f} ps")
+            misses.append(f"{label}: {difference:+.2f} ps")
         if abs(difference) > abs(worst.get(kind, (0, None))[0]):
             worst[kind] = (difference, key)
     report = "\n".join(lines) + "\n"
@@ -285,7 +290,8 @@ def main():
     for kind in ("setup", "hold", "late", "early"):
         if kind in worst:
             difference, key = worst[kind]
-            print(f"{args.corner} worst {kind:5}: {difference:+7.2f} ps at {key[0]} {key[3]} ({key[1]})")
+            print(f"{args.corner} worst {kind:5}: {difference:+7.2f} ps at {key[0]} {key[3]} ({key[1]}, "
+                  f"{key[4]:g} ps slew)")
     for miss in misses[:20]:
         print("  " + miss)
     if misses:
