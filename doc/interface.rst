@@ -341,10 +341,16 @@ An access completes with ``cfg_err`` high, and changes nothing, when:
 
 * the address is not in the map, or a write goes to a read-only register;
 * it reaches a core register while the core domain is in reset or not yet
-  ready after it, or the core reset arrives while it is in flight;
+  ready after it, or the core reset arrives before the core side has
+  answered it;
 * it writes ``POS`` while ``STATUS.busy`` is set.
 
-A read that fails returns zero, and so does every write. Accesses are served
+A read that fails returns zero, and so does every write. The core side's
+answer (read data and error) is held in registers outside the core reset,
+which change only when a new access is taken. An access that the core side
+has answered before its reset therefore completes either with that answer
+and ``cfg_err`` low, or with ``cfg_err`` high if the acknowledge was lost to
+the reset before the cfg side saw it, never with changed data. Accesses are served
 one at a time in the order the master issues them, so two accesses to one
 register never meet.
 
@@ -397,5 +403,12 @@ Integration
 Four copies abut west to east, each with its own copy number. The buses must
 be idle (no valid beat or occupied slot) for 64 ``core_clk`` cycles around a
 reset of one copy alone, because a copy in reset drives no valid word east.
+
+The ``core_clk`` pins of two neighbouring copies must switch within 15 ps of
+each other, either way round, at every corner. The copies abut with no room
+for a buffer, so the margin for that skew is built into each copy. Every west
+input is held 15 ps longer than the mean clock arrival for hold, on top of
+the 8 ps hold uncertainty. For setup the two 347 ps budgets leave one setup
+uncertainty (20.8 ps) spare on the joined path, which covers the skew.
 The static IR drop budget is 1% of the supply from the macro's M9 pins, and the
 SoC's grid down to those pins takes the other 1%.
