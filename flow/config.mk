@@ -61,7 +61,12 @@ export M7_TRACK_OFFSET = 0.016
 # routing layers
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
-export MAX_ROUTING_LAYER = M7
+# Signals stay on M6 and below. The SoC may run switching wires on the
+# reserved M7 tracks, and each of the block's M7 tracks lies beside one, so
+# a signal there couples to the SoC's bus along its whole length. Trials that
+# filled the reserved tracks showed setup 60 ps short at SS with the coupling
+# doubled for switching, while M2 to M6 routed clean and 6 ps faster.
+export MAX_ROUTING_LAYER = M6
 
 # placement
 export PLACE_DENSITY = 0.66

@@ -6,6 +6,14 @@ read_sdc $::env(KIVU_FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# scan enable tree
+# The constraints hold scan_en at 0, so no repair sees the slew on its tree,
+# while sign-off judges slew in every mode. Lift the case analysis for one
+# repair of slew and load, with a margin for routing, then set it again.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 25 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -30,8 +30,10 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
   -starts_with POWER
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 \
   -starts_with POWER
+# The straps run to the core's edge: trimmed at their last M8 via, the top
+# cut lost its end enclosure on M7 (V7.M7.EN.1).
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch - $m7_width}] \
-  -pitch [expr {54 * $m7_pitch}] -offset $m7_first -starts_with POWER
+  -pitch [expr {54 * $m7_pitch}] -offset $m7_first -starts_with POWER -extend_to_core
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.448 -pitch 12.096 -offset 2.0 \
   -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.448 -pitch 12.096 -offset 2.0 \
@@ -49,4 +51,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Their supply rails are horizontal M4 bars, reached by the M5 straps above.
 define_pdn_grid -name sram -voltage_domains CORE -macro -default -halo {2.0 2.0 2.0 2.0} \
   -orient {R0 R180 MX MY}
+# A 32x46 macro is only 6.08 um wide, so the core's M5 straps at 5.4 um reach
+# it once for each supply. Straps at 1.08 um over every macro join all its M4
+# bars and carry its current up to the M6 straps.
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3 \
+  -starts_with POWER
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
