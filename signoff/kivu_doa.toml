@@ -10,6 +10,21 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "fakeram_32x46"
 model = ["tb/models/fakeram_32x46.sv"]
 
+# Registers are 32 bits wide and the port carries byte addresses, so the two
+# low address bits select nothing and are ignored.
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "byte address of 32-bit registers; bits 1 and 0 are ignored by the interface's definition"
+
+# Scan flops replace the plain ones after the floorplan, and the chains are
+# stitched after placement, so the layout is compared with scan held off.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the 16 chains stitched after placement"
+
 [files]
 synth = "build/synth/kivu_doa.v"
 def = "build/layout/final.def"
