@@ -64,3 +64,13 @@ $(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/final.sha $(LAYOUT_DIR)/route.def
 	cp $(ORFS_RESULTS)/6_final.v $(LAYOUT_DIR)/final.v
 	cp $(ORFS_RESULTS)/6_final.gds $(LAYOUT_DIR)/final.gds
 	cp $(ORFS_RESULTS)/6_final.spef $(LAYOUT_DIR)/final.spef
+	cp $(ORFS_WORK)/reports/asap7/kivu_doa/base/5_route_drc.rpt $(LAYOUT_DIR)/route_drc.rpt
+	cp $(ORFS_WORK)/logs/asap7/kivu_doa/base/5_2_route.log $(LAYOUT_DIR)/route.log
+
+# routed-layout checks for CI, run in the flow's own session setup
+$(LAYOUT_DIR)/route_checks.rpt: $(LAYOUT_DIR)/final.def flow/route_checks.tcl
+	rm -f $@ $(LAYOUT_DIR)/route_checks.paths
+	$(ORFS_MAKE) run RUN_SCRIPT=$(abspath flow/route_checks.tcl) RUN_LOG_NAME_STEM=6_route_checks \
+	  ROUTE_CHECK_REPORT=$(abspath $@.new) KIVU_FUNC_SDC=$(abspath $(FUNC_SDC))
+	cp $(ORFS_WORK)/logs/asap7/kivu_doa/base/6_route_checks.log $(LAYOUT_DIR)/route_checks.log
+	mv $@.new $@
