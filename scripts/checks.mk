@@ -1,0 +1,42 @@
+# Layout checks that sign-off does not make
+
+CHECK_DEF ?= $(LAYOUT_DIR)/final.def
+CHECK_MAX_UTIL ?=
+CLOCK_LAYOUT ?= $(LAYOUT_DIR)/final.def
+CLOCK_SPEF ?= $(LAYOUT_DIR)/final.spef
+CLOCK_BAD_LAYOUT ?= $(LAYOUT_DIR)/place.def
+SCAN_NETLIST ?= $(LAYOUT_DIR)/final.v
+SCAN_CUT_CHAIN ?= 3
+CHECKS_DIR = $(BUILD)/checks
+
+# The targets name no files as prerequisites, so a check never starts the
+# layout flow. A missing input fails the check.
+.PHONY: check-layout check-layout-mutants check-clock check-clock-bad test-scan test-scan-bad
+
+# DEF
+check-layout:
+	$(PYTHON) scripts/check_floorplan.py --def $(CHECK_DEF) --config flow/config.mk \
+	  --lef $(LAYOUT_LEFS) --sdc $(FUNC_SDC) $(if $(CHECK_MAX_UTIL),--max-util $(CHECK_MAX_UTIL))
+
+check-layout-mutants:
+	$(PYTHON) tests/check_floorplan_mutants.py --def $(CHECK_DEF) --config flow/config.mk \
+	  --lef $(LAYOUT_LEFS)
+
+# clock tree, SS and FF
+check-clock:
+	$(PYTHON) scripts/clock_check.py --layout $(CLOCK_LAYOUT) $(if $(CLOCK_SPEF),--spef $(CLOCK_SPEF)) \
+	  --lef $(LAYOUT_LEFS) --sdc $(FUNC_SDC) --flow-home $(FLOW_HOME) --out $(CHECKS_DIR)/clock
+
+# The placed layout has ideal clocks and no tree, so the check must fail on it.
+check-clock-bad:
+	$(PYTHON) scripts/clock_check.py --layout $(CLOCK_BAD_LAYOUT) --corners SS --expect-fail \
+	  --lef $(LAYOUT_LEFS) --sdc $(FUNC_SDC) --flow-home $(FLOW_HOME) --out $(CHECKS_DIR)/clock_bad
+
+# scan shift
+test-scan:
+	SCAN_OUT=$(abspath $(CHECKS_DIR))/scan PYTHON=$(PYTHON) FLOW_HOME=$(FLOW_HOME) \
+	  bash tests/scan/run.sh $(SCAN_NETLIST)
+
+test-scan-bad:
+	SCAN_OUT=$(abspath $(CHECKS_DIR))/scan_cut PYTHON=$(PYTHON) FLOW_HOME=$(FLOW_HOME) \
+	  bash tests/scan/run.sh $(SCAN_NETLIST) --cut $(SCAN_CUT_CHAIN)
