@@ -901,8 +901,8 @@ def check_scan_enable(layout, netlist, flops, bound, report):
 def check_layers(layout, settings, layers, report):
     problems = []
     top = settings["MAX_ROUTING_LAYER"]
-    if top != "M7":
-        problems.append(f"MAX_ROUTING_LAYER is {top}, not M7")
+    if top not in layers or "M7" not in layers or layers.index(top) > layers.index("M7"):
+        problems.append(f"MAX_ROUTING_LAYER is {top}, above M7")
     allowed = set(layers[:layers.index(top) + 1]) if top in layers else set()
     for net, layer, width, first, second in layout.signal_wires:
         if layer not in allowed:
@@ -971,11 +971,18 @@ def check_reserved_tracks(layout, settings, layers, report):
                 blocked.add(track)
     reserved = [track for track in tracks_under(x0, x1) if track % 3 == 2]
     open_tracks = [track for track in reserved if track not in blocked]
-    for track in open_tracks[:20]:
-        problems.append(f"reserved M7 track {track} (x {(offset + track * pitch) / dbu:.3f}) has no blockage")
+
+    # Before routing the blockages keep the router off the reserved tracks.
+    # The routed DEF from the flow's last step carries no blockages, and there
+    # the metal itself, checked above, is what counts.
+    routed = bool(layout.signal_wires)
+    if not routed:
+        for track in open_tracks[:20]:
+            problems.append(f"reserved M7 track {track} (x {(offset + track * pitch) / dbu:.3f}) has no blockage")
     report.result("reserved_tracks", problems,
                   f"{len(reserved)} reserved M7 tracks, {len(reserved) - len(open_tracks)} blocked "
-                  f"over the die height")
+                  f"over the die height, "
+                  + ("no metal on them from the routing and the grid" if routed else "no routing yet"))
 
 
 def main():

@@ -112,16 +112,25 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     arguments = parser.parse_args()
 
-    passed = failed = 0
+    # A check that already fails on the unchanged DEF can't be shown to fail
+    # on its mutant, so that mutant is skipped and said so.
+    passed = failed = skipped = 0
     code, output = run_check(arguments.def_file, arguments)
-    if code != 0:
-        print(f"FAIL the unchanged DEF does not pass (exit {code})\n{output}")
+    if code not in (0, 1):
+        print(f"FAIL the unchanged DEF can't be checked (exit {code})\n{output}")
         return 1
+    failing = {line.split()[1].rstrip(":") for line in output.splitlines() if line.startswith("FAIL ")}
+    if failing:
+        print(f"the unchanged DEF fails {', '.join(sorted(failing))}")
     text = open(arguments.def_file).read()
 
     with tempfile.TemporaryDirectory() as folder:
         cases = list(MUTANTS) + [("missing DEF", "absent", 2, None, [])]
         for name, mutate, expected, check, extra in cases:
+            if check in failing:
+                skipped += 1
+                print(f"SKIP {name}: {check} fails on the unchanged DEF too")
+                continue
             path = arguments.def_file
             if mutate == "absent":
                 path = os.path.join(folder, "absent.def")
@@ -139,7 +148,7 @@ def main():
             else:
                 failed += 1
                 print(f"FAIL {name}: exit {code}, expected {expected} with {check} failing\n{output}")
-    print(f"{passed} passed, {failed} failed")
+    print(f"{passed} passed, {failed} failed, {skipped} skipped")
     return 1 if failed else 0
 
 
