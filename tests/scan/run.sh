@@ -30,6 +30,9 @@ if [ -n "$cut" ]; then
 fi
 
 # build
+# Verilator runs make of its own, which must not take the options of a make
+# that called this script.
+unset MAKEFLAGS MAKELEVEL MFLAGS
 # The netlist carries no timescale, and its unused outputs and wide cell
 # expressions trip lint warnings that say nothing about the shift.
 # The C++ is built unoptimised and in separate files, because the grouped,
