@@ -1,4 +1,4 @@
-# Kivu-DOA: synthesis, layout through placement, and their checks
+# Kivu-DOA: synthesis, layout to GDS, hand-off views and their checks
 
 LANES ?= 2
 NUM_CORES ?= 8
@@ -16,6 +16,8 @@ all: final
 include tools/synthesis.mk
 include tools/layout.mk
 include tools/fourstate.mk
+include tools/views.mk
+include scripts/checks.mk
 
 floorplan: $(LAYOUT_DIR)/floorplan.def
 place: $(LAYOUT_DIR)/place.def
@@ -60,13 +62,26 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_32x46.lef
-PICTURE ?= $(LAYOUT_DIR)/place.png
+PICTURE ?= $(LAYOUT_DIR)/final.png
+CONGESTION_PICTURE ?= $(LAYOUT_DIR)/congestion.png
 
-picture: $(PICTURE)
+picture: $(PICTURE) $(CONGESTION_PICTURE)
 
-$(PICTURE): $(LAYOUT_DIR)/place.def flow/picture.tcl
+$(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/place.def flow/picture.tcl
 	LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash flow/picture.tcl
+
+$(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
+	LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash flow/picture.tcl
+
+$(LAYOUT_DIR)/routing.png: $(LAYOUT_DIR)/final.def flow/picture_routed.tcl
+	LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash flow/picture_routed.tcl
+
+$(CONGESTION_PICTURE): $(LAYOUT_DIR)/cts.def flow/picture_congestion.tcl
+	LEF_FILES="$(LAYOUT_LEFS)" DEF_FILE=$< IMAGE_FILE=$@ REPORT_FILE=$(LAYOUT_DIR)/congestion.rpt \
+	  QT_QPA_PLATFORM=offscreen openroad -threads 4 -exit -no_init -no_splash flow/picture_congestion.tcl
 
 # floorplan check
 check-floorplan: $(LAYOUT_DIR)/place.def
@@ -81,6 +96,17 @@ check-floorplan-mutants: $(LAYOUT_DIR)/place.def
 early: $(LAYOUT_DIR)/place.def
 	signoff run signoff/kivu_doa.toml --early $< --out $(BUILD)/signoff_early
 
+# routed layout
+ROUTE_CHECK_ARGS = --report $(LAYOUT_DIR)/route_checks.rpt --log $(LAYOUT_DIR)/route_checks.log \
+  --drc $(LAYOUT_DIR)/route_drc.rpt --route-log $(LAYOUT_DIR)/route.log --pending signoff/pending
+
+.PHONY: check-route check-route-mutants
+check-route: $(LAYOUT_DIR)/route_checks.rpt
+	$(PYTHON) scripts/check_route.py $(ROUTE_CHECK_ARGS)
+
+check-route-mutants: $(LAYOUT_DIR)/route_checks.rpt
+	$(PYTHON) tests/check_route_mutants.py $(ROUTE_CHECK_ARGS)
+
 # placed netlist, for the equivalence check
 PLACED_NETLIST := $(LAYOUT_DIR)/place.v
 
@@ -89,15 +115,20 @@ $(PLACED_NETLIST): $(LAYOUT_DIR)/place.def flow/write_netlist.tcl
 	  openroad -exit -no_init -no_splash flow/write_netlist.tcl > $(LAYOUT_DIR)/write_netlist.log 2>&1 \
 	  || { tail -n 20 $(LAYOUT_DIR)/write_netlist.log; exit 1; }
 
-.PHONY: equiv-placed
+.PHONY: equiv-placed equiv-routed
 equiv-placed: $(PLACED_NETLIST)
 	$(MAKE) equiv NETLIST=$(PLACED_NETLIST) EQUIV_HINTS=$(BUILD)/synth/stages
+
+equiv-routed: $(LAYOUT_DIR)/final.def
+	$(MAKE) equiv NETLIST=$(LAYOUT_DIR)/final.v EQUIV_HINTS=$(BUILD)/synth/stages
 
 # continuous integration
 # Checks that need no layout come first, so that a fault there ends the run early.
 .PHONY: ci test-model test-units test-bench test-pair signoff-bench
 ci: test-model test-units test-bench test-pair test-fourstate signoff-bench synth place check-floorplan \
-  check-floorplan-mutants early equiv equiv-placed
+  check-floorplan-mutants early equiv equiv-placed final check-route check-route-mutants check-layout \
+  check-layout-mutants check-clock check-clock-bad equiv-routed views check-liberty check-liberty-bad \
+  pair-timing pair-timing-bad m7-fill-timing test-scan
 
 test-model:
 	$(PYTHON) -m pytest -q tests/model

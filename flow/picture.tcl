@@ -1,4 +1,4 @@
-# Picture of a placed DEF: outline, macros, pins and placement density
+# Picture of a placed or routed DEF: outline, macros, pins and placement density
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }

@@ -4,11 +4,9 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(DEF_FILE)
 
-gui::fit
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Blockages/*" visible false
-gui::set_display_controls "Misc/Instances/*" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Misc/Scale bar" visible true
-save_image -resolution 0.25 $::env(IMAGE_FILE)
+save_image -resolution 0.25 \
+  -display_option {{Nets/Power} false} \
+  -display_option {{Nets/Ground} false} \
+  -display_option {{Blockages/Routing} false} \
+  -display_option {{Misc/Instances/Pins} false} \
+  $::env(IMAGE_FILE)
