@@ -117,3 +117,75 @@ covers it. Bench runs are named by their ``+test=`` argument.
 The review also corrected the width unit: 1.728 um is 27 M7 pitches (nine
 groups of three), and only a minimum-width M7 strap fits between two reserved
 tracks.
+
+Second review
+-------------
+
+A second reading of the plan and the statement of work gave six more cases,
+worked through the design as it then stood. Each was checked by a directed
+test, a sweep or a timing run before anything was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - a target far enough from its zoom point that :math:`S''` is positive
+       there; the step is zero in every Newton round, the angle stays wrong
+       and a false second target follows
+     - high
+     - with no maximum the step is the clamp (64) in the sign of
+       :math:`S'`, zero only when :math:`S'` is zero; model, RTL and
+       specification changed together. A lone target never starts that far
+       out with our symmetric zoom grid, but 12 of 352 two-target points did
+     - model sweeps (one target across a coarse cell, 37 points within 2
+       units; strong and weaker targets 400 to 880 units apart, 352 points);
+       Newton unit vectors with no maximum. 24 two-target points still miss
+       for other causes and stay as listed expected failures (below)
+   * - S2
+     - nine detections to one copy back to back; the ninth finds all eight
+       slots full with no ready signal on the bus
+     - high
+     - already specified: the ninth is dropped whole, ``DROP_COUNT`` counts
+       it, and every solved detection gives exactly one header
+     - bench ``overflow`` (nine detections with no idle cycle, two with no
+       target; exactly one dropped, eight results in order, the next one
+       taken once a slot frees)
+   * - S3
+     - core reset between the core's acknowledge and the cfg side's capture;
+       cleared read data returned without ``cfg_err``
+     - high
+     - already built: the core side's answer registers are outside the reset
+       and change only when a new access is taken; the interface now states
+       the two allowed outcomes
+     - bench ``bridge_reset`` (``core_rst_n`` swept in 125 ps steps across a
+       read, 241 offsets, correct data or ``cfg_err`` with zero at every one)
+   * - S4
+     - hold margin at the abutted boundary is only 8 ps of skew between the
+       copies' ``core_clk`` pins
+     - high
+     - 15 ps skew limit between neighbouring copies in the integration
+       notes; every west input held 15 ps for hold; setup has one spare
+       uncertainty on the joined path
+     - flat timing of two abutted copies at SS and FF with the skew at 0 and
+       plus and minus 15 ps (``make pair-timing``)
+   * - S5
+     - the SoC's switching wires on the reserved M7 tracks couple into the
+       block's M7 signals beside them, which were timed with the tracks empty
+     - high
+     - signals routed on M2 to M6 only, so M7 carries the block's supply
+       straps alone; filled tracks timed with the couplings doubled for
+       setup and removed for hold
+     - ``make m7-fill-timing`` (tracks empty, filled and switching)
+   * - S6
+     - the size rule picks two lanes, which cannot meet 12,000 cycles
+     - high
+     - not changed: three lanes synthesize to about 128,000 cells, beyond the
+       about 110,000 that sign-off runs on one level of this machine, so two
+       lanes stay and the throughput miss is listed with its figure
+     - bench ``workload`` (16,135 cycles at two lanes); ``signoff/pending``
