@@ -25,15 +25,20 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
 # The platform assigns this list after reading the design's settings, and
 # its list bars every scan flop from resizing. Override it so that the
 # resizer may size scan flops, while new clock gates stay barred.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*
+# SLVT cells are barred from every layout step too. Synthesis leaves about
+# 24% of the cells in SLVT, and repair that may use them took the routed
+# layout to 27 to 31%, over the 25% limit.
+LAYOUT_DONT_USE ?= *_ASAP7_75t_SL
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* $(LAYOUT_DONT_USE)
 
 # floorplan
 # The width is a whole number of 1.728 um units (32 sites, 27 M7 tracks), and
 # the height is 1.4 times the width. A 2.16 um margin puts rows, sites and M4
-# tracks on one grid with the die's lower left corner. The first estimate was
-# 73 units. At two lanes the placed area of about 17,600 um2 wants 86 units
-# (148.6 by 208.0 um) for about 60% utilisation after placement, which leaves
-# room for the clock tree and hold buffers; four lanes needed 107.
+# tracks on one grid with the die's lower left corner. The outline is frozen
+# with the RTL: the routed layout holds about 18,300 um2 of cells, taps and
+# macros, which wants a core of 29,500 um2 for 62% utilisation. 86 units
+# (148.608 by 208.051 um, core 29,374 um2) give 62.4%, and 85 units gave
+# 63.9% in a trial.
 DIE_UNITS ?= 86
 DIE_WIDTH := $(shell awk 'BEGIN { printf "%.3f", $(DIE_UNITS) * 1.728 }')
 DIE_HEIGHT := $(shell awk 'BEGIN { printf "%.3f", $(DIE_UNITS) * 1.728 * 1.4 }')
@@ -54,6 +59,7 @@ export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 
 # power grid
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export SRAM_GRID_HALO ?= 2.0
 export POST_PDN_TCL = $(FLOW_DIR)/reserve_m7.tcl
 export M7_TRACK_PITCH = 0.064
 export M7_TRACK_OFFSET = 0.016
@@ -88,9 +94,15 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export KIVU_FUNC_SDC = $(SDC_FILE)
 
 # repair margins
-# Hold is repaired 10 ps past zero at both corners, because flat timing of
-# two abutted copies reads hold a few ps worse than the block alone.
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired 15 ps past zero at both corners. Flat timing of two
+# abutted copies can read hold a few ps worse than the block alone, and the
+# SoC's wires on the reserved M7 tracks, switching with a clock net below,
+# took 11 ps from one hold path at FF in the trial with the tracks filled.
+export HOLD_SLACK_MARGIN = 15
+# Setup is repaired 20 ps past zero at SS. The SoC's switching wires on the
+# reserved M7 tracks cost up to 18 ps on paths whose clock or data nets cross
+# them, which the block's own extraction, with the tracks empty, can't see.
+export SETUP_SLACK_MARGIN = 20
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_rc.tcl
