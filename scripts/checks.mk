@@ -1,7 +1,10 @@
 # Layout checks that sign-off does not make
 
 CHECK_DEF ?= $(LAYOUT_DIR)/final.def
-CHECK_MAX_UTIL ?=
+# The frozen outline is the nearest to 62% routed utilisation that the
+# 1.728 um width unit allows (62.4%), and one more point is allowed for the
+# spread of repair between runs.
+CHECK_MAX_UTIL ?= 63
 CLOCK_LAYOUT ?= $(LAYOUT_DIR)/final.def
 CLOCK_SPEF ?= $(LAYOUT_DIR)/final.spef
 CLOCK_BAD_LAYOUT ?= $(LAYOUT_DIR)/place.def
