@@ -145,6 +145,14 @@ test-bench:
 test-pair:
 	bash tests/pair/run.sh
 
+# The whole sign-off: the layout from a clean checkout, the sign-off command,
+# then the project's own checks, which run even when sign-off fails.
+.PHONY: signoff
+signoff: final
+	status=0; signoff run signoff/kivu_doa.toml --out $(BUILD)/signoff/kivu_doa || status=1; \
+	$(MAKE) check-route check-layout check-clock test-scan views check-liberty pair-timing \
+	  m7-fill-timing || status=1; exit $$status
+
 signoff-bench:
 	signoff run signoff/kivu_doa.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
 

@@ -1,8 +1,12 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is setup at SS, hold as
-estimated at that stage; a dash is a figure the stage does not give.
+One row for each run that decided something. Slack is setup at SS and hold
+at the worst corner, as estimated at that stage, or from sign-off for routed
+runs; a dash is a figure the stage does not give. Overflow is global routing's
+at its end, and DRC counts the router's markers and, after the slash, the
+markers that sign-off's deck judges. ``signoff.csv`` holds the figures that
+sign-off recorded for the last run.
 
 .. list-table::
    :header-rows: 1
@@ -72,4 +76,37 @@ estimated at that stage; a dash is a figure the stage does not give.
      - -
      - -
      - 105,777
+     - 148.6 x 208.1
+   * - ``route-l2-first``
+     - 25f17c1
+     - 2
+     - GDS, sign-off
+     - +15.9
+     - 0
+     - +8.2
+     - 0
+     - 0 / 3
+     - 111,436
+     - 148.6 x 208.1
+   * - ``route-l2-m6``
+     - 2262028
+     - 2
+     - GDS, sign-off
+     - +17.2
+     - 0
+     - +8.0
+     - 0
+     - 0 / 3
+     - 112,017
+     - 148.6 x 208.1
+   * - ``freeze-l2``
+     - 43e307e
+     - 2
+     - GDS, sign-off
+     - +20.2
+     - 0
+     - +6.1
+     - 0
+     - 0 / 0
+     - 115,808
      - 148.6 x 208.1
