@@ -119,3 +119,23 @@ Sign-off's mutant check passes with four survivors noted, the same as
 before the layout work: a constant bit of the residual store's write
 address staging, the lane's idle-element zeroing at two lanes, and two
 controls of the Newton unit's solver.
+
+Checks of the project on this layout
+------------------------------------
+
+.. code-block:: text
+
+   check_floorplan: 10 passed, 0 failed  (utilisation 62.4%, SLVT 14.3%)
+   core_clk 15709 pins insertion min 281.2 max 297.9 mean 288.7 ps, skew 16.7 ps (SS)
+   core_clk 15709 pins insertion min 168.9 max 182.6 mean 177.3 ps, skew 13.7 ps (FF)
+   PASS pair timing SS: no negative setup hold slack at skews 0 15 -15
+   Liberty against flat timing: worst difference 0.72 ps (SS, TT, FF)
+   switching  SS  setup  8.12   hold 16.23
+   switching  FF  setup 167.57  hold  4.40
+   route check: setup 13.82 ps, hold 6.29 ps, 0 unrouted nets, 0 router markers
+   eqcheck: Verdict: EQUIVALENT (exit 0), routed netlist against the RTL
+
+The picture is ``freeze-l2.png`` and the congestion map, from the layout
+after the clock tree routed globally again on M2 to M6,
+``freeze-l2-congestion.png``. The densest gcells lie in the middle, between
+the two columns of residual banks, where the lanes and the Newton unit meet.
