@@ -103,8 +103,8 @@ covers it. Bench runs are named by their ``+test=`` argument.
      - high
      - minimum input and output delays of 0 ps against the mean arrival, hold
        buffers on the west inputs, port registers near the mean arrival
-     - the pair's flat timing at SS and FF, planned with the first routed
-       layout; not run yet
+     - the pair's flat timing at SS and FF (``make pair-timing``): no
+       negative slack, boundary hold +86 ps at FF at worst
    * - R11
      - the typical SRAM Liberty gives about 4 mW per macro clocked every
        cycle, against the 0.5 mW estimate
@@ -112,7 +112,9 @@ covers it. Bench runs are named by their ``+test=`` argument.
      - each SRAM's clock gated by its chip enable in its wrapper; the grid
        sized for the Liberty power plus the estimate; 1% of the drop for the
        macro
-     - sign-off's ``ir`` check at the first full pass; not run yet
+     - sign-off's ``ir`` check: 1.8% on the first routed layouts, 0.47% once
+       every M7 track that the block owns carries a supply strap and M5 and
+       M6 straps are 2.7 um apart
 
 The review also corrected the width unit: 1.728 um is 27 M7 pitches (nine
 groups of three), and only a minimum-width M7 strap fits between two reserved
@@ -178,9 +180,10 @@ test, a sweep or a timing run before anything was changed.
      - the SoC's switching wires on the reserved M7 tracks couple into the
        block's M7 signals beside them, which were timed with the tracks empty
      - high
-     - signals routed on M2 to M6 only, so M7 carries the block's supply
-       straps alone; filled tracks timed with the couplings doubled for
-       setup and removed for hold
+     - signals routed on M2 to M6 only, and every M7 track that the block
+       owns carries a supply strap, so each reserved track runs between two
+       supply straps; filled tracks timed with the couplings doubled for
+       setup and removed for hold (the miss fell from 60 ps to none)
      - ``make m7-fill-timing`` (tracks empty, filled and switching)
    * - S6
      - the size rule picks two lanes, which cannot meet 12,000 cycles
