@@ -288,20 +288,23 @@ Size
 ~~~~
 
 ``LANES`` is set to the value whose placed cell count comes nearest the
-planned 86,000. Synthesis at the slow corner gives about 22,200 cells a lane
-and about 54,800 for the rest of the design, and placement adds about 5%
-(1.047 to 1.058 in the trials), so two lanes place about 106,000 cells, three
-about 128,500 and four about 152,000. The lane count is therefore two, and a
-four-target detection takes 16,135 cycles, which misses the 12,000-cycle
-target. The lanes and the Newton unit are 1.4 and 3.7 times their first
-estimates (16,000 and 10,000 cells), mostly in multiplier slices and in the
-registers that the stage budget at 694 ps needs, and their area work goes on.
+planned 86,000. Synthesis at the slow corner gives about 25,600 cells a lane
+and about 51,200 for the rest of the design (102,700 at two lanes), and the
+routed layout adds about 13% in clock tree, hold and repair buffers. Three
+lanes would meet the throughput target (11,558 cycles) with about 128,000
+synthesized cells, beyond the about 110,000 that one sign-off run of a level
+fits on our machine, so the lane count is two, and a four-target detection
+takes 16,135 cycles, which misses the 12,000-cycle target. The lanes and the
+Newton unit are 1.6 and 3.4 times their first estimates (16,000 and 10,000
+cells), mostly in multiplier slices and in the registers that the stage
+budget at 694 ps needs.
 
-At two lanes the placed cells and macros take about 17,200 um2. At 60%
-placement utilisation that is a core of about 28,700 um2, which the 1.4 aspect
-ratio and the 1.728 um width unit round to 86 units (148.608 by 208.051 um).
-Placement then lands at 58.5%, which leaves room for the clock tree and the
-hold buffers before the routed layout's 62%.
+The outline was fixed at RTL freeze. The routed layout holds about
+18,300 um2 of cells, taps and macros, which wants a core of about
+29,500 um2 for 62% utilisation. With the 1.4 aspect ratio, the 1.728 um width
+unit and a 2.16 um margin round the core, 86 units (148.608 by 208.051 um,
+30,918 um2, core 29,374 um2) give 62.4%, the nearest to 62%; 85 units gave
+63.9%.
 
 Newton loop
 ~~~~~~~~~~~
@@ -490,16 +493,33 @@ result queue sits next to the east port registers. The east and west pins take
 the same band of the middle of their edges, in the same order and on the same
 layer. North pins use M5.
 
-Signals use M1 to M7. One M7 track in three (track index mod 3 equal to 2,
-counted from the die's west edge) belongs to the SoC's bus over the array and
-carries no metal of the macro. M7 power straps are single-track wires on the
-macro's own tracks. M8 and M9 carry power only, and the supply pins are the M9
-straps.
+One M7 track in three (track index mod 3 equal to 2, counted from the die's
+west edge) belongs to the SoC's bus over the array and carries no metal of
+the macro. The macro's signals use M2 to M6 only, and every M7 track that the
+macro owns carries a single-track supply strap (VDD on index mod 3 equal to
+0, VSS on 1). Each reserved track therefore runs between two supply straps,
+which keep the SoC's switching wires from coupling into the macro's signals.
+With M7 signals beside the reserved tracks, a trial with the tracks filled
+and the coupling doubled for a switching bus missed setup by 60 ps. M8 and M9
+carry power only, and the supply pins are the M9 straps.
+
+``core_clk`` enters at the middle of the north edge and runs to a root buffer
+at the centre of the core, from which the tree spreads to the lanes, the
+Newton unit and the gates of the SRAM clocks, which sit on the register tree
+like any other gate. The tree is built of LVT buffers only. On the frozen
+layout the insertion delay is 281 to 298 ps at SS and the skew 17 ps,
+against 380 ps and 60 ps. SLVT cells are barred from every layout step, so
+the SLVT share stays at what synthesis gives (14% of the routed cells,
+against 25%).
 
 Power
 -----
 
-The grid has M1 and M2 rails and straps on M5 to M9. The static IR drop limit
+The grid has M1 and M2 rails, M5 and M6 straps every 2.7 um, the M7 straps
+on every track that the macro owns, and M8 and M9 straps every 12.1 um. Each
+SRAM also has M5 straps every 1.08 um over its M4 rails, because a
+``fakeram_32x46`` is only 6.08 um wide. On the frozen layout sign-off reads a
+static drop of 0.47% on VDD. The static IR drop limit
 is 2% per rail, shared with the SoC: the macro takes 1% from its M9 pins.
 The SRAM views are typical-only, so the sign-off power adds 2.0 mW per
 ``fakeram_256x64`` and 0.5 mW per ``fakeram_32x46`` to what their Liberty
