@@ -133,7 +133,7 @@ Checks of the project on this layout
    switching  SS  setup  8.12   hold 16.23
    switching  FF  setup 167.57  hold  4.40
    route check: setup 13.82 ps, hold 6.29 ps, 0 unrouted nets, 0 router markers
-   eqcheck: Verdict: EQUIVALENT (exit 0), routed netlist against the RTL
+   equivalence: EQUIVALENT (exit 0), routed netlist against the RTL
 
 The picture is ``freeze-l2.png`` and the congestion map, from the layout
 after the clock tree routed globally again on M2 to M6,
