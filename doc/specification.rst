@@ -470,15 +470,21 @@ Floorplan
 .. code-block:: text
 
                north: register port, clocks, resets, scan
-      +----------------------------------------------+
-      |     lane 0, banks 0 4  |  lane 1, banks 1 5  |
-      |------------------------+---------------------|
-      | W port regs, det buffer | Newton, peak, seq | result queue, E port regs |
-      |   ===== detection bus and result chain, west to east =====   |
-      |------------------------+---------------------|
-      |     lane 2, banks 2 6  |  lane 3, banks 3 7  |
-      +----------------------------------------------+
+      +---------------------------------------------------+
+      |              lane 0 logic  | banks 0 2 4 6 (two   |
+      |                            | columns on the axis) |
+      |----------------------------+----------------------|
+      | det buffer | W port regs  Newton, peak, seq  result queue, E port regs |
+      |   ===== detection bus and result chain, west to east =====           |
+      |----------------------------+----------------------|
+      |              lane 1 logic  | banks 1 3 5 7        |
+      +---------------------------------------------------+
                south: no pins
+
+Bank ``b`` belongs to lane ``b mod LANES``. The first half of the lanes sits
+north of the middle band and the rest south (at two lanes, lane 0 north and
+lane 1 south). Each row's banks stand in two columns back to back on the
+vertical centre line, with their pins facing the lane logic on either side.
 
 The outline is a rectangle 1.4 times as tall as wide. Its width is a multiple
 of 1.728 um, which is 32 placement sites and 27 M7 pitches (nine groups of
