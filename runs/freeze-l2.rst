@@ -139,3 +139,9 @@ The picture is ``freeze-l2.png`` and the congestion map, from the layout
 after the clock tree routed globally again on M2 to M6,
 ``freeze-l2-congestion.png``. The densest gcells lie in the middle, between
 the two columns of residual banks, where the lanes and the Newton unit meet.
+
+``make signoff`` at commit ``dedca7c``, with this layout already built, ran
+the whole sign-off and then the project's checks in 32 minutes and exited 0:
+``SIGNOFF OPEN kivu_doa (not signed off): 28 passed; open: goals``, with the
+routed-layout, layout, clock, scan shift, Liberty, pair and filled-track
+checks all passing.
