@@ -74,3 +74,10 @@ max = 24
 [[goal]]
 figure = "bench_max_feedthrough_cycles"
 max = 3
+
+# outline fixed at RTL freeze: 86 width units of 1.728 um, 148.608 x 208.051 um, 1.4 times as tall as wide,
+# 62.4% routed utilisation, the nearest to 62% in whole units
+[[goal]]
+figure = "die_area_um2"
+min = 30900
+max = 30940
