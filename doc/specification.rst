@@ -39,6 +39,35 @@ could fall into both atoms' nulls. Positions are 8 bits wide so that the zoom
 step of 128 stays inside the main lobe of the full aperture. Both are rules for
 the position table, which the SoC writes through the register port.
 
+Coarse search by position class
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Coarse atoms are 1024 apart, so atoms ``a``, ``a + 16``, ``a + 32`` and
+``a + 48`` are a quarter turn apart in ``w``. For an element at position ``p``
+their phases differ by ``p`` quarter turns, and the steering values by exactly
+:math:`j^{p}`, :math:`j^{2p}` and :math:`j^{3p}`: the sine table is
+quarter-wave symmetric, and a quarter turn of the phase only swaps and negates
+the table's outputs. The product rounds to nearest even, which is symmetric
+about zero, so :math:`\overline{a_e(w + 2^{14} k)} u_e` equals
+:math:`j^{-pk} \overline{a_e(w)} u_e` bit for bit.
+
+A coarse pass over atom ``a`` (``a = 0..15``) therefore keeps four class sums
+:math:`S_m = \sum_{p_e \bmod 4 = m} \overline{a_e(w)} u_e`, and the four atoms'
+correlations follow from them by adds and part swaps alone:
+
+.. math::
+
+   c(w + 2^{14} k) = S_0 + (-j)^k S_1 + (-1)^k S_2 + j^k S_3 ,\quad k = 0..3
+
+So the coarse search takes 16 passes, and every correlation, power and result
+word is the one that 64 passes would give. The atoms reach the peak selector in
+the order 0, 16, 32, 48, 1, 17, and so on to 63. The peak selector keeps an
+atom when its power is greater than the best so far, or equal to it at a lower
+atom index, so it returns exactly what a scan from 0 to 63 with a strict
+comparison returns. Ties are real: for a real-valued detection on positions 0
+to 63, :math:`c(-w)` is the conjugate of :math:`c(w)`, and atoms 12 and 52 can
+tie at the maximum.
+
 Passes
 ~~~~~~
 
@@ -80,12 +109,12 @@ new one, so no pass needs a third atom.
      - writes
      - result
    * - coarse
-     - 64
-     - ``a << 10``, a = 0..63
+     - 16
+     - ``a << 10``, a = 0..15
      - ``P``
      - none
      - no
-     - power of each atom, elements 0 to 63
+     - class sums, so the power of atoms a, a + 16, a + 32, a + 48, elements 0 to 63
    * - zoom
      - 8
      - best + (2z - 7) x 64
@@ -212,12 +241,24 @@ Number formats
    * - ``c``, :math:`m_1`, :math:`m_2`
      - 32, 40 and 48 bits
      - exact sums
+   * - class sums :math:`S_m`, combined coarse ``c``
+     - 32 bits
+     - exact sums
    * - power
      - 47-bit
      - each part of ``c`` rounded by 8 bits, then squared
    * - new amplitude
      - ``c`` of the best zoom atom rounded by 7 bits
      - saturate to 23 bits
+
+A sum needs no saturation. Each part of a product is at most
+:math:`|a||u| / 2^{14} < 2^{22.6}`, because a steering value's magnitude is
+under :math:`2^{14} + 2` and a residual's under :math:`2^{22.5}`. A class sum, and each part of
+a combined coarse ``c``, adds at most 64 such parts with signs, whatever the
+position table, so it stays under :math:`2^{28.6}` and fits 32 bits with room.
+The same holds for a lane's share and for every partial sum of the adder tree.
+In a coarse pass :math:`S_1` and :math:`S_2` travel in the :math:`m_1` and
+:math:`m_2` accumulators, which are wider still.
 
 Every rounding step in the design is round to nearest, ties to even. A right
 shift by ``n`` with this rounding is
@@ -245,14 +286,24 @@ Schedule
 The lanes split the elements of every pass: lane ``l`` takes the elements
 ``e = g * LANES + l`` in group ``g``, so a full pass takes
 :math:`\lceil 128 / LANES \rceil` cycles and a coarse pass
-:math:`\lceil 64 / LANES \rceil`. All lanes work on the same atom. Coarse, zoom,
-Gram and correlate passes follow each other with no gap. A Newton pass waits
-for the previous angle, and a pass after a writing pass waits for its last
-write.
+:math:`\lceil 64 / LANES \rceil`. All lanes work on the same atom. Zoom,
+Gram and correlate passes follow each other with no gap. Coarse passes leave
+one idle cycle between them, in which the lanes send their fourth class sum. A
+Newton pass waits for the previous angle, and a pass after a writing pass waits
+for its last write.
+
+The coarse search takes
+:math:`16 \lceil 64 / LANES \rceil + 15 + 28` cycles, from its first group to
+the peak selector's decision on atom 63. The 28 cycles after the last group
+are the lane pipeline and transport (19), the fourth class sum (1), the combine
+register (1), the three atoms after the first of the last pass (3), and the
+power pipeline and decision (4). The zoom search ends 24 cycles after its last
+group, one more than before the combine register was added.
 
 The model counts the cycles of every pass, and its count equals the RTL's
-``DET_CYCLES``. At ``LANES = 4`` a detection with four targets takes about
-8,970 cycles, against the target of 12,000.
+``DET_CYCLES``. At ``LANES = 2`` a detection with four targets takes 10,074
+cycles, against the target of 12,000. The coarse search is 555 of them for each
+component, where 64 passes took 2,071.
 
 .. list-table:: Four-target detection, cycles (model)
    :header-rows: 1
@@ -262,27 +313,28 @@ The model counts the cycles of every pass, and its count equals the RTL's
      - Newton update
      - update limit
    * - 2
-     - 16,134
+     - 10,074
      - 86
      - 88
    * - 3
-     - 11,558
+     - 7,418
      - 65
      - 67
    * - 4
-     - 8,966
+     - 5,978
      - 54
      - 56
    * - 5
-     - 7,654
+     - 5,242
      - 48
      - 50
    * - 6
-     - 6,770
+     - 4,742
      - 44
      - 46
 
-Two lanes miss the throughput target, and three pass it with little margin.
+Every lane count from two up meets the throughput target. With 64 coarse
+passes two lanes took 16,134 cycles and missed it.
 
 Size
 ~~~~
@@ -291,10 +343,10 @@ Size
 planned 86,000. Synthesis at the slow corner gives about 25,600 cells a lane
 and about 51,200 for the rest of the design (102,700 at two lanes), and the
 routed layout adds about 13% in clock tree, hold and repair buffers. Three
-lanes would meet the throughput target (11,558 cycles) with about 128,000
-synthesized cells, beyond the about 110,000 that one sign-off run of a level
-fits on our machine, so the lane count is two, and a four-target detection
-takes 16,135 cycles, which misses the 12,000-cycle target. The lanes and the
+lanes would give about 128,000 synthesized cells, beyond the about 110,000
+that one sign-off run of a level fits on our machine, so the lane count is two.
+With the coarse search by position class a four-target detection then takes
+10,074 cycles, inside the 12,000-cycle target. The lanes and the
 Newton unit are 1.6 and 3.4 times their first estimates (16,000 and 10,000
 cells), mostly in multiplier slices and in the registers that the stage
 budget at 694 ps needs.
@@ -379,12 +431,14 @@ Microarchitecture
    * - correlator lane (x ``LANES``)
      - position table share, two steering streams (phase multiply, sine
        table, fine rotation), terms :math:`x a`, residual update, complex
-       multiply, moment weighting, accumulators
+       multiply, moment weighting, four accumulators (``c``, :math:`m_1`,
+       :math:`m_2`, and :math:`S_3` in coarse passes)
    * - Newton and refit unit
      - transport registers, adder tree, normalisation, products, pipelined
        divider, clamp, component table, Gram solver with a serial reciprocal
    * - peak selector
-     - power of each atom, best of 64 coarse and 8 zoom atoms, stop test
+     - class combine, power of each atom, best of 64 coarse and 8 zoom
+       atoms, stop test
    * - sequencer
      - pass schedule, half selection, loader, result words, cycle counters
    * - residual store
@@ -398,6 +452,20 @@ Microarchitecture
 
 The lanes' sums meet in one adder tree in the Newton unit. The sums travel with
 a tag (pass kind and index), so the Newton unit needs no schedule of its own.
+
+In a coarse pass each lane steers every product into one of its four
+accumulators by the element's position modulo 4: ``c`` takes class 0,
+:math:`m_1` class 1, :math:`m_2` class 2 and a fourth accumulator class 3. The
+moment weighting is bypassed, since a coarse pass needs no moments. After the
+last group the lane drives :math:`S_0`, :math:`S_1` and :math:`S_2` on its three
+sum channels, and in the next cycle :math:`S_3` on the ``c`` channel, which
+the ``c`` accumulator copies from the fourth one. The transport's first stage
+loads the ``c`` channel once more for a coarse pass and holds the other two,
+so the centre sees all four totals with no added channel or adder. The peak
+selector holds :math:`S_0`, then forms one atom's correlation a cycle for
+``k = 0..3`` from the held totals and feeds it to the existing power pipeline.
+Newton passes take the same path as before, with no stage added inside the
+loop.
 
 Clocks and resets
 -----------------

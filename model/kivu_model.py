@@ -11,6 +11,8 @@ from dataclasses import dataclass, field
 ELEMENTS = 128
 COARSE_ELEMENTS = 64
 COARSE_ATOMS = 64
+COARSE_CLASSES = 4
+COARSE_PASSES = COARSE_ATOMS // COARSE_CLASSES
 ZOOM_ATOMS = 8
 COARSE_STEP = 1 << 10
 ZOOM_STEP = 1 << 7
@@ -106,6 +108,37 @@ def power(c):
     re = rne(c[0], 8)
     im = rne(c[1], 8)
     return re * re + im * im
+
+
+# coarse search by position class
+
+def rotate(value, turns):
+    """value j^turns, exact."""
+    re, im = value
+    for _ in range(turns % 4):
+        re, im = -im, re
+    return (re, im)
+
+
+def combine(classes, k):
+    """Correlation of coarse atom a + 16 k from the class sums of the pass over atom a.
+
+    Atoms 16 apart differ by a quarter turn a unit of position, so an element of
+    class m = p mod 4 sees conj(a(w + 2^14 k)) = j^(-m k) conj(a(w)), and the
+    product rounds the same after the turn: c = S_0 + (-j)^k S_1 + (-1)^k S_2 + j^k S_3.
+    """
+    re = 0
+    im = 0
+    for m in range(COARSE_CLASSES):
+        part = rotate(classes[m], -m * k)
+        re += part[0]
+        im += part[1]
+    return (re, im)
+
+
+def better(power_new, index_new, power_best, index_best):
+    """Peak rule: a greater power, or an equal one at a lower atom index."""
+    return power_new > power_best or (power_new == power_best and index_new < index_best)
 
 
 # Newton step
@@ -222,7 +255,9 @@ class Timing:
     """
     lanes: int = 4
     load_beats: int = 32        # one grant a beat, the first coarse group right after the last
-    peak_tail: int = 23         # last coarse or zoom group to the peak selector's decision
+    coarse_gap: int = 1         # idle cycle after each coarse pass but the last, for its fourth class sum
+    coarse_tail: int = 28       # last coarse group to the peak selector's decision on atom 63
+    peak_tail: int = 24         # last zoom group to the peak selector's decision
     insert: int = 2             # zoom decision to the new component in the table
     newton_tail: int = 22       # first residual read to the new angle, beyond the groups
     steer_ready: int = 7        # new angle in place to the next pass's first read
@@ -285,6 +320,7 @@ class Pass:
     write: bool = False
     cycles: int = 0
     sums: tuple = None
+    classes: tuple = None       # class sums S_0..S_3 by p mod 4
 
 
 class Solver:
@@ -303,6 +339,7 @@ class Solver:
         sums_c = [0, 0]
         sums_m1 = [0, 0]
         sums_m2 = [0, 0]
+        classes = [[0, 0] for _ in range(COARSE_CLASSES)]
         written = list(self.residual)
         for e in range(p.elements):
             pos = self.positions[e]
@@ -325,9 +362,11 @@ class Solver:
                 sums_c[part] += prod[part]
                 sums_m1[part] += pos * prod[part]
                 sums_m2[part] += pos * pos * prod[part]
+                classes[pos % COARSE_CLASSES][part] += prod[part]
         if p.write:
             self.residual = written
         p.sums = (tuple(sums_c), tuple(sums_m1), tuple(sums_m2))
+        p.classes = tuple(tuple(s) for s in classes)
         self.passes.append(p)
         return p.sums
 
@@ -347,13 +386,17 @@ class Solver:
         for k in range(max_targets):
             pending = self._pending(unsubtracted, comps)
             best = None
-            for a in range(COARSE_ATOMS):
-                w = wrap16(a * COARSE_STEP)
-                c, _, _ = self.run_pass(Pass("coarse", w, out=pending, elements=COARSE_ELEMENTS))
-                pw = power(c)
-                if best is None or pw > best[0]:
-                    best = (pw, w)
-            self.cycles += COARSE_ATOMS * t.groups(COARSE_ELEMENTS) + t.peak_tail
+            for a in range(COARSE_PASSES):
+                self.run_pass(Pass("coarse", wrap16(a * COARSE_STEP), out=pending,
+                                   elements=COARSE_ELEMENTS))
+                classes = self.passes[-1].classes
+                for k in range(COARSE_CLASSES):
+                    index = a + COARSE_PASSES * k
+                    pw = power(combine(classes, k))
+                    if best is None or better(pw, index, best[0], best[2]):
+                        best = (pw, wrap16(index * COARSE_STEP), index)
+            self.cycles += COARSE_PASSES * t.groups(COARSE_ELEMENTS) \
+                + (COARSE_PASSES - 1) * t.coarse_gap + t.coarse_tail
             coarse_powers.append(best[0])
             if (best[0] >> 16) < thresh:
                 break

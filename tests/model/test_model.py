@@ -1,7 +1,9 @@
 """Reference model checks on the testbench's cases."""
 
 import filecmp
+import math
 import os
+import random
 import subprocess
 import sys
 
@@ -273,7 +275,6 @@ def test_cases_current(tmp_path):
     assert mismatch == [] and errors == [], (mismatch, errors)
 
 
-@pytest.mark.xfail(strict=True, reason="at the chosen LANES = 2 a four-target detection takes about 16,100 cycles, over the 12,000 target; LANES follows the size rule")
 @pytest.mark.parametrize("index", range(6))
 def test_four_target_cycles_chosen_lanes(index):
     name = "workload_%d" % index
@@ -281,3 +282,94 @@ def test_four_target_cycles_chosen_lanes(index):
     print("%s: %d cycles at LANES=%d, Newton update %d cycles" % (name, solver.cycles, gen_cases.LANES, solver.newton_max))
     assert solver.newton_max - 128 // gen_cases.LANES <= 24
     assert solver.cycles <= 12000
+
+
+# The specification's cycle table for a four-target detection
+CYCLE_TABLE = {2: (10074, 86), 3: (7418, 65), 4: (5978, 54), 5: (5242, 48), 6: (4742, 44)}
+
+
+@pytest.mark.parametrize("lanes", sorted(CYCLE_TABLE))
+def test_cycle_table(lanes):
+    found, _, solver = gen_cases.solve(SCENES["workload_0"], TABLE, lanes=lanes)
+    assert len(found) == 4
+    assert (solver.cycles, solver.newton_max) == CYCLE_TABLE[lanes]
+
+
+# coarse search by position class
+
+def direct_correlation(solver, w, pending):
+    """c of one coarse atom by its own pass, as the search did with 64 passes."""
+    c, _, _ = solver.run_pass(model.Pass("coarse", w, out=pending, elements=model.COARSE_ELEMENTS))
+    return c
+
+
+def check_classes(positions, residual, pending):
+    solver = model.Solver(positions)
+    solver.residual = list(residual)
+    for a in range(model.COARSE_PASSES):
+        solver.run_pass(model.Pass("coarse", model.wrap16(a * model.COARSE_STEP), out=pending,
+                                   elements=model.COARSE_ELEMENTS))
+        classes = solver.passes[-1].classes
+        for k in range(model.COARSE_CLASSES):
+            w = model.wrap16((a + model.COARSE_PASSES * k) * model.COARSE_STEP)
+            assert model.combine(classes, k) == direct_correlation(solver, w, pending), (a, k)
+
+
+class CheckingSolver(model.Solver):
+    """A solver that checks every coarse pass's combines against the atoms' own passes."""
+
+    checked = 0
+
+    def run_pass(self, p):
+        sums = super().run_pass(p)
+        if p.kind == "coarse" and p.atom_w % model.COARSE_STEP == 0 and p.elements == model.COARSE_ELEMENTS:
+            kept = len(self.passes)
+            for k in range(model.COARSE_CLASSES):
+                w = model.wrap16(p.atom_w + k * model.COARSE_PASSES * model.COARSE_STEP)
+                direct = model.Solver.run_pass(self, model.Pass("coarse", w, out=p.out, elements=p.elements))[0]
+                assert model.combine(p.classes, k) == direct, (p.atom_w, k)
+                self.checked += 1
+            del self.passes[kept:]
+        return sums
+
+
+@pytest.mark.parametrize("name", sorted(SCENES))
+def test_classes_equal_direct_passes(name):
+    """Every coarse search of every case: each combine equals the atom's own pass."""
+    scene = SCENES[name]
+    solver = CheckingSolver(TABLE, model.Timing(lanes=gen_cases.LANES))
+    found, _ = solver.detect(gen_cases.samples(scene, TABLE), scene.limit, scene.thresh)
+    reference, _, _ = gen_cases.solve(scene, TABLE)
+    assert found == reference
+    assert solver.checked >= model.COARSE_ATOMS
+    assert solver.checked % model.COARSE_ATOMS == 0
+
+
+@pytest.mark.parametrize("seed", range(8))
+def test_classes_random(seed):
+    """Random positions (any 8-bit values), residuals up to the rails and a pending atom."""
+    rng = random.Random(9000 + seed)
+    positions = [rng.randrange(256) for _ in range(model.ELEMENTS)]
+    rails = [-(1 << 22), (1 << 22) - 1]
+    residual = [(rng.choice(rails) if rng.random() < 0.2 else rng.randint(-(1 << 22), (1 << 22) - 1),
+                 rng.randint(-(1 << 22), (1 << 22) - 1)) for _ in range(model.ELEMENTS)]
+    pending = (model.wrap16(rng.getrandbits(16)), (rng.randint(-(1 << 22), (1 << 22) - 1),
+                                                   rng.randint(-(1 << 22), (1 << 22) - 1)))
+    check_classes(positions, residual, pending if seed % 2 else None)
+
+
+def test_peak_rule_ties():
+    """The real-valued case: atoms 12 and 52 tie at the maximum and 12 is kept."""
+    samples = [(int(round(8000 * math.cos(math.pi * 12288 * p / 32768))), 0) for p in TABLE]
+    solver = model.Solver(TABLE)
+    solver.load(samples)
+    powers = {}
+    for a in range(model.COARSE_ATOMS):
+        c = direct_correlation(solver, model.wrap16(a * model.COARSE_STEP), None)
+        powers[a] = model.power(c)
+    top = max(powers.values())
+    assert powers[12] == powers[52] == top
+    assert [a for a in powers if powers[a] == top] == [12, 52]
+    found, coarse_powers = model.Solver(TABLE).detect(samples, 1, 0)
+    assert abs(model.wrap16(found[0][0] - 12 * model.COARSE_STEP)) <= 512
+    assert model.better(top, 12, top, 52) and not model.better(top, 52, top, 12)
