@@ -223,6 +223,8 @@ module kivu_engine
   logic total_valid;
   logic [TAG_BITS-1:0] total_tag;
   logic [1:0][C_BITS-1:0] total_c;
+  logic [1:0][C_BITS-1:0] total_s1;
+  logic [1:0][C_BITS-1:0] total_s2;
 
   kivu_clock_gate u_newton_clock_gate (
     .clk(clk),
@@ -244,6 +246,8 @@ module kivu_engine
     .total_valid(total_valid),
     .total_tag(total_tag),
     .total_c(total_c),
+    .total_s1(total_s1),
+    .total_s2(total_s2),
     .table_clear(table_clear),
     .insert_valid(zoom_done),
     .insert_index(insert_index),
@@ -264,6 +268,8 @@ module kivu_engine
     .total_valid(total_valid),
     .total_tag(total_tag),
     .total_c(total_c),
+    .total_s1(total_s1),
+    .total_s2(total_s2),
     .thresh(peak_thresh),
     .coarse_done(coarse_done),
     .coarse_best_w(coarse_best_w),

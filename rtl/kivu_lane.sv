@@ -1,9 +1,10 @@
 // One correlator lane. It takes element e = g * LANES + LANE of every group g in a pass,
 // forms the steering values of stream A (elem_w) and stream B (the pass's out atom), the
 // updated residual u = r - x_out a_B + x_in a_A (or a_B in a Gram pass) and the product
-// conj(a_A) u, and accumulates c, m1 and m2 over the pass. Stages count from S0, the cycle
-// in which a group is on the ports. The lane drives u at S12 and the sums at S15 after the
-// last group.
+// conj(a_A) u, and accumulates c, m1 and m2 over the pass. In a coarse pass the four
+// accumulators instead hold the class sums S0 to S3 of the products by position mod 4.
+// Stages count from S0, the cycle in which a group is on the ports. The lane drives u at
+// S12 and the sums at S15 after the last group, and S3 on sum_c at S16 after a coarse pass.
 module kivu_lane
   import kivu_pkg::*;
 #(
@@ -35,7 +36,7 @@ module kivu_lane
   output logic [6:0] wr_group,
   output logic [2*RES_BITS-1:0] wr_data,
 
-  // pass sums, S15 after the last group
+  // pass sums, S15 after the last group; S3 of a coarse pass on sum_c at S16
   output logic sums_valid,
   output logic [TAG_BITS-1:0] sums_tag,
   output logic [2*C_BITS-1:0] sum_c,
@@ -74,6 +75,13 @@ module kivu_lane
     if (!rst && elem_first) begin
       assert (first_at[MIN_PASS_CYCLES-1:1] == '0)
       else $error("kivu_lane: pass shorter than %0d cycles", MIN_PASS_CYCLES);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && sums_valid && tag_sum[TAG_BITS-1:6] == KIND_COARSE) begin
+      assert (!first_at[14])
+      else $error("kivu_lane: a pass starts in the cycle after a coarse pass");
     end
   end
 
@@ -324,9 +332,7 @@ module kivu_lane
     end
   end
 
-  // accumulation, S14
-  // The accumulators drive the sum ports. They hold a pass's sums in S_last + 15,
-  // because the next pass's first group reaches them one cycle later at the earliest.
+  // pass tag, S8 and S15
   logic [TAG_BITS-1:0] tag_mid;
   logic [TAG_BITS-1:0] tag_sum;
 
@@ -339,20 +345,70 @@ module kivu_lane
     end
   end
 
+  // class select, S13
+  // Coarse passes are flagged per pass when the first group's term is one stage
+  // from the accumulators, as tag_mid then still belongs to the pass.
+  logic coarse_sum;
+  logic [1:0] class_s14;
+
+  always_ff @(posedge clk) begin
+    if (first_at[13]) begin
+      coarse_sum <= tag_mid[TAG_BITS-1:6] == KIND_COARSE;
+    end
+    class_s14 <= position_at[13][1:0];
+  end
+
+  // accumulation, S14
+  // The accumulators drive the sum ports. They hold a pass's sums in S_last + 15,
+  // because the next pass's first group reaches them one cycle later at the earliest.
+  // After a coarse pass the c accumulator takes S3 in S_last + 15 and drives it in
+  // S_last + 16, so the sequencer leaves one idle group between coarse passes.
+  logic take_class [COARSE_CLASSES];
+  logic send_fourth;
+  logic signed [C_BITS-1:0] c_in [2];
+  logic signed [C_BITS-1:0] s3_in [2];
+  logic signed [M1_BITS-1:0] m1_in [2];
+  logic signed [M2_BITS-1:0] m2_in [2];
+
+  always_comb begin
+    for (int m = 0; m < COARSE_CLASSES; m++) begin
+      take_class[m] = coarse_sum && class_s14 == 2'(m);
+    end
+    send_fourth = sums_valid && tag_sum[TAG_BITS-1:6] == KIND_COARSE;
+    for (int part = 0; part < 2; part++) begin
+      c_in[part] = (!coarse_sum || take_class[0]) ? C_BITS'(c_term[part]) : '0;
+      s3_in[part] = take_class[3] ? C_BITS'(c_term[part]) : '0;
+      if (coarse_sum) begin
+        m1_in[part] = take_class[1] ? M1_BITS'(c_term[part]) : '0;
+        m2_in[part] = take_class[2] ? M2_BITS'(c_term[part]) : '0;
+      end else begin
+        m1_in[part] = M1_BITS'(m1_term[part]);
+        m2_in[part] = M2_BITS'(m2_term[part]);
+      end
+    end
+  end
+
   logic signed [C_BITS-1:0] c_acc [2];
+  logic signed [C_BITS-1:0] s3_acc [2];
   logic signed [M1_BITS-1:0] m1_acc [2];
   logic signed [M2_BITS-1:0] m2_acc [2];
 
   always_ff @(posedge clk) begin
     for (int part = 0; part < 2; part++) begin
       if (first_at[14]) begin
-        c_acc[part] <= C_BITS'(c_term[part]);
-        m1_acc[part] <= M1_BITS'(m1_term[part]);
-        m2_acc[part] <= M2_BITS'(m2_term[part]);
+        c_acc[part] <= c_in[part];
+        s3_acc[part] <= s3_in[part];
+        m1_acc[part] <= m1_in[part];
+        m2_acc[part] <= m2_in[part];
       end else begin
-        c_acc[part] <= c_acc[part] + C_BITS'(c_term[part]);
-        m1_acc[part] <= m1_acc[part] + M1_BITS'(m1_term[part]);
-        m2_acc[part] <= m2_acc[part] + M2_BITS'(m2_term[part]);
+        if (send_fourth) begin
+          c_acc[part] <= s3_acc[part];
+        end else begin
+          c_acc[part] <= c_acc[part] + c_in[part];
+        end
+        s3_acc[part] <= s3_acc[part] + s3_in[part];
+        m1_acc[part] <= m1_acc[part] + m1_in[part];
+        m2_acc[part] <= m2_acc[part] + m2_in[part];
       end
     end
   end

@@ -1,6 +1,6 @@
 // Newton and refit unit. The lanes' sums cross two transport stages and a
 // two-stage adder tree, and the total then goes where its tag says: coarse and
-// zoom totals to the peak selector, Gram and correlate totals to the solver, and
+// zoom totals to the peak selector (a coarse pass's S3 a cycle after S0 to S2), Gram and correlate totals to the solver, and
 // a Newton total into the step pipeline, which writes the component's new angle
 // ten cycles later. The unit also holds the component table that the lanes and
 // the sequencer read.
@@ -23,6 +23,8 @@ module kivu_newton
   output logic total_valid,
   output logic [TAG_BITS-1:0] total_tag,
   output logic [1:0][C_BITS-1:0] total_c,
+  output logic [1:0][C_BITS-1:0] total_s1,
+  output logic [1:0][C_BITS-1:0] total_s2,
 
   // table control
   input  logic table_clear,
@@ -109,7 +111,9 @@ module kivu_newton
 
   // Transport. Only the first stage waits for sums_valid, because the lanes'
   // sums move on. Every later register loads each cycle from held values, and
-  // the valid flags qualify what it holds.
+  // the valid flags qualify what it holds. After a coarse pass the c channel
+  // loads once more, with S3, while m1 and m2 keep S1 and S2.
+  logic hop_fourth;
   logic [1:0] hop_valid;
   logic [TAG_BITS-1:0] hop_tag [2];
   logic [LANES-1:0][1:0][C_BITS-1:0] hop_c [2];
@@ -125,9 +129,19 @@ module kivu_newton
   end
 
   always_ff @(posedge clk) begin
+    if (rst) begin
+      hop_fourth <= 1'b0;
+    end else begin
+      hop_fourth <= sums_valid && sums_tag[TAG_BITS-1:6] == KIND_COARSE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sums_valid || hop_fourth) begin
+      hop_c[0] <= sum_c;
+    end
     if (sums_valid) begin
       hop_tag[0] <= sums_tag;
-      hop_c[0] <= sum_c;
       hop_m1[0] <= sum_m1;
       hop_m2[0] <= sum_m2;
     end
@@ -220,6 +234,12 @@ module kivu_newton
   assign total_tag = sum_tag;
   assign total_c[0] = sum_total_c[0];
   assign total_c[1] = sum_total_c[1];
+
+  // S1 and S2 of a coarse pass fit the c format, as every class sum does
+  for (genvar p = 0; p < 2; p++) begin : g_class_total
+    assign total_s1[p] = C_BITS'(sum_total_m1[p]);
+    assign total_s2[p] = C_BITS'(sum_total_m2[p]);
+  end
 
   logic [2:0] total_kind;
   logic [3:0] total_index;

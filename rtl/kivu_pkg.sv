@@ -5,6 +5,8 @@ package kivu_pkg;
   localparam int ELEMENTS = 128;
   localparam int COARSE_ELEMENTS = 64;
   localparam int COARSE_ATOMS = 64;
+  localparam int COARSE_CLASSES = 4;
+  localparam int COARSE_PASSES = COARSE_ATOMS / COARSE_CLASSES;
   localparam int ZOOM_ATOMS = 8;
   localparam int MAX_TARGETS = 4;
   localparam int NEWTON_ROUNDS = 3;

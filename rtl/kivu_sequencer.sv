@@ -100,6 +100,7 @@ module kivu_sequencer
     IDLE,
     LOAD,
     COARSE,
+    COARSE_GAP,
     COARSE_WAIT,
     ZOOM,
     ZOOM_WAIT,
@@ -259,15 +260,21 @@ module kivu_sequencer
         end
       end
 
+      // one idle group after each coarse pass, in which the lanes send S3
       COARSE: begin
         if (group_done) begin
-          if (pass_index == 6'(COARSE_ATOMS - 1)) begin
+          if (pass_index == 6'(COARSE_PASSES - 1)) begin
             state_next = COARSE_WAIT;
           end else begin
-            start = 1'b1;
-            start_index = pass_index + 6'd1;
+            state_next = COARSE_GAP;
           end
         end
+      end
+
+      COARSE_GAP: begin
+        start = 1'b1;
+        start_index = pass_index + 6'd1;
+        state_next = COARSE;
       end
 
       COARSE_WAIT: begin

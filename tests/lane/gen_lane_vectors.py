@@ -13,13 +13,17 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 
 from kivu_model import (  # noqa: E402
-    COARSE_ELEMENTS, ELEMENTS, Pass, Solver, atom, product, sincos, update, wrap16,
+    COARSE_CLASSES, COARSE_ELEMENTS, ELEMENTS, Pass, Solver, atom, product, sincos, update, wrap16,
 )
 
 COMMAND = "python3 tests/lane/gen_lane_vectors.py"
 SEED = 20261222
 RES_MAX = (1 << 22) - 1
 RES_MIN = -(1 << 22)
+
+# pass kinds of the tag's top three bits
+KIND_COARSE = 0
+KINDS = {"zoom": 1, "newton": 2, "gram": 3, "correlate": 4, "rebuild": 5}
 
 # (LANES, LANE) of the lane under test. At three and six lanes the last group of
 # a full or coarse pass is idle in the lane, and six lanes give the shortest passes.
@@ -41,9 +45,14 @@ def is_tie(value, shift):
 
 
 def lane_pass(positions, residual, spec, lanes, lane):
-    """One lane's view of a pass: per group (valid, group, r, u), its sums and its ties."""
+    """One lane's view of a pass: per group (valid, group, r, u), its sums and its ties.
+
+    The sums are (c, m1, m2, S3): in a coarse pass the class sums S0, S1, S2 and S3
+    by position mod 4, else c, m1, m2 and no S3.
+    """
     groups = []
     c, m1, m2 = [0, 0], [0, 0], [0, 0]
+    classes = [[0, 0] for _ in range(COARSE_CLASSES)]
     ties = [0, 0]
     for g in range(-(-spec["elements"] // lanes)):
         e = g * lanes + lane
@@ -67,8 +76,11 @@ def lane_pass(positions, residual, spec, lanes, lane):
             c[part] += prod[part]
             m1[part] += pos * prod[part]
             m2[part] += pos * pos * prod[part]
+            classes[pos % COARSE_CLASSES][part] += prod[part]
         groups.append((True, g, residual[e], u))
-    return groups, (tuple(c), tuple(m1), tuple(m2)), ties
+    if spec["kind"] == "coarse":
+        return groups, tuple(tuple(s) for s in classes), ties
+    return groups, (tuple(c), tuple(m1), tuple(m2), None), ties
 
 
 def model_pass(positions, residual, spec):
@@ -78,29 +90,32 @@ def model_pass(positions, residual, spec):
     out = (spec["w_b"], spec["x_out"])
     if spec["gram"]:
         model = Pass("gram", spec["w_a"], out=(spec["w_b"], None), elements=spec["elements"])
-    elif spec["x_in"] == (0, 0):
+    elif spec["x_in"] == (0, 0) or spec["kind"] == "coarse":
         model = Pass("coarse", spec["w_a"], out=out, elements=spec["elements"])
     else:
         model = Pass("newton", spec["w_a"], out=out, add=(spec["w_a"], spec["x_in"]),
                      elements=spec["elements"], write=True)
     sums = solver.run_pass(model)
+    if spec["kind"] == "coarse":
+        sums = model.classes
     return sums, solver.residual
 
 
 def check_against_model(positions, residual, spec, lanes):
     """Every lane's share together must give the model's sums and written residual."""
-    total = [[0, 0], [0, 0], [0, 0]]
+    count = COARSE_CLASSES if spec["kind"] == "coarse" else 3
+    total = [[0, 0] for _ in range(count)]
     written = {}
     for lane in range(lanes):
         groups, sums, _ = lane_pass(positions, residual, spec, lanes, lane)
-        for moment in range(3):
+        for moment in range(count):
             for part in range(2):
                 total[moment][part] += sums[moment][part]
         for valid, g, _, u in groups:
             if valid:
                 written[g * lanes + lane] = u
     model_sums, model_residual = model_pass(positions, residual, spec)
-    assert model_sums == tuple(tuple(moment) for moment in total), spec["name"]
+    assert tuple(model_sums) == tuple(tuple(moment) for moment in total), spec["name"]
     assert len(written) == spec["elements"]
     if not spec["gram"] and spec["x_in"] != (0, 0):
         for e, u in written.items():
@@ -123,30 +138,35 @@ def build_passes(rng):
     passes = []
 
     # Newton pass with an out and an in atom
-    passes.append(dict(name="newton", w_a=random_w(rng), w_b=random_w(rng),
+    passes.append(dict(name="newton", kind="newton", w_a=random_w(rng), w_b=random_w(rng),
                        x_out=random_pair(rng, -(1 << 20), 1 << 20),
                        x_in=random_pair(rng, -(1 << 20), 1 << 20),
                        gram=False, elements=ELEMENTS, residual=samples, gap=3))
 
     # Gram pass, x and r are not used
-    passes.append(dict(name="gram", w_a=random_w(rng), w_b=-32768,
+    passes.append(dict(name="gram", kind="gram", w_a=random_w(rng), w_b=-32768,
                        x_out=random_pair(rng, RES_MIN, RES_MAX),
                        x_in=random_pair(rng, RES_MIN, RES_MAX),
                        gram=True, elements=ELEMENTS, residual=wide, gap=0))
 
-    # coarse passes back to back, subtracting a pending atom
+    # coarse passes with the one idle group between them, subtracting a pending atom
     pending_w = random_w(rng)
     pending_x = random_pair(rng, -(1 << 21), 1 << 21)
-    for a in (0, 17, 63):
-        passes.append(dict(name=f"coarse {a}", w_a=wrap16(a << 10), w_b=pending_w,
+    for a in (0, 7, 15):
+        passes.append(dict(name=f"coarse {a}", kind="coarse", w_a=wrap16(a << 10), w_b=pending_w,
                            x_out=pending_x, x_in=(0, 0), gram=False,
-                           elements=COARSE_ELEMENTS, residual=wide, gap=0))
+                           elements=COARSE_ELEMENTS, residual=wide, gap=1))
+
+    # a zoom pass right after a coarse pass's idle group, whose first term meets S3
+    passes.append(dict(name="zoom after coarse", kind="zoom", w_a=random_w(rng), w_b=pending_w,
+                       x_out=pending_x, x_in=(0, 0), gram=False, elements=ELEMENTS,
+                       residual=wide, gap=0))
 
     # full-scale residuals and amplitudes that saturate u both ways
-    passes.append(dict(name="extreme", w_a=32767, w_b=-32768, x_out=(RES_MIN, RES_MAX),
+    passes.append(dict(name="extreme", kind="newton", w_a=32767, w_b=-32768, x_out=(RES_MIN, RES_MAX),
                        x_in=(RES_MAX, RES_MIN), gram=False, elements=ELEMENTS,
                        residual=extreme, gap=2))
-    passes.append(dict(name="extreme equal atoms", w_a=-32768, w_b=-32768,
+    passes.append(dict(name="extreme equal atoms", kind="newton", w_a=-32768, w_b=-32768,
                        x_out=(RES_MIN, RES_MIN), x_in=(RES_MAX, RES_MAX), gram=False,
                        elements=ELEMENTS, residual=extreme, gap=0))
 
@@ -154,22 +174,22 @@ def build_passes(rng):
     # that form tie in the terms wherever a steering part is odd
     halves = [(rng.randrange(-511, 512, 2) << 13, rng.randrange(-511, 512, 2) << 13)
               for _ in range(ELEMENTS)]
-    passes.append(dict(name="product ties", w_a=random_w(rng), w_b=random_w(rng),
+    passes.append(dict(name="product ties", kind="correlate", w_a=random_w(rng), w_b=random_w(rng),
                        x_out=(0, 0), x_in=(0, 0), gram=False, elements=ELEMENTS,
                        residual=halves, gap=1))
-    passes.append(dict(name="term ties", w_a=random_w(rng), w_b=random_w(rng),
+    passes.append(dict(name="term ties", kind="rebuild", w_a=random_w(rng), w_b=random_w(rng),
                        x_out=(-7 << 13, 9 << 13), x_in=(3 << 13, -5 << 13), gram=False,
                        elements=ELEMENTS, residual=wide, gap=0))
 
     # residuals at the rails with terms of -1, 0 or 1
     rails = [RES_MIN, RES_MIN + 1, RES_MAX - 1, RES_MAX]
-    passes.append(dict(name="rails", w_a=random_w(rng), w_b=random_w(rng),
+    passes.append(dict(name="rails", kind="rebuild", w_a=random_w(rng), w_b=random_w(rng),
                        x_out=(0, 0), x_in=(1, -1), gram=False, elements=ELEMENTS,
                        residual=[(rng.choice(rails), rng.choice(rails)) for _ in range(ELEMENTS)],
                        gap=0))
 
     # a pass of 125 elements, whose last element is idle in lanes 1 to 3 of four
-    passes.append(dict(name="short", w_a=random_w(rng), w_b=random_w(rng),
+    passes.append(dict(name="short", kind="newton", w_a=random_w(rng), w_b=random_w(rng),
                        x_out=random_pair(rng, RES_MIN, RES_MAX),
                        x_in=random_pair(rng, RES_MIN, RES_MAX),
                        gram=False, elements=125, residual=wide, gap=4))
@@ -194,7 +214,8 @@ def write_config(out, lanes, lane):
         positions[e] = value
 
     passes = build_passes(rng)
-    tags = rng.sample(range(512), len(passes))
+    tags = [(KIND_COARSE if spec["kind"] == "coarse" else KINDS[spec["kind"]]) << 6 | index
+            for spec, index in zip(passes, rng.sample(range(64), len(passes)))]
 
     stream = []
     sums_lines = []
@@ -232,9 +253,10 @@ def write_config(out, lanes, lane):
                                     hex_word(g, 7), hex_word(spec["w_a"], 16)]
                                    + constants + [residual, written]))
         stream.extend(noise_line(rng) for _ in range(spec["gap"]))
-        c, m1, m2 = sums
+        c, m1, m2, s3 = sums
         sums_lines.append(" ".join([hex_word(tag, 9), hex_word(pack(c, 32), 64),
-                                    hex_word(pack(m1, 40), 80), hex_word(pack(m2, 48), 96)]))
+                                    hex_word(pack(m1, 40), 80), hex_word(pack(m2, 48), 96),
+                                    str(int(s3 is not None)), hex_word(pack(s3 or (0, 0), 32), 64)]))
     assert min(saturated.values()) > 10, saturated
     assert min(ties) >= 5, ties
     assert idle > 0 or lane == 0
@@ -245,7 +267,8 @@ def write_config(out, lanes, lane):
     (out / "stream.txt").write_text(
         header + "// valid first last group w w_b x_in x_out gram tag r u\n"
         + "\n".join(stream) + "\n")
-    (out / "sums.txt").write_text(header + "// tag c m1 m2\n" + "\n".join(sums_lines) + "\n")
+    (out / "sums.txt").write_text(header + "// tag c m1 m2 coarse s3 (class sums S0 S1 S2 S3 in a coarse pass)\n"
+                                  + "\n".join(sums_lines) + "\n")
     print(f"LANES={lanes} LANE={lane}: {len(stream)} cycles, {len(passes)} passes, "
           f"{idle} idle groups, {ties[0]} term and {ties[1]} product ties, "
           f"{saturated[RES_MAX]} parts of u at the top rail and {saturated[RES_MIN]} at the bottom")

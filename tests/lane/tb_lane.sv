@@ -87,6 +87,8 @@ module tb_lane #(
   logic [2*C_BITS-1:0] e_c [MAX_PASSES];
   logic [2*M1_BITS-1:0] e_m1 [MAX_PASSES];
   logic [2*M2_BITS-1:0] e_m2 [MAX_PASSES];
+  logic e_coarse [MAX_PASSES];
+  logic [2*C_BITS-1:0] e_s3 [MAX_PASSES];
   int cycles;
   int passes;
 
@@ -110,6 +112,7 @@ module tb_lane #(
     int first;
     int last;
     int gram;
+    int coarse;
     $readmemh({cases, "/positions.hex"}, positions);
     fd = open_vectors("stream.txt");
     cycles = 0;
@@ -141,9 +144,10 @@ module tb_lane #(
         $display("FAIL tb_lane: more than %0d passes", MAX_PASSES);
         $fatal(1);
       end
-      fields = $sscanf(line, "%h %h %h %h", e_tag[passes], e_c[passes], e_m1[passes],
-                       e_m2[passes]);
-      if (fields != 4) begin
+      fields = $sscanf(line, "%h %h %h %h %d %h", e_tag[passes], e_c[passes], e_m1[passes],
+                       e_m2[passes], coarse, e_s3[passes]);
+      e_coarse[passes] = coarse[0];
+      if (fields != 6) begin
         $display("FAIL tb_lane: bad sums line: %s", line);
         $fatal(1);
       end
@@ -156,6 +160,8 @@ module tb_lane #(
   int errors = 0;
   int writes_checked = 0;
   int sums_checked = 0;
+  int fourth_checked = 0;
+  int fourth_index = -1;
   int positions_checked = 0;
 
   task automatic mismatch(string what, int cycle, logic [127:0] got, logic [127:0] want);
@@ -189,10 +195,17 @@ module tb_lane #(
         if (sum_m1 !== e_m1[sums_index]) mismatch("sum_m1", cycle, 128'(sum_m1), 128'(e_m1[sums_index]));
         if (sum_m2 !== e_m2[sums_index]) mismatch("sum_m2", cycle, 128'(sum_m2), 128'(e_m2[sums_index]));
         sums_checked++;
+        if (e_coarse[sums_index]) fourth_index = sums_index;
       end
       sums_index++;
-    end else if (sums_valid !== 1'b0) begin
-      mismatch("sums_valid", cycle, 128'(sums_valid), 128'(0));
+    end else begin
+      if (sums_valid !== 1'b0) mismatch("sums_valid", cycle, 128'(sums_valid), 128'(0));
+      // S3 of a coarse pass follows on sum_c in the next cycle
+      if (fourth_index >= 0) begin
+        if (sum_c !== e_s3[fourth_index]) mismatch("sum_c (S3)", cycle, 128'(sum_c), 128'(e_s3[fourth_index]));
+        fourth_checked++;
+      end
+      fourth_index = -1;
     end
   endtask
 
@@ -203,6 +216,7 @@ module tb_lane #(
     int first_issue;
     int first_last;
     int valid_groups;
+    int coarse_passes;
 
     if (!$value$plusargs("cases=%s", cases)) begin
       $sformat(cases, "tests/cases/lane/lanes%0d_lane%0d", LANES, LANE);
@@ -290,12 +304,15 @@ module tb_lane #(
              first_write - first_issue, first_sums - first_last);
     if (writes_checked != valid_groups) mismatch("writes checked", 0, 128'(writes_checked), 128'(valid_groups));
     if (sums_checked != passes) mismatch("sums checked", 0, 128'(sums_checked), 128'(passes));
+    coarse_passes = 0;
+    for (int n = 0; n < passes; n++) coarse_passes += int'(e_coarse[n]);
+    if (fourth_checked != coarse_passes || coarse_passes == 0) mismatch("S3 checked", 0, 128'(fourth_checked), 128'(coarse_passes));
     if (errors != 0) begin
       $display("FAIL tb_lane: %0d mismatches", errors);
       $fatal(1);
     end
-    $display("PASS tb_lane: lane %0d of %0d, %0d positions, %0d writes and %0d pass sums match the model",
-             LANE, LANES, positions_checked, writes_checked, sums_checked);
+    $display("PASS tb_lane: lane %0d of %0d, %0d positions, %0d writes, %0d pass sums and %0d coarse S3 match the model",
+             LANE, LANES, positions_checked, writes_checked, sums_checked, fourth_checked);
     $finish;
   end
 

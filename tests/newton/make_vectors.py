@@ -103,10 +103,10 @@ class Recorder:
         km.solve = self._solve
 
     def keep_searches(self, solver):
-        coarse = [p.sums[0] for p in solver.passes if p.kind == "coarse"]
+        coarse = [p.classes for p in solver.passes if p.kind == "coarse"]
         zoom = [p.sums[0] for p in solver.passes if p.kind == "zoom"]
-        for n in range(len(coarse) // km.COARSE_ATOMS):
-            run = coarse[n * km.COARSE_ATOMS:(n + 1) * km.COARSE_ATOMS]
+        for n in range(len(coarse) // km.COARSE_PASSES):
+            run = coarse[n * km.COARSE_PASSES:(n + 1) * km.COARSE_PASSES]
             zoom_run = zoom[n * km.ZOOM_ATOMS:(n + 1) * km.ZOOM_ATOMS]
             self.searches.append((run, zoom_run))
 
@@ -483,39 +483,91 @@ def best_of(values):
     return best
 
 
+def correlations(classes):
+    """The 64 coarse correlations of a search, in atom order, from its class sums."""
+    values = [None] * km.COARSE_ATOMS
+    for a, sums in enumerate(classes):
+        for k in range(km.COARSE_CLASSES):
+            values[a + km.COARSE_PASSES * k] = km.combine(sums, k)
+    return values
+
+
+def class_sums(values):
+    """Class sums whose combines give the 64 correlations, each part a multiple of 4.
+
+    S_m = (1/4) sum_k c(a + 16 k) j^(m k), the inverse of the combine.
+    """
+    classes = []
+    for a in range(km.COARSE_PASSES):
+        sums = []
+        for m in range(km.COARSE_CLASSES):
+            re = 0
+            im = 0
+            for k in range(km.COARSE_CLASSES):
+                part = km.rotate(values[a + km.COARSE_PASSES * k], m * k)
+                re += part[0]
+                im += part[1]
+            assert re % 4 == 0 and im % 4 == 0
+            sums.append((re // 4, im // 4))
+        classes.append(tuple(sums))
+    assert correlations(classes) == list(values)
+    return classes
+
+
+def quarter(value):
+    """A part rounded down to a multiple of 4, so that class sums stay whole."""
+    return value - value % 4
+
+
+def random_coarse(rng, bits):
+    return [(quarter(random_signed(rng, bits)), quarter(random_signed(rng, bits))) for _ in range(km.COARSE_ATOMS)]
+
+
 def write_peak(path, rng, recorder):
-    searches = list(recorder.searches)
+    # Searches are 64 coarse correlations in atom order, sent as class sums, and 8
+    # zoom totals. The expected best comes from a scan of the atoms 0 to 63 with a
+    # strict comparison, independent of the order in which they arrive.
+    searches = [(correlations(classes), zoom) for classes, zoom in recorder.searches]
     for _ in range(8):
-        coarse = [(random_signed(rng, 32), random_signed(rng, 32)) for _ in range(km.COARSE_ATOMS)]
+        coarse = random_coarse(rng, 30)
         zoom = [(random_signed(rng, 30), random_signed(rng, 30)) for _ in range(km.ZOOM_ATOMS)]
         searches.append((coarse, zoom))
     # equal powers at several indices, so the lowest index must win
     for _ in range(4):
-        base = (random_signed(rng, 28), random_signed(rng, 28))
-        coarse = [(random_signed(rng, 20), random_signed(rng, 20)) for _ in range(km.COARSE_ATOMS)]
+        base = (quarter(random_signed(rng, 28)), quarter(random_signed(rng, 28)))
+        coarse = random_coarse(rng, 20)
         for n in rng.sample(range(km.COARSE_ATOMS), 4):
             coarse[n] = rng.choice([base, (-base[0], base[1]), (base[1], base[0]), (-base[1], -base[0])])
         zoom = [(random_signed(rng, 20), random_signed(rng, 20)) for _ in range(km.ZOOM_ATOMS)]
         for n in rng.sample(range(km.ZOOM_ATOMS), 3):
             zoom[n] = rng.choice([base, (base[0], -base[1])])
         searches.append((coarse, zoom))
+    # equal powers where the higher index arrives first: 52 (pass 4) before 12
+    # (pass 12), and 48 (pass 0) before 1 (pass 1)
+    for first, second in ((52, 12), (48, 1)):
+        base = (quarter(random_signed(rng, 28)), quarter(random_signed(rng, 28)))
+        coarse = random_coarse(rng, 20)
+        coarse[first] = base
+        coarse[second] = (base[0], -base[1])
+        zoom = [(random_signed(rng, 20), random_signed(rng, 20)) for _ in range(km.ZOOM_ATOMS)]
+        searches.append((coarse, zoom))
     # the best at the last atom of each run
     for _ in range(6):
-        coarse = [(random_signed(rng, 24), random_signed(rng, 24)) for _ in range(km.COARSE_ATOMS)]
-        coarse[-1] = (rng.randint(1 << 25, 1 << 29), random_signed(rng, 24))
+        coarse = random_coarse(rng, 24)
+        coarse[-1] = (quarter(rng.randint(1 << 25, 1 << 29)), quarter(random_signed(rng, 24)))
         zoom = [(random_signed(rng, 24), random_signed(rng, 24)) for _ in range(km.ZOOM_ATOMS)]
         zoom[-1] = (random_signed(rng, 24), rng.randint(1 << 25, 1 << 29))
         searches.append((coarse, zoom))
     # full-scale c, whose power needs 48 bits
-    extreme = [(random_signed(rng, 30), random_signed(rng, 30)) for _ in range(km.COARSE_ATOMS)]
+    extreme = random_coarse(rng, 30)
     extreme[5] = (-(1 << 31), -(1 << 31))
     searches.append((extreme, [((1 << 31) - 1, -(1 << 31))] * km.ZOOM_ATOMS))
     # exact halves in the rounding of c decide between two atoms
     for _ in range(4):
         x = rng.randrange(2, 1 << 20, 2)
-        coarse = [(random_signed(rng, 20), random_signed(rng, 20)) for _ in range(km.COARSE_ATOMS)]
+        coarse = random_coarse(rng, 20)
         first, second = sorted(rng.sample(range(km.COARSE_ATOMS), 2))
-        coarse[first] = (x * 256 + rng.randint(-127, 127), 0)
+        coarse[first] = (x * 256 + 4 * rng.randint(-31, 31), 0)
         coarse[second] = (x * 256 + 128, 0)
         zoom = [(random_signed(rng, 20), random_signed(rng, 20)) for _ in range(km.ZOOM_ATOMS)]
         zoom[2] = (0, -x * 256 - 100)
@@ -536,8 +588,8 @@ def write_peak(path, rng, recorder):
         stop = (best[0] >> 16) < thresh
         coarse_w = km.wrap16(best[1] * km.COARSE_STEP)
         lines.append("T " + hex_of(thresh, 32))
-        for a, c in enumerate(coarse):
-            lines.append("P " + " ".join([hex_of(0, 1), hex_of(a, 6), hex_of(c[0], 32), hex_of(c[1], 32)]))
+        for a, sums in enumerate(class_sums(coarse)):
+            lines.append("Q " + " ".join([hex_of(a, 6)] + [hex_of(s[p], 32) for s in sums for p in range(2)]))
         lines.append("C " + " ".join([hex_of(coarse_w, 16), hex_of(int(stop), 1)]))
         zoom_best = best_of(zoom)
         zoom_w = km.wrap16(coarse_w + (2 * zoom_best[1] - 7) * (km.ZOOM_STEP // 2))

@@ -5,7 +5,11 @@ module tb_newton
   parameter int LANES = 4
 );
 
-  localparam int PEAK_STAGES = 4;
+  // total to result: a zoom total goes through the combine register and four
+  // stages, and the last coarse total waits for its S3 and three more atoms
+  localparam int ZOOM_PEAK_STAGES = 5;
+  localparam int COARSE_PEAK_STAGES = ZOOM_PEAK_STAGES + 1 + COARSE_CLASSES - 1;
+  localparam int COARSE_SPACING = (COARSE_ELEMENTS + LANES - 1) / LANES + 1;
   localparam int TIMEOUT = 2000;
 
   logic clk = 1'b0;
@@ -22,6 +26,8 @@ module tb_newton
   logic total_valid;
   logic [TAG_BITS-1:0] total_tag;
   logic [1:0][C_BITS-1:0] total_c;
+  logic [1:0][C_BITS-1:0] total_s1;
+  logic [1:0][C_BITS-1:0] total_s2;
   logic table_clear;
   logic insert_valid;
   logic [1:0] insert_index;
@@ -55,6 +61,8 @@ module tb_newton
     .total_valid(total_valid),
     .total_tag(total_tag),
     .total_c(total_c),
+    .total_s1(total_s1),
+    .total_s2(total_s2),
     .table_clear(table_clear),
     .insert_valid(insert_valid),
     .insert_index(insert_index),
@@ -76,6 +84,8 @@ module tb_newton
     .total_valid(total_valid),
     .total_tag(total_tag),
     .total_c(total_c),
+    .total_s1(total_s1),
+    .total_s2(total_s2),
     .coarse_done(coarse_done),
     .coarse_best_w(coarse_best_w),
     .coarse_stop(coarse_stop),
@@ -89,6 +99,7 @@ module tb_newton
   int unsigned edges = 0;
   int errors = 0;
   int checks = 0;
+  int unsigned last_peak_edge;
 
   always @(posedge clk) begin
     edges <= edges + 1;
@@ -203,6 +214,38 @@ module tb_newton
     sums_valid = 1'b0;
   endtask
 
+  // A coarse pass's class sums: S0, S1 and S2 with sums_valid and S3 on the c
+  // channel in the next cycle, the passes of a search as far apart as the
+  // lanes send them.
+  task automatic send_class_sums(input logic [5:0] index, input logic [3:0][1:0][C_BITS-1:0] classes);
+    logic [1:0][M1_BITS-1:0] s1;
+    logic [1:0][M2_BITS-1:0] s2;
+    for (int p = 0; p < 2; p++) begin
+      s1[p] = M1_BITS'($signed(classes[1][p]));
+      s2[p] = M2_BITS'($signed(classes[2][p]));
+    end
+    while (index != '0 && edges < last_peak_edge + COARSE_SPACING) begin
+      @(negedge clk);
+    end
+    send_sums(0, KIND_COARSE, index, classes[0], s1, s2);
+    last_peak_edge = edges;
+    for (int p = 0; p < 2; p++) begin
+      logic [C_BITS-1:0] rest_c;
+      rest_c = classes[3][p];
+      for (int l = 1; l < LANES; l++) begin
+        sum_c[l][p] = $urandom;
+        rest_c -= sum_c[l][p];
+      end
+      sum_c[0][p] = rest_c;
+    end
+    @(negedge clk);
+    for (int l = 0; l < LANES; l++) begin
+      sum_c[l] = {$urandom, $urandom};
+      sum_m1[l] = {$urandom, $urandom, $urandom};
+      sum_m2[l] = {$urandom, $urandom, $urandom};
+    end
+  endtask
+
   task automatic settle();
     int waited;
     waited = 0;
@@ -237,7 +280,6 @@ module tb_newton
   endtask
 
   logic [47:0] field [20];
-  int unsigned last_peak_edge;
   int steps = 0;
   int solves = 0;
   int searches = 0;
@@ -338,13 +380,17 @@ module tb_newton
                     {$urandom, $urandom, $urandom}, {$urandom, $urandom, $urandom});
           last_peak_edge = edges;
         end
+        "Q": begin
+          send_class_sums(field[0][5:0], {field[8][31:0], field[7][31:0], field[6][31:0], field[5][31:0],
+                                          field[4][31:0], field[3][31:0], field[2][31:0], field[1][31:0]});
+        end
         "C": begin
-          peak_queue.push_back('{due: last_peak_edge - 1 + TREE_STAGES + PEAK_STAGES, zoom: 1'b0,
+          peak_queue.push_back('{due: last_peak_edge - 1 + TREE_STAGES + COARSE_PEAK_STAGES, zoom: 1'b0,
                                  w: field[0][15:0], stop: field[1][0], c: '0});
           settle();
         end
         "Z": begin
-          peak_queue.push_back('{due: last_peak_edge - 1 + TREE_STAGES + PEAK_STAGES, zoom: 1'b1,
+          peak_queue.push_back('{due: last_peak_edge - 1 + TREE_STAGES + ZOOM_PEAK_STAGES, zoom: 1'b1,
                                  w: field[0][15:0], stop: 1'b0, c: {field[2][31:0], field[1][31:0]}});
           searches++;
         end
