@@ -100,13 +100,15 @@ module kivu_peak
                 + (combine_k[1] ? -s3_turned[1] : s3_turned[1]);
   end
 
-  // The stages carry the kind, the index and c, so the decision has all of
-  // them at hand. Stage 0 holds the correlation: a combined coarse atom, or a
-  // zoom total as it came.
+  // The stages carry the kind and the index, so the decision has both at hand.
+  // Stage 0 holds the correlation: a combined coarse atom, or a zoom total as it
+  // came. Only a zoom atom's c is kept, and the Newton unit holds a zoom total
+  // on total_c until the next pass's sums, at least 21 cycles, so the decision
+  // takes it from there instead of carrying it down the stages.
   logic [3:0] stage_valid;
   logic stage_zoom [4];
   logic [5:0] stage_index [4];
-  logic [1:0][C_BITS-1:0] stage_c [4];
+  logic [1:0][C_BITS-1:0] stage_c;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -120,16 +122,15 @@ module kivu_peak
     stage_zoom[0] <= !combining;
     if (combining) begin
       stage_index[0] <= {combine_k, combine_pass};
-      stage_c[0][0] <= C_BITS'(combined[0]);
-      stage_c[0][1] <= C_BITS'(combined[1]);
+      stage_c[0] <= C_BITS'(combined[0]);
+      stage_c[1] <= C_BITS'(combined[1]);
     end else begin
       stage_index[0] <= total_tag[5:0];
-      stage_c[0] <= total_c;
+      stage_c <= total_c;
     end
     for (int s = 1; s < 4; s++) begin
       stage_zoom[s] <= stage_zoom[s - 1];
       stage_index[s] <= stage_index[s - 1];
-      stage_c[s] <= stage_c[s - 1];
     end
   end
 
@@ -144,8 +145,8 @@ module kivu_peak
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
-      rounded[p] <= ROUNDED_BITS'($signed(stage_c[0][p]) >>> 8)
-                  + ROUNDED_BITS'(stage_c[0][p][7] && (|stage_c[0][p][6:0] || stage_c[0][p][8]));
+      rounded[p] <= ROUNDED_BITS'($signed(stage_c[p]) >>> 8)
+                  + ROUNDED_BITS'(stage_c[p][7] && (|stage_c[p][6:0] || stage_c[p][8]));
       square_low[p] <= rounded[p][11:0] * rounded[p][11:0];
       square_cross[p] <= $signed(rounded[p][24:12]) * $signed({1'b0, rounded[p][11:0]});
       square_high[p] <= $signed(rounded[p][24:12]) * $signed(rounded[p][24:12]);
@@ -175,7 +176,7 @@ module kivu_peak
     if (stage_valid[3] && replace) begin
       best_power <= power;
       best_index <= stage_index[3];
-      best_c <= stage_c[3];
+      best_c <= total_c;
     end
   end
 
@@ -198,7 +199,7 @@ module kivu_peak
       if (stage_valid[3] && stage_zoom[3] && stage_index[3] == 6'(ZOOM_ATOMS - 1)) begin
         zoom_done <= 1'b1;
         zoom_best_w <= coarse_best_w + FREQ_BITS'({zoom_best_index, 7'd0}) - FREQ_BITS'(448);
-        zoom_best_c <= replace ? stage_c[3] : best_c;
+        zoom_best_c <= replace ? total_c : best_c;
       end
     end
   end
@@ -209,6 +210,8 @@ module kivu_peak
         else $error("zoom total before the coarse result");
       assert (!(coarse_total && combining))
         else $error("coarse total while combining the last pass");
+      assert (!(total_valid && (|stage_valid[2:0])))
+        else $error("total while the last zoom total is still needed");
     end
   end
 

@@ -10,6 +10,7 @@ module tb_newton
   localparam int ZOOM_PEAK_STAGES = 5;
   localparam int COARSE_PEAK_STAGES = ZOOM_PEAK_STAGES + 1 + COARSE_CLASSES - 1;
   localparam int COARSE_SPACING = (COARSE_ELEMENTS + LANES - 1) / LANES + 1;
+  localparam int ZOOM_SPACING = (ELEMENTS + LANES - 1) / LANES;
   localparam int TIMEOUT = 2000;
 
   logic clk = 1'b0;
@@ -376,6 +377,9 @@ module tb_newton
           thresh = field[0][31:0];
         end
         "P": begin
+          while (edges < last_peak_edge + ZOOM_SPACING) begin
+            @(negedge clk);
+          end
           send_sums(0, field[0][0] ? KIND_ZOOM : KIND_COARSE, field[1][5:0], {field[3][31:0], field[2][31:0]},
                     {$urandom, $urandom, $urandom}, {$urandom, $urandom, $urandom});
           last_peak_edge = edges;
