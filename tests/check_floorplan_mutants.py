@@ -7,9 +7,11 @@ import re
 import subprocess
 import sys
 import tempfile
+from collections import defaultdict
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 CHECK = os.path.join(HERE, "..", "scripts", "check_floorplan.py")
+REPEATERS = ("BUF", "HB", "INV", "CKINV")
 
 
 def move_west_pin(text):
@@ -37,6 +39,75 @@ def break_chain(text):
     match = re.search(r" \( \S+ SI \)", text[text.index("\nNETS "):])
     start = text.index("\nNETS ") + match.start()
     return text[:start] + text[start + len(match.group(0)):]
+
+
+class ScanNets:
+    """Pin connections of the NETS section, with their places in the text."""
+
+    def __init__(self, text):
+        start = text.index("\nCOMPONENTS ")
+        end = text.index("\nEND COMPONENTS", start)
+        self.masters = dict(re.findall(r"\n    - (\S+) (\w+) \+", text[start:end]))
+        start = text.index("\nNETS ")
+        end = text.index("\nEND NETS", start)
+        self.net_of = {}
+        self.loads = defaultdict(list)
+        self.span = {}
+        self.header = {}
+        pattern = re.compile(r"\s+\( (\S+) (\S+) \)")
+        for match in re.finditer(r"\n    - (\S+)((?:\s+\( \S+ \S+ \))*)", text[start:end]):
+            net = match.group(1)
+            self.header[net] = start + match.end(1)
+            for connection in pattern.finditer(match.group(2)):
+                key = connection.group(1), connection.group(2)
+                self.net_of[key] = net
+                self.loads[net].append(key)
+                self.span[key] = (start + match.start(2) + connection.start(),
+                                  start + match.start(2) + connection.end())
+
+    def step(self, net):
+        """The load on a net that leads on along its chain, and the flop or port it reaches."""
+        for inst, pin in self.loads[net]:
+            if pin == "SI" or inst == "PIN" and pin.startswith("scan_out"):
+                return (inst, pin), inst
+            if pin == "A" and self.masters.get(inst, "").startswith(REPEATERS):
+                found = self.step(self.net_of.get((inst, "Y")))
+                if found:
+                    return (inst, pin), found[1]
+        return None
+
+
+def cross_clock_last(text):
+    """The bridge request synchroniser's first stage moved to the end of its own chain."""
+    nets = ScanNets(text)
+    flop = next(name for name in nets.masters if re.fullmatch(r"\S*req_sync\.meta\S*", name))
+
+    # chain from the flop to its scan_out
+    entry, _ = nets.step(nets.net_of[flop, "QN"])
+    last = flop
+    while True:
+        leads, reached = nets.step(nets.net_of[last, "QN"])
+        if reached == "PIN":
+            break
+        last = reached
+    if last == flop:
+        raise ValueError(f"{flop} already ends its chain")
+
+    # the flop's successor takes its place, and the flop goes between the last flop and scan_out
+    moves = [(entry, nets.net_of[flop, "SI"]),
+             ((flop, "SI"), nets.net_of[last, "QN"]),
+             (leads, nets.net_of[flop, "QN"])]
+    edits = []
+    for connection, net in moves:
+        start, end = nets.span[connection]
+        edits.append((start, end, ""))
+        edits.append((nets.header[net], nets.header[net], " ( %s %s )" % connection))
+    pieces = []
+    at = 0
+    for start, end, insert in sorted(edits):
+        pieces += [text[at:start], insert]
+        at = end
+    return "".join(pieces) + text[at:]
 
 
 def truncate(text):
@@ -82,20 +153,36 @@ def flat_scan_enable(text):
     return text[:at] + "".join(f" ( {name} SE )" for name in loads) + text[at:]
 
 
-# name, mutation, expected exit, check that must fail, extra options
+# name, mutation, expected exit, check that must fail, extra options, problem it must list
 MUTANTS = [
-    ("west pin moved", move_west_pin, 1, "pins", []),
-    ("wire on a reserved M7 track", wire_on_reserved_track, 1, "reserved_tracks", []),
-    ("detection buffer turned", turn_buffer, 1, "macros", []),
-    ("scan chain broken", break_chain, 1, "scan", []),
-    ("die not 1.4 times as tall as wide", squash_die, 1, "outline", []),
-    ("die width off the 1.728 um grid", widen_die, 1, "outline", []),
-    ("utilisation over --max-util 50", None, 1, "utilisation", ["--max-util", "50"]),
-    ("LVT cells turned SLVT", lvt_to_slvt, 1, "slvt", []),
-    ("65 scan flops on the scan_en port net", flat_scan_enable, 1, "scan_enable", []),
-    ("DEF cut short", truncate, 2, None, []),
-    ("unknown DEF section", unknown_section, 2, None, []),
+    ("west pin moved", move_west_pin, 1, "pins", [], None),
+    ("wire on a reserved M7 track", wire_on_reserved_track, 1, "reserved_tracks", [], None),
+    ("detection buffer turned", turn_buffer, 1, "macros", [], None),
+    ("scan chain broken", break_chain, 1, "scan", [], None),
+    ("chain ends on a synchroniser's first stage", cross_clock_last, 1, "scan", [],
+     r"chain \d+ ends on \S+, which captures across clocks"),
+    ("die not 1.4 times as tall as wide", squash_die, 1, "outline", [], None),
+    ("die width off the 1.728 um grid", widen_die, 1, "outline", [], None),
+    ("utilisation over --max-util 50", None, 1, "utilisation", ["--max-util", "50"], None),
+    ("LVT cells turned SLVT", lvt_to_slvt, 1, "slvt", [], None),
+    ("65 scan flops on the scan_en port net", flat_scan_enable, 1, "scan_enable", [], None),
+    ("DEF cut short", truncate, 2, None, [], None),
+    ("unknown DEF section", unknown_section, 2, None, [], None),
 ]
+
+
+def problems_of(output, check):
+    """The lines listed under a failing check."""
+    problems = None
+    for line in output.splitlines():
+        if problems is None:
+            if line.startswith(f"FAIL {check}:"):
+                problems = []
+        elif line.startswith("     "):
+            problems.append(line.strip())
+        else:
+            break
+    return problems or []
 
 
 def run_check(def_file, arguments, extra=()):
@@ -125,8 +212,8 @@ def main():
     text = open(arguments.def_file).read()
 
     with tempfile.TemporaryDirectory() as folder:
-        cases = list(MUTANTS) + [("missing DEF", "absent", 2, None, [])]
-        for name, mutate, expected, check, extra in cases:
+        cases = list(MUTANTS) + [("missing DEF", "absent", 2, None, [], None)]
+        for name, mutate, expected, check, extra, problem in cases:
             if check in failing:
                 skipped += 1
                 print(f"SKIP {name}: {check} fails on the unchanged DEF too")
@@ -141,13 +228,20 @@ def main():
             code, output = run_check(path, arguments, extra)
             reason = [line for line in output.splitlines() if line.startswith(("FAIL", "ERROR"))]
             caught = check is None or any(line.startswith(f"FAIL {check}:") for line in reason)
+            shown = [line for line in reason if check is None or line.startswith(f"FAIL {check}:")]
+
+            # The check must list this problem and no other.
+            if problem is not None:
+                listed = problems_of(output, check)
+                caught = caught and bool(listed) and all(re.fullmatch(problem, line) for line in listed)
+                shown = listed
             if code == expected and caught:
                 passed += 1
-                shown = [line for line in reason if check is None or line.startswith(f"FAIL {check}:")]
                 print(f"PASS {name}: exit {code}, {shown[0] if shown else ''}")
             else:
                 failed += 1
-                print(f"FAIL {name}: exit {code}, expected {expected} with {check} failing\n{output}")
+                wanted = f"{check} failing" + (f" on '{problem}' alone" if problem else "")
+                print(f"FAIL {name}: exit {code}, expected {expected} with {wanted}\n{output}")
     print(f"{passed} passed, {failed} failed, {skipped} skipped")
     return 1 if failed else 0
 
