@@ -320,18 +320,6 @@ module kivu_lane
     end
   end
 
-  logic signed [PROD_BITS-1:0] c_term [2];
-  logic signed [M1_TERM_BITS-1:0] m1_term [2];
-  logic signed [M2_TERM_BITS-1:0] m2_term [2];
-
-  always_ff @(posedge clk) begin
-    for (int part = 0; part < 2; part++) begin
-      c_term[part] <= product_s13[part];
-      m1_term[part] <= m1_s13[part];
-      m2_term[part] <= M2_TERM_BITS'(m1_s13[part] * $signed({1'b0, position_at[13]}));
-    end
-  end
-
   // pass tag, S8 and S15
   logic [TAG_BITS-1:0] tag_mid;
   logic [TAG_BITS-1:0] tag_sum;
@@ -345,17 +333,44 @@ module kivu_lane
     end
   end
 
-  // class select, S13
-  // Coarse passes are flagged per pass when the first group's term is one stage
-  // from the accumulators, as tag_mid then still belongs to the pass.
-  logic coarse_sum;
-  logic [1:0] class_s14;
+  // coarse flag, S13
+  // It is taken once a pass, when the first group reaches S12. tag_mid still
+  // belongs to the pass then, and the flag holds until the last group has left S13.
+  logic coarse_13;
 
   always_ff @(posedge clk) begin
-    if (first_at[13]) begin
-      coarse_sum <= tag_mid[TAG_BITS-1:6] == KIND_COARSE;
+    if (first_at[12]) begin
+      coarse_13 <= tag_mid[TAG_BITS-1:6] == KIND_COARSE;
     end
-    class_s14 <= position_at[13][1:0];
+  end
+
+  // terms, S13
+  // A coarse pass needs no moments, so m1 and m2 take the plain products of
+  // classes 1 and 2 (position mod 4) instead.
+  logic signed [PROD_BITS-1:0] c_term [2];
+  logic signed [M1_TERM_BITS-1:0] m1_term [2];
+  logic signed [M2_TERM_BITS-1:0] m2_term [2];
+
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < 2; part++) begin
+      c_term[part] <= product_s13[part];
+      if (coarse_13) begin
+        m1_term[part] <= position_at[13][1:0] == 2'd1 ? M1_TERM_BITS'(product_s13[part]) : '0;
+        m2_term[part] <= position_at[13][1:0] == 2'd2 ? M2_TERM_BITS'(product_s13[part]) : '0;
+      end else begin
+        m1_term[part] <= m1_s13[part];
+        m2_term[part] <= M2_TERM_BITS'(m1_s13[part] * $signed({1'b0, position_at[13]}));
+      end
+    end
+  end
+
+  // c takes class 0 of a coarse pass and the fourth accumulator class 3
+  logic take_c;
+  logic take_s3;
+
+  always_ff @(posedge clk) begin
+    take_c <= !coarse_13 || position_at[13][1:0] == 2'd0;
+    take_s3 <= coarse_13 && position_at[13][1:0] == 2'd3;
   end
 
   // accumulation, S14
@@ -363,52 +378,36 @@ module kivu_lane
   // because the next pass's first group reaches them one cycle later at the earliest.
   // After a coarse pass the c accumulator takes S3 in S_last + 15 and drives it in
   // S_last + 16, so the sequencer leaves one idle group between coarse passes.
-  logic take_class [COARSE_CLASSES];
   logic send_fourth;
+  logic keep_c;
   logic signed [C_BITS-1:0] c_in [2];
   logic signed [C_BITS-1:0] s3_in [2];
-  logic signed [M1_BITS-1:0] m1_in [2];
-  logic signed [M2_BITS-1:0] m2_in [2];
-
-  always_comb begin
-    for (int m = 0; m < COARSE_CLASSES; m++) begin
-      take_class[m] = coarse_sum && class_s14 == 2'(m);
-    end
-    send_fourth = sums_valid && tag_sum[TAG_BITS-1:6] == KIND_COARSE;
-    for (int part = 0; part < 2; part++) begin
-      c_in[part] = (!coarse_sum || take_class[0]) ? C_BITS'(c_term[part]) : '0;
-      s3_in[part] = take_class[3] ? C_BITS'(c_term[part]) : '0;
-      if (coarse_sum) begin
-        m1_in[part] = take_class[1] ? M1_BITS'(c_term[part]) : '0;
-        m2_in[part] = take_class[2] ? M2_BITS'(c_term[part]) : '0;
-      end else begin
-        m1_in[part] = M1_BITS'(m1_term[part]);
-        m2_in[part] = M2_BITS'(m2_term[part]);
-      end
-    end
-  end
 
   logic signed [C_BITS-1:0] c_acc [2];
   logic signed [C_BITS-1:0] s3_acc [2];
   logic signed [M1_BITS-1:0] m1_acc [2];
   logic signed [M2_BITS-1:0] m2_acc [2];
 
+  always_comb begin
+    send_fourth = sums_valid && tag_sum[TAG_BITS-1:6] == KIND_COARSE;
+    keep_c = !first_at[14] && !send_fourth;
+    for (int part = 0; part < 2; part++) begin
+      c_in[part] = send_fourth ? s3_acc[part] : (take_c ? C_BITS'(c_term[part]) : '0);
+      s3_in[part] = take_s3 ? C_BITS'(c_term[part]) : '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int part = 0; part < 2; part++) begin
+      c_acc[part] <= (keep_c ? c_acc[part] : '0) + c_in[part];
       if (first_at[14]) begin
-        c_acc[part] <= c_in[part];
         s3_acc[part] <= s3_in[part];
-        m1_acc[part] <= m1_in[part];
-        m2_acc[part] <= m2_in[part];
+        m1_acc[part] <= M1_BITS'(m1_term[part]);
+        m2_acc[part] <= M2_BITS'(m2_term[part]);
       end else begin
-        if (send_fourth) begin
-          c_acc[part] <= s3_acc[part];
-        end else begin
-          c_acc[part] <= c_acc[part] + c_in[part];
-        end
         s3_acc[part] <= s3_acc[part] + s3_in[part];
-        m1_acc[part] <= m1_acc[part] + m1_in[part];
-        m2_acc[part] <= m2_acc[part] + m2_in[part];
+        m1_acc[part] <= m1_acc[part] + M1_BITS'(m1_term[part]);
+        m2_acc[part] <= m2_acc[part] + M2_BITS'(m2_term[part]);
       end
     end
   end

@@ -29,7 +29,10 @@ module kivu_peak
   // specification's power format, so the comparison keeps one more bit.
   localparam int POWER_WIDTH = POWER_BITS + 1;
   localparam int ROUNDED_BITS = C_BITS - 7;
-  localparam int COMBINE_BITS = C_BITS + 2;
+  // Every part of a class sum or of a combined c is under 2^28.6, so the
+  // combine runs on 30 bits. The totals' top bits are only sign copies and are
+  // dropped, and the sum modulo 2^30 is the exact value.
+  localparam int COMBINE_BITS = C_BITS - 2;
 
   logic [2:0] total_kind;
   logic coarse_total;
@@ -45,7 +48,7 @@ module kivu_peak
   logic combining;
   logic [1:0] combine_k;
   logic [3:0] combine_pass;
-  logic [1:0][C_BITS-1:0] class0;
+  logic signed [COMBINE_BITS-1:0] class0 [2];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -64,7 +67,8 @@ module kivu_peak
 
   always_ff @(posedge clk) begin
     if (coarse_total) begin
-      class0 <= total_c;
+      class0[0] <= COMBINE_BITS'(total_c[0]);
+      class0[1] <= COMBINE_BITS'(total_c[1]);
       combine_pass <= total_tag[3:0];
     end
   end
@@ -81,7 +85,7 @@ module kivu_peak
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      s0[p] = COMBINE_BITS'($signed(class0[p]));
+      s0[p] = class0[p];
       s1[p] = COMBINE_BITS'($signed(total_s1[p]));
       s2[p] = COMBINE_BITS'($signed(total_s2[p]));
       s3[p] = COMBINE_BITS'($signed(total_c[p]));

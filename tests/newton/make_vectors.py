@@ -558,9 +558,11 @@ def write_peak(path, rng, recorder):
         zoom = [(random_signed(rng, 24), random_signed(rng, 24)) for _ in range(km.ZOOM_ATOMS)]
         zoom[-1] = (random_signed(rng, 24), rng.randint(1 << 25, 1 << 29))
         searches.append((coarse, zoom))
-    # full-scale c, whose power needs 48 bits
-    extreme = random_coarse(rng, 30)
-    extreme[5] = (-(1 << 31), -(1 << 31))
+    # full-scale zoom c, whose power needs 48 bits, and coarse c at the ends of
+    # the 30-bit combine, past the largest that a pass can give (2^28.6)
+    extreme = random_coarse(rng, 28)
+    extreme[5] = (-(1 << 29), -(1 << 29))
+    extreme[37] = ((1 << 29) - 4, -(1 << 29))
     searches.append((extreme, [((1 << 31) - 1, -(1 << 31))] * km.ZOOM_ATOMS))
     # exact halves in the rounding of c decide between two atoms
     for _ in range(4):
