@@ -188,7 +188,87 @@ test, a sweep or a timing run before anything was changed.
    * - S6
      - the size rule picks two lanes, which cannot meet 12,000 cycles
      - high
-     - not changed: three lanes synthesize to about 128,000 cells, beyond the
-       about 110,000 that sign-off runs on one level of this machine, so two
-       lanes stay and the throughput miss is listed with its figure
-     - bench ``workload`` (16,135 cycles at two lanes); ``signoff/pending``
+     - three lanes synthesize to about 128,000 cells, beyond the about
+       110,000 that sign-off runs on one level of this machine, so two lanes
+       stay. The coarse search by position class (below) then takes a
+       four-target detection from 16,135 to 10,075 cycles at two lanes
+     - bench ``workload``; engine test (``tests/engine``) at 2 to 6 lanes
+
+Coarse search by position class
+-------------------------------
+
+The change that takes a coarse pass's four class sums to four atoms (see the
+specification) was reviewed from the changed specification, the model and
+the RTL diff, by working cases through them and by synthesis of the changed
+units. The arithmetic held: the quarter-turn identity of the steering values
+for all 65,536 phases, the combine against 64 direct passes on 300 random
+position tables and rail residuals, the widths (largest product part
+5,931,776, so every 64-term sum stays under :math:`2^{28.5}`), and the tie
+rule against a strict scan of atoms 0 to 63. The cases below are the faults
+that were found, with three that a reading of the plan had raised before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - a real-valued detection on positions 0 to 63 (I = round(8000 cos(pi
+       12288 p / 32768)), Q = 0); :math:`c(-w)` is the conjugate of
+       :math:`c(w)`, so atoms 12 and 52 tie at the maximum. Atom 52 arrives
+       first in the new order, and a rule that replaces only on a greater
+       power keeps it, so all four target words differ from the model's
+     - high
+     - the peak selector keeps a greater power, or an equal one at a lower
+       atom index; the model's rule is the same and equals a strict scan of
+       0 to 63
+     - bench ``detect`` (real-valued case); Newton unit vectors with 52
+       before 12 and 48 before 1 at equal power; model test
+       ``test_peak_rule_ties``
+   * - C2
+     - area: the frozen layout fills 62.35% of its core and the project's
+       floorplan check stops at 63%, about 190 um2 of room. The first cut of
+       the change synthesized 528 um2 larger and routed at 63.8%
+     - high
+     - AREA_FIX
+     - AREA_RUN
+   * - C3
+     - DET_CYCLES must equal the model's count, and the model's schedule,
+       the cases' cycle counts and the specification's tables could drift
+       apart
+     - medium
+     - changed together; the committed cases and the strict expected failure
+       at two lanes were brought up to date with the model
+     - engine test at 2 to 6 lanes (exact DET_CYCLES); ``make test-model``
+       (``test_cycle_table``, ``test_cases_current``)
+   * - C4
+     - the class decode and select in front of the S14 accumulators, and a
+       third input on the c accumulator, lengthen a stage inside the Newton
+       loop (24 ps lost at the accumulators in a synthesis of the lane alone)
+     - medium
+     - the class masks go into the term registers at S13, the moment
+       multiplies take registered weights (1 and 0 in a coarse pass), and the
+       S3 copy enters the c accumulator as its addend; no stage is added and
+       the update stays at 86 cycles
+     - sign-off ``slack``; bench ``workload`` (NEWTON_MAX 86)
+   * - C5
+     - the coarse search's 28 cycles after the last group were stated as
+       ending at the decision on atom 63, which comes a cycle earlier
+     - low
+     - the specification counts to the first zoom group
+     - engine test
+   * - C6
+     - the model reused the target loop's index for the class loop
+     - low
+     - renamed; no result changed
+     - ``make test-model``
+   * - C7
+     - the update limit column gave 67, 50 and 46 cycles at three, five and
+       six lanes, where the limit in whole cycles is 66, 49 and 45
+     - low
+     - table corrected; the measured updates (65, 48, 44) stay inside
+     - engine test

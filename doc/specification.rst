@@ -294,11 +294,12 @@ for its last write.
 
 The coarse search takes
 :math:`16 \lceil 64 / LANES \rceil + 15 + 28` cycles, from its first group to
-the peak selector's decision on atom 63. The 28 cycles after the last group
-are the lane pipeline and transport (19), the fourth class sum (1), the combine
-register (1), the three atoms after the first of the last pass (3), and the
-power pipeline and decision (4). The zoom search ends 24 cycles after its last
-group, one more than before the combine register was added.
+the first zoom group. The 28 cycles after the last group are the lane pipeline
+and transport (19), the fourth class sum (1), the combine register (1), the
+three atoms after the first of the last pass (3), the power pipeline and
+decision (4), and the start of the zoom search (1). The zoom search ends 24
+cycles after its last group, one more than before the combine register was
+added.
 
 The model counts the cycles of every pass, and its count equals the RTL's
 ``DET_CYCLES``. At ``LANES = 2`` a detection with four targets takes 10,074
@@ -319,7 +320,7 @@ component, where 64 passes took 2,071.
    * - 3
      - 7,418
      - 65
-     - 67
+     - 66
    * - 4
      - 5,978
      - 54
@@ -327,11 +328,11 @@ component, where 64 passes took 2,071.
    * - 5
      - 5,242
      - 48
-     - 50
+     - 49
    * - 6
      - 4,742
      - 44
-     - 46
+     - 45
 
 Every lane count from two up meets the throughput target. With 64 coarse
 passes two lanes took 16,134 cycles and missed it.
@@ -340,8 +341,8 @@ Size
 ~~~~
 
 ``LANES`` is set to the value whose placed cell count comes nearest the
-planned 86,000. Synthesis at the slow corner gives about 25,600 cells a lane
-and about 51,200 for the rest of the design (102,700 at two lanes), and the
+planned 86,000. Synthesis at the slow corner gives about 26,500 cells a lane
+and about 51,700 for the rest of the design (104,700 at two lanes), and the
 routed layout adds about 13% in clock tree, hold and repair buffers. Three
 lanes would give about 128,000 synthesized cells, beyond the about 110,000
 that one sign-off run of a level fits on our machine, so the lane count is two.
@@ -397,7 +398,8 @@ The terms :math:`x a` need no residual, so they are computed while the read is
 in flight. The stages add up to 23 cycles from the read of the last group to
 the new angle, and the last group's read comes
 :math:`\lceil 128/LANES \rceil - 1` cycles after the first, so an update takes
-:math:`\lceil 128/LANES \rceil + 22` cycles, two inside the limit. The steering generator needs six more cycles
+:math:`\lceil 128/LANES \rceil + 22` cycles, one or two inside the limit
+(the limit counts whole cycles, so at three lanes it is 66). The steering generator needs six more cycles
 from the new angle to the next pass's first read, because its phase multiply,
 table and fine rotation come before the read.
 

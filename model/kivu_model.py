@@ -390,9 +390,9 @@ class Solver:
                 self.run_pass(Pass("coarse", wrap16(a * COARSE_STEP), out=pending,
                                    elements=COARSE_ELEMENTS))
                 classes = self.passes[-1].classes
-                for k in range(COARSE_CLASSES):
-                    index = a + COARSE_PASSES * k
-                    pw = power(combine(classes, k))
+                for turn in range(COARSE_CLASSES):
+                    index = a + COARSE_PASSES * turn
+                    pw = power(combine(classes, turn))
                     if best is None or better(pw, index, best[0], best[2]):
                         best = (pw, wrap16(index * COARSE_STEP), index)
             self.cycles += COARSE_PASSES * t.groups(COARSE_ELEMENTS) \

@@ -99,6 +99,7 @@ module kivu_lane
   logic [2*AMP_BITS-1:0] x_in_pass;
   logic [2*AMP_BITS-1:0] x_out_pass;
   logic gram_pass;
+  logic coarse_pass;
   logic [TAG_BITS-1:0] tag_pass;
 
   always_ff @(posedge clk) begin
@@ -107,6 +108,7 @@ module kivu_lane
       x_in_pass <= pass_x_in;
       x_out_pass <= pass_x_out;
       gram_pass <= pass_gram;
+      coarse_pass <= pass_tag[TAG_BITS-1:6] == KIND_COARSE;
       tag_pass <= pass_tag;
     end
   end
@@ -137,11 +139,14 @@ module kivu_lane
   logic [FREQ_BITS-1:0] w_a_s2;
   logic [FREQ_BITS-1:0] w_b_s2;
   logic gram_at [2:9];
+  logic coarse_at [2:13];
 
   always_ff @(posedge clk) begin
     position_at[2] <= group_position;
+    coarse_at[2] <= coarse_pass;
     for (int stage = 3; stage <= 13; stage++) begin
       position_at[stage] <= position_at[stage-1];
+      coarse_at[stage] <= coarse_at[stage-1];
     end
     w_a_s2 <= w_a_s1;
     w_b_s2 <= w_b_pass;
@@ -298,9 +303,22 @@ module kivu_lane
     .result(product)
   );
 
+  // moment weights, S11 and S12
+  // A coarse pass needs no moments. Its weights are 1 for the m1 multiply and,
+  // for class 2 (position mod 4) alone, 1 for the m2 multiply, so m2 takes the
+  // plain products of class 2 and m1, once masked, those of class 1. The weights
+  // are registered ahead, so the multiplies keep their own timing.
+  logic [POS_BITS-1:0] weight_m1;
+  logic [POS_BITS-1:0] weight_m2;
+
+  always_ff @(posedge clk) begin
+    weight_m1 <= coarse_at[11] ? POS_BITS'(1) : position_at[11];
+    weight_m2 <= coarse_at[12] ? POS_BITS'(position_at[12][1:0] == 2'd2) : position_at[12];
+  end
+
   // moment weighting, S12 and S13
   // The p^2 weighting is formed as p * (p * prod), so each stage has one multiply
-  // by the 8-bit position. Idle elements are zeroed here, before both multiplies.
+  // by the 8-bit weight. Idle elements are zeroed here, before both multiplies.
   localparam int M1_TERM_BITS = PROD_BITS + POS_BITS;
   localparam int M2_TERM_BITS = PROD_BITS + 2 * POS_BITS;
 
@@ -312,7 +330,7 @@ module kivu_lane
       if (valid_at[12]) begin
         product_s13[part] <= product[part*PROD_BITS +: PROD_BITS];
         m1_s13[part] <= M1_TERM_BITS'($signed(product[part*PROD_BITS +: PROD_BITS])
-                                      * $signed({1'b0, position_at[12]}));
+                                      * $signed({1'b0, weight_m1}));
       end else begin
         product_s13[part] <= '0;
         m1_s13[part] <= '0;
@@ -333,34 +351,19 @@ module kivu_lane
     end
   end
 
-  // coarse flag, S13
-  // It is taken once a pass, when the first group reaches S12. tag_mid still
-  // belongs to the pass then, and the flag holds until the last group has left S13.
-  logic coarse_13;
-
-  always_ff @(posedge clk) begin
-    if (first_at[12]) begin
-      coarse_13 <= tag_mid[TAG_BITS-1:6] == KIND_COARSE;
-    end
-  end
-
   // terms, S13
-  // A coarse pass needs no moments, so m1 and m2 take the plain products of
-  // classes 1 and 2 (position mod 4) instead.
   logic signed [PROD_BITS-1:0] c_term [2];
   logic signed [M1_TERM_BITS-1:0] m1_term [2];
   logic signed [M2_TERM_BITS-1:0] m2_term [2];
+  logic mask_m1;
+
+  assign mask_m1 = coarse_at[13] && position_at[13][1:0] != 2'd1;
 
   always_ff @(posedge clk) begin
     for (int part = 0; part < 2; part++) begin
       c_term[part] <= product_s13[part];
-      if (coarse_13) begin
-        m1_term[part] <= position_at[13][1:0] == 2'd1 ? M1_TERM_BITS'(product_s13[part]) : '0;
-        m2_term[part] <= position_at[13][1:0] == 2'd2 ? M2_TERM_BITS'(product_s13[part]) : '0;
-      end else begin
-        m1_term[part] <= m1_s13[part];
-        m2_term[part] <= M2_TERM_BITS'(m1_s13[part] * $signed({1'b0, position_at[13]}));
-      end
+      m1_term[part] <= mask_m1 ? '0 : m1_s13[part];
+      m2_term[part] <= M2_TERM_BITS'(m1_s13[part] * $signed({1'b0, weight_m2}));
     end
   end
 
@@ -369,8 +372,8 @@ module kivu_lane
   logic take_s3;
 
   always_ff @(posedge clk) begin
-    take_c <= !coarse_13 || position_at[13][1:0] == 2'd0;
-    take_s3 <= coarse_13 && position_at[13][1:0] == 2'd3;
+    take_c <= !coarse_at[13] || position_at[13][1:0] == 2'd0;
+    take_s3 <= coarse_at[13] && position_at[13][1:0] == 2'd3;
   end
 
   // accumulation, S14
@@ -378,13 +381,17 @@ module kivu_lane
   // because the next pass's first group reaches them one cycle later at the earliest.
   // After a coarse pass the c accumulator takes S3 in S_last + 15 and drives it in
   // S_last + 16, so the sequencer leaves one idle group between coarse passes.
+  // A lane's S3 adds at most 32 products of under 2^22.6 each, so it fits 29
+  // bits at any lane count from two up.
+  localparam int S3_BITS = C_BITS - 3;
+
   logic send_fourth;
   logic keep_c;
   logic signed [C_BITS-1:0] c_in [2];
-  logic signed [C_BITS-1:0] s3_in [2];
+  logic signed [S3_BITS-1:0] s3_in [2];
 
   logic signed [C_BITS-1:0] c_acc [2];
-  logic signed [C_BITS-1:0] s3_acc [2];
+  logic signed [S3_BITS-1:0] s3_acc [2];
   logic signed [M1_BITS-1:0] m1_acc [2];
   logic signed [M2_BITS-1:0] m2_acc [2];
 
@@ -392,8 +399,8 @@ module kivu_lane
     send_fourth = sums_valid && tag_sum[TAG_BITS-1:6] == KIND_COARSE;
     keep_c = !first_at[14] && !send_fourth;
     for (int part = 0; part < 2; part++) begin
-      c_in[part] = send_fourth ? s3_acc[part] : (take_c ? C_BITS'(c_term[part]) : '0);
-      s3_in[part] = take_s3 ? C_BITS'(c_term[part]) : '0;
+      c_in[part] = send_fourth ? C_BITS'(s3_acc[part]) : (take_c ? C_BITS'(c_term[part]) : '0);
+      s3_in[part] = take_s3 ? S3_BITS'(c_term[part]) : '0;
     end
   end
 
