@@ -13,6 +13,7 @@ import kivu_model as model
 
 COMMAND = "python3 model/gen_cases.py"
 POSITION_SEED = 7
+SHIFTED_SEED = 11
 LANES = 2
 WORDS_PER_CASE = 1 + model.MAX_TARGETS
 BEATS = 32
@@ -28,6 +29,7 @@ class Scene:
     limit: int = model.MAX_TARGETS
     note: str = ""
     points: dict = field(default_factory=dict)      # element: (I, Q) in place of the sum
+    table: list = None                              # own position table, else the standard one
 
 
 def positions():
@@ -37,6 +39,7 @@ def positions():
 
 
 def samples(scene, table):
+    table = scene.table or table
     rng = random.Random(scene.seed)
     result = []
     for e in range(model.ELEMENTS):
@@ -57,7 +60,7 @@ def samples(scene, table):
 
 
 def solve(scene, table, lanes=LANES):
-    solver = model.Solver(table, model.Timing(lanes=lanes))
+    solver = model.Solver(scene.table or table, model.Timing(lanes=lanes))
     found, powers = solver.detect(samples(scene, table), scene.limit, scene.thresh)
     return found, powers, solver
 
@@ -152,6 +155,128 @@ def single_scene(index):
     return Scene("single_%d" % index, [target], seed=200 + index, limit=1, note="one target")
 
 
+# coarse search
+
+def coarse_powers(solver, component=0):
+    """Powers of atoms 0..63 in the coarse search of one component."""
+    passes = [p for p in solver.passes if p.kind == "coarse"]
+    passes = passes[model.COARSE_ATOMS * component:model.COARSE_ATOMS * (component + 1)]
+    assert [p.atom_w for p in passes] == [model.wrap16(a * model.COARSE_STEP) for a in range(model.COARSE_ATOMS)]
+    return [model.power(p.sums[0]) for p in passes]
+
+
+def coarse_best(solver, component=0):
+    """Winning coarse atom: the greatest power, of equal powers the lowest index.
+
+    The model's zoom passes are centred on the atom it chose, so the rule is
+    checked against the model here and not only assumed.
+    """
+    powers = coarse_powers(solver, component)
+    best = powers.index(max(powers))
+    zooms = [p for p in solver.passes if p.kind == "zoom"]
+    centre = model.wrap16(zooms[model.ZOOM_ATOMS * component].atom_w + 7 * model.ZOOM_STEP // 2)
+    assert centre == model.wrap16(best * model.COARSE_STEP), (best, centre)
+    return best
+
+
+def class_order():
+    """Atoms in the order that passes over a = 0..15 with one sum per position class give them.
+
+    Each such pass gives a, a + 16, a + 32 and a + 48 in turn.
+    """
+    return [a + 16 * k for a in range(16) for k in range(4)]
+
+
+def first_arrival(powers):
+    """Atom a selector would keep that takes the first of equal powers in class order."""
+    return max(class_order(), key=lambda a: (powers[a], -class_order().index(a)))
+
+
+def last_arrival(powers):
+    return max(class_order(), key=lambda a: (powers[a], class_order().index(a)))
+
+
+def class_scenes():
+    """One target beside each of the boundaries 63|0 and 31|32, won from both sides.
+
+    Each winner's runner-up is in another class, and half of the winners reach
+    the selector before their runner-up in class order, half after.
+    """
+    return [
+        (Scene("coarse_class_0", [(-410, 5000, 1.0)], seed=300, limit=1,
+               note="atom 0 wins, runner-up 63 arrives last in class order"), 0),
+        (Scene("coarse_class_1", [(32154, 5000, 1.0)], seed=301, limit=1,
+               note="atom 31 wins, runner-up 32 arrives earlier"), 31),
+        (Scene("coarse_class_2", [(32358, 5000, 1.0)], seed=302, limit=1,
+               note="atom 32 wins, runner-up 31 arrives later"), 32),
+        (Scene("coarse_class_3", [(-614, 5000, 1.0)], seed=303, limit=1,
+               note="atom 63 wins, runner-up 0 arrives first"), 63),
+    ]
+
+
+def real_cosine(table, w, amplitude=8000):
+    """Real samples I = amplitude cos(pi w p / 2^15), Q = 0, at every element."""
+    return {e: (int(round(amplitude * math.cos(math.pi * w * table[e] / 32768))), 0)
+            for e in range(model.ELEMENTS)}
+
+
+# A real input has c(-w) = conj(c(w)) bit for bit, so atoms a and 64 - a tie
+# exactly. Atoms 12 and 52 come from different passes in class order, and 52
+# arrives first. Atoms 8 and 56 come from one pass, and 8 arrives first. A
+# selector that keeps the first of equal powers fails the first case, and one
+# that keeps the last fails the second.
+def tie_scenes(table):
+    return [
+        (Scene("coarse_tie", [], noise=0, points=real_cosine(table, 12288),
+               note="real input, atoms 12 and 52 tie at the maximum, 52 arrives first"), 12, 52),
+        (Scene("coarse_tie_pass", [], noise=0, points=real_cosine(table, 8192),
+               note="real input, atoms 8 and 56 of one pass tie at the maximum, 8 arrives first"), 8, 56),
+    ]
+
+
+def shifted_table():
+    """Positions 5..68 permuted over the coarse elements, the rest spread above them."""
+    rng = random.Random(SHIFTED_SEED)
+    coarse = list(range(5, 69))
+    rng.shuffle(coarse)
+    return coarse + rng.sample(range(69, 256), 64)
+
+
+def shifted_scene():
+    targets = [(20787, 5000, 0.5), (-18740, 3500, 1.9), (-6964, 2500, 4.0)]
+    return Scene("shifted_positions", targets, seed=400, limit=3, table=shifted_table(),
+                 note="own position table, p mod 4 differs from e mod 4 on most coarse elements")
+
+
+def check_coarse_scenes(table):
+    """Assert that each coarse case hits what it is written for, and return the scenes."""
+    result = []
+    for number, (scene, atom) in enumerate(class_scenes()):
+        _, _, solver = solve(scene, table)
+        best = coarse_best(solver)
+        assert best == atom and best // 16 == number, (scene.name, best)
+        result.append(scene)
+    for scene, low, high in tie_scenes(table):
+        _, _, solver = solve(scene, table)
+        powers = coarse_powers(solver)
+        assert powers[low] == powers[high] == max(powers), (scene.name, powers[low], powers[high])
+        assert powers.count(max(powers)) == 2
+        assert coarse_best(solver) == low
+        assert low // 16 != high // 16
+        assert {first_arrival(powers), last_arrival(powers)} == {low, high}
+        result.append(scene)
+    scene = shifted_scene()
+    shifted = scene.table
+    assert sorted(shifted[:64]) == list(range(5, 69)) and shifted[:64] != list(range(5, 69))
+    assert max(shifted[:64]) - min(shifted[:64]) < model.COARSE_ELEMENTS
+    assert len(set(shifted)) == model.ELEMENTS and max(shifted) <= 255
+    found, _, solver = solve(scene, table)
+    assert [coarse_best(solver, k) // 16 for k in range(3)] == [1, 2, 3]
+    assert len(found) == 3
+    result.append(scene)
+    return result
+
+
 def scenes(table):
     review = [
         Scene("midway", [(512, 4000, 0.3)], thresh=1, note="between coarse atoms 0 and 1024"),
@@ -169,7 +294,7 @@ def scenes(table):
     ]
     workload = [workload_scene(n) for n in range(6)]
     single = [single_scene(n) for n in range(4)]
-    return review + workload + single + small_sum_scenes()
+    return review + workload + single + small_sum_scenes() + check_coarse_scenes(table)
 
 
 # result words, tag in bits 67:64, copy number and sequence number left zero
@@ -204,11 +329,12 @@ def beats(values):
 
 
 # case table: thresh 31:0, limit minus one 39:32, result words 47:40,
-# model Newton update cycles 63:48, model detection cycles 95:64
+# model Newton update cycles 63:48, model detection cycles 95:64,
+# position table 103:96 (0 for positions.hex, n for table n of case_positions.hex)
 
-def case_line(scene, words, solver):
+def case_line(scene, words, solver, table_number):
     return (scene.thresh & 0xFFFFFFFF) | ((scene.limit - 1) << 32) | (len(words) << 40) \
-        | (solver.newton_max << 48) | (solver.cycles << 64)
+        | (solver.newton_max << 48) | (solver.cycles << 64) | (table_number << 96)
 
 
 def write(path, lines):
@@ -230,7 +356,11 @@ def main():
     expected_lines = []
     case_lines = []
     names = []
+    tables = [table]
     for number, scene in enumerate(all_scenes):
+        if scene.table and scene.table not in tables:
+            tables.append(scene.table)
+        table_number = tables.index(scene.table or table)
         found, _, solver = solve(scene, table)
         words = result_words(found)
         sample_lines.append("// %d %s" % (number, scene.name))
@@ -238,17 +368,23 @@ def main():
         expected_lines.append("// %d %s: %s" % (number, scene.name, " ".join("%d" % w for w, _ in found)))
         padded = words + [0] * (WORDS_PER_CASE - len(words))
         expected_lines += ["%017x" % word for word in padded]
-        case_lines.append("%032x // %d %s" % (case_line(scene, words, solver), number, scene.name))
+        case_lines.append("%032x // %d %s" % (case_line(scene, words, solver, table_number), number, scene.name))
         names.append(scene.name)
 
     write(os.path.join(args.out, "positions.hex"), ["%02x" % p for p in table])
+    table_lines = []
+    for number, extra in enumerate(tables[1:], 1):
+        table_lines.append("// table %d" % number)
+        table_lines += ["%02x" % p for p in extra]
+    write(os.path.join(args.out, "case_positions.hex"), table_lines)
     write(os.path.join(args.out, "samples.hex"), sample_lines)
     write(os.path.join(args.out, "expected.hex"), expected_lines)
     write(os.path.join(args.out, "cases.hex"), case_lines)
 
     header = ["localparam int CASE_COUNT = %d;" % len(names),
               "localparam int CASE_WORDS = %d;" % WORDS_PER_CASE,
-              "localparam int CASE_LANES = %d;" % LANES]
+              "localparam int CASE_LANES = %d;" % LANES,
+              "localparam int CASE_TABLES = %d;" % len(tables)]
     header += ["localparam int CASE_%s = %d;" % (name.upper(), n) for n, name in enumerate(names)]
     write(os.path.join(args.out, "cases.svh"), header)
 

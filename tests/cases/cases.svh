@@ -1,7 +1,8 @@
 // python3 model/gen_cases.py
-localparam int CASE_COUNT = 22;
+localparam int CASE_COUNT = 29;
 localparam int CASE_WORDS = 5;
 localparam int CASE_LANES = 2;
+localparam int CASE_TABLES = 2;
 localparam int CASE_MIDWAY = 0;
 localparam int CASE_WRAP_PLUS = 1;
 localparam int CASE_WRAP_MINUS = 2;
@@ -24,3 +25,10 @@ localparam int CASE_SINGLE_2 = 18;
 localparam int CASE_SINGLE_3 = 19;
 localparam int CASE_NEWTON_TIE = 20;
 localparam int CASE_SMALL_SUMS = 21;
+localparam int CASE_COARSE_CLASS_0 = 22;
+localparam int CASE_COARSE_CLASS_1 = 23;
+localparam int CASE_COARSE_CLASS_2 = 24;
+localparam int CASE_COARSE_CLASS_3 = 25;
+localparam int CASE_COARSE_TIE = 26;
+localparam int CASE_COARSE_TIE_PASS = 27;
+localparam int CASE_SHIFTED_POSITIONS = 28;
