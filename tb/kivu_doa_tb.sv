@@ -112,13 +112,15 @@ module kivu_doa_tb;
   logic [127:0] sample_mem [CASE_COUNT * BEATS];
   logic [67:0] expected_mem [CASE_COUNT * CASE_WORDS];
   logic [127:0] case_mem [CASE_COUNT];
-  logic [7:0] position_mem [ELEMENTS];
+  logic [7:0] position_mem [CASE_TABLES * ELEMENTS];
 
   initial begin
     $readmemh("tests/cases/samples.hex", sample_mem);
     $readmemh("tests/cases/expected.hex", expected_mem);
     $readmemh("tests/cases/cases.hex", case_mem);
-    $readmemh("tests/cases/positions.hex", position_mem);
+    $readmemh("tests/cases/positions.hex", position_mem, 0, ELEMENTS - 1);
+    if (CASE_TABLES > 1)
+      $readmemh("tests/cases/case_positions.hex", position_mem, ELEMENTS, CASE_TABLES * ELEMENTS - 1);
   end
 
   function automatic logic [31:0] case_thresh(input int number);
@@ -139,6 +141,10 @@ module kivu_doa_tb;
 
   function automatic int case_cycles(input int number);
     return int'(case_mem[number][95:64]);
+  endfunction
+
+  function automatic int case_table(input int number);
+    return int'(case_mem[number][103:96]);
   endfunction
 
   // core cycle count and reset state, as seen at each core_clk edge
@@ -524,15 +530,32 @@ module kivu_doa_tb;
     fail("solver never idle");
   endtask
 
-  task automatic apply_settings(input int number);
-    if (case_thresh(number) == thresh_shadow && case_limit(number) == ctrl_shadow[9:8]) return;
-    wait_idle();
-    set_thresh(case_thresh(number));
-    set_ctrl(own_copy, 1'b1, case_limit(number));
+  // position table in the core, -1 once a core reset has cleared it
+  int positions_loaded = -1;
+
+  task automatic write_positions(input int number = 0);
+    for (int e = 0; e < ELEMENTS; e++)
+      reg_write(ADDR_POS + 16'(4 * e), {24'd0, position_mem[number * ELEMENTS + e]});
+    positions_loaded = number;
   endtask
 
-  task automatic write_positions();
-    for (int e = 0; e < ELEMENTS; e++) reg_write(ADDR_POS + 16'(4 * e), {24'd0, position_mem[e]});
+  task automatic check_positions(input int number);
+    for (int e = 0; e < ELEMENTS; e++)
+      reg_check(ADDR_POS + 16'(4 * e), {24'd0, position_mem[number * ELEMENTS + e]},
+                $sformatf("POS[%0d] of table %0d", e, number));
+  endtask
+
+  // POS writes are refused while STATUS.busy is set, so a new table waits for the solver as well
+  task automatic apply_settings(input int number);
+    if (case_thresh(number) == thresh_shadow && case_limit(number) == ctrl_shadow[9:8]
+        && case_table(number) == positions_loaded) return;
+    wait_idle();
+    if (case_table(number) != positions_loaded) begin
+      write_positions(case_table(number));
+      check_positions(case_table(number));
+    end
+    set_thresh(case_thresh(number));
+    set_ctrl(own_copy, 1'b1, case_limit(number));
   endtask
 
   // resets, asserted and held for the minimum lengths
@@ -556,6 +579,7 @@ module kivu_doa_tb;
   task automatic core_reset_assert();
     core_rst_n <= 1'b0;
     core_epoch++;
+    positions_loaded = -1;
     ctrl_shadow = CTRL_RESET;
     thresh_shadow = '0;
   endtask
@@ -746,7 +770,9 @@ module kivu_doa_tb;
   task automatic run_detect();
     int cases [$] = '{CASE_MIDWAY, CASE_WRAP_PLUS, CASE_WRAP_MINUS, CASE_CLOSE_PAIR, CASE_WEAK_TARGET,
                       CASE_SATURATED, CASE_ZERO_THRESH, CASE_ZERO_FREE, CASE_NEWTON_FLAT, CASE_LIMIT_TWO,
-                      CASE_SINGLE_0, CASE_WORKLOAD_0, CASE_NEWTON_TIE, CASE_SMALL_SUMS};
+                      CASE_SINGLE_0, CASE_WORKLOAD_0, CASE_NEWTON_TIE, CASE_SMALL_SUMS,
+                      CASE_COARSE_CLASS_0, CASE_COARSE_CLASS_1, CASE_COARSE_CLASS_2, CASE_COARSE_CLASS_3,
+                      CASE_SHIFTED_POSITIONS, CASE_COARSE_TIE, CASE_COARSE_TIE_PASS};
     startup(2);
     slot_percent = 5;
     foreach (cases[n]) begin
@@ -756,6 +782,13 @@ module kivu_doa_tb;
       check_detection_cycles(cases[n]);
       reg_check(ADDR_STATUS, 32'd0, "STATUS after a detection");
       reg_check(ADDR_DET_COUNT, n + 1, "DET_COUNT");
+
+      // a case with its own positions hands the standard table back to the cases after it
+      if (case_table(cases[n]) != 0) begin
+        wait_idle();
+        write_positions(0);
+        check_positions(0);
+      end
     end
     reg_check(ADDR_DROP_COUNT, 32'd0, "DROP_COUNT");
   endtask
