@@ -157,25 +157,36 @@ def single_scene(index):
 
 # coarse search
 
-def coarse_powers(solver, component=0):
-    """Powers of atoms 0..63 in the coarse search of one component."""
-    passes = [p for p in solver.passes if p.kind == "coarse"]
-    passes = passes[model.COARSE_ATOMS * component:model.COARSE_ATOMS * (component + 1)]
-    assert [p.atom_w for p in passes] == [model.wrap16(a * model.COARSE_STEP) for a in range(model.COARSE_ATOMS)]
-    return [model.power(p.sums[0]) for p in passes]
+def coarse_powers(scene, table):
+    """Powers of atoms 0..63 in the first coarse search, from the model's unit functions."""
+    table = scene.table or table
+    values = samples(scene, table)
+    powers = []
+    for a in range(model.COARSE_ATOMS):
+        w = model.wrap16(a * model.COARSE_STEP)
+        c = [0, 0]
+        for e in range(model.COARSE_ELEMENTS):
+            product = model.product(model.atom(w, table[e]), values[e])
+            c[0] += product[0]
+            c[1] += product[1]
+        powers.append(model.power(c))
+    return powers
 
 
-def coarse_best(solver, component=0):
-    """Winning coarse atom: the greatest power, of equal powers the lowest index.
-
-    The model's zoom passes are centred on the atom it chose, so the rule is
-    checked against the model here and not only assumed.
-    """
-    powers = coarse_powers(solver, component)
-    best = powers.index(max(powers))
+def model_choice(solver, component=0):
+    """Coarse atom the model chose for a component, the centre of its zoom atoms."""
     zooms = [p for p in solver.passes if p.kind == "zoom"]
     centre = model.wrap16(zooms[model.ZOOM_ATOMS * component].atom_w + 7 * model.ZOOM_STEP // 2)
-    assert centre == model.wrap16(best * model.COARSE_STEP), (best, centre)
+    return (centre // model.COARSE_STEP) % model.COARSE_ATOMS
+
+
+def coarse_best(scene, table):
+    """First coarse winner by the rule (greatest power, of equal powers the lowest index), checked
+    against the model's own choice."""
+    powers = coarse_powers(scene, table)
+    best = powers.index(max(powers))
+    _, _, solver = solve(scene, table)
+    assert model_choice(solver) == best, (scene.name, model_choice(solver), best)
     return best
 
 
@@ -252,16 +263,14 @@ def check_coarse_scenes(table):
     """Assert that each coarse case hits what it is written for, and return the scenes."""
     result = []
     for number, (scene, atom) in enumerate(class_scenes()):
-        _, _, solver = solve(scene, table)
-        best = coarse_best(solver)
+        best = coarse_best(scene, table)
         assert best == atom and best // 16 == number, (scene.name, best)
         result.append(scene)
     for scene, low, high in tie_scenes(table):
-        _, _, solver = solve(scene, table)
-        powers = coarse_powers(solver)
+        powers = coarse_powers(scene, table)
         assert powers[low] == powers[high] == max(powers), (scene.name, powers[low], powers[high])
         assert powers.count(max(powers)) == 2
-        assert coarse_best(solver) == low
+        assert coarse_best(scene, table) == low
         assert low // 16 != high // 16
         assert {first_arrival(powers), last_arrival(powers)} == {low, high}
         result.append(scene)
@@ -270,8 +279,9 @@ def check_coarse_scenes(table):
     assert sorted(shifted[:64]) == list(range(5, 69)) and shifted[:64] != list(range(5, 69))
     assert max(shifted[:64]) - min(shifted[:64]) < model.COARSE_ELEMENTS
     assert len(set(shifted)) == model.ELEMENTS and max(shifted) <= 255
+    assert coarse_best(scene, table) // 16 == 1
     found, _, solver = solve(scene, table)
-    assert [coarse_best(solver, k) // 16 for k in range(3)] == [1, 2, 3]
+    assert [model_choice(solver, k) // 16 for k in range(3)] == [1, 2, 3]
     assert len(found) == 3
     result.append(scene)
     return result
