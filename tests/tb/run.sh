@@ -6,7 +6,7 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-build=build/tb
+build=${BUILD:-build/tb}
 seed=${SEED:-1}
 mkdir -p "$build"
 
