@@ -959,6 +959,7 @@ module kivu_doa_tb;
       check_counts(1, 0);
     end
     stop_traffic();
+    reset_in_transfer(RESET_CORE, 1'b1);
 
     // cfg registers keep their values
     reg_write(ADDR_SCRATCH, 32'h1234_5678);
@@ -989,6 +990,9 @@ module kivu_doa_tb;
     check_counts(3, 0);
     check_detection_cycles(CASE_WORKLOAD_2);
     reg_check(ADDR_SCRATCH, 32'hCAFE_0002, "SCRATCH");
+
+    reset_in_transfer(RESET_CFG, 1'b0);
+    reset_in_transfer(RESET_CFG, 1'b1);
   endtask
 
   // both resets together in the middle of traffic
@@ -1017,6 +1021,9 @@ module kivu_doa_tb;
     wait_results();
     check_detection_cycles(CASE_WORKLOAD_4);
     check_counts(1, 0);
+
+    reset_in_transfer(RESET_BOTH, 1'b0);
+    reset_in_transfer(RESET_BOTH, 1'b1);
   endtask
 
   // An access whose request rises with the release (offset 0) or one cycle after it.
@@ -1064,95 +1071,194 @@ module kivu_doa_tb;
           first_access_after(kind, offset, target[0]);
   endtask
 
-  // A THRESH read from the current negedge, with core_rst_n falling offset_ns after the request
-  // (none if negative). The reply is sampled as the master does, at the first edge with cfg_ack high.
-  task automatic read_under_core_reset(input real offset_ns, output logic [31:0] data, output logic error,
-                                       output realtime ack_time);
-    logic [31:0] read_data;
-    bit read_error;
+  // resets of the transfer sweeps
+  localparam int RESET_CORE = 0;
+  localparam int RESET_CFG = 1;
+  localparam int RESET_BOTH = 2;
+
+  function automatic string reset_name(input int kind);
+    return kind == RESET_CORE ? "core_rst_n" : kind == RESET_CFG ? "cfg_rst_n" : "both resets";
+  endfunction
+
+  // The chosen resets fall now, and each rises after its own minimum low time.
+  task automatic reset_at_minimum(input int kind);
+    if (kind != RESET_CFG) core_reset_assert();
+    if (kind != RESET_CORE) cfg_reset_assert();
+    fork
+      if (kind != RESET_CFG) begin
+        hold_low(32, 4);
+        @(negedge core_clk);
+        core_reset_release();
+      end
+      if (kind != RESET_CORE) begin
+        hold_low(8, 4);
+        @(negedge cfg_clk);
+        cfg_reset_release();
+      end
+    join
+  endtask
+
+  // A THRESH access from the current negedge, with the resets falling offset_ns after the request
+  // (none if negative). The reply counts as the master takes it, at the first cfg_clk edge with
+  // cfg_ack high while cfg_rst_n is still high. The master gives the access up at the first edge
+  // that sees cfg_rst_n low, so a later acknowledge is not checked. late_edge returns the last
+  // edge with one, counting the first edge with the pin low as 1.
+  task automatic transfer_under_reset(input bit write, input logic [31:0] value, input int kind,
+                                      input real offset_ns, output bit answered, output logic [31:0] data,
+                                      output logic error, output realtime ack_time, output int late_edge);
+    logic [31:0] master_data;
+    bit master_error;
     bit aborted;
     realtime request_time;
     request_time = $realtime;
+    answered = 1'b0;
     data = 'x;
     error = 1'bx;
     ack_time = 0;
+    late_edge = 0;
     fork
-      access(1'b0, ADDR_THRESH, '0, read_data, read_error, aborted, 1'b1);
+      access(write, ADDR_THRESH, value, master_data, master_error, aborted, 1'b1);
       begin
         for (int count = 0; count <= ACK_TIMEOUT; count++) begin
           @(posedge cfg_clk);
+          if (cfg_rst_n !== 1'b1) break;
           if (cfg_ack === 1'b1) begin
+            answered = 1'b1;
             data = cfg_rdata;
             error = cfg_err;
             ack_time = $realtime - request_time;
             break;
           end
-          if (cfg_ack !== 1'b0) fail("cfg_ack unknown during a read");
+          if (cfg_ack !== 1'b0) fail("cfg_ack unknown during an access");
+        end
+        for (int edge_count = 1; !answered && cfg_rst_n !== 1'b1; edge_count++) begin
+          if (cfg_ack === 1'b1) late_edge = edge_count;
+          @(posedge cfg_clk);
         end
       end
       if (offset_ns >= 0.0) begin
         #(offset_ns);
-        core_reset_assert();
-        hold_low(32, 4);
-        @(negedge core_clk);
-        core_reset_release();
+        reset_at_minimum(kind);
       end
     join
-    if (aborted) fail("THRESH read aborted by a core reset");
+    if (answered && (master_data !== data || master_error !== error))
+      fail("bench: the master and the monitor took different replies");
+    if (!answered && !aborted) fail("access ended without a reply the bench saw");
+    if (kind == RESET_CORE && !answered) fail("access given up with cfg_rst_n high");
   endtask
 
-  // Core reset swept in steps of STEP_NS from the request of a THRESH read to two cfg_clk cycles
-  // past its acknowledge. Each read gives the value with cfg_err low, or zero with cfg_err high.
-  // The value is accepted because a reset that reaches the core after it has answered may let
-  // the read complete, but zero or mixed data without cfg_err never is.
-  task automatic core_reset_in_read();
+  // Resets swept in steps of STEP_NS from the request of a THRESH read or write to two cfg_clk
+  // cycles past its acknowledge. The outcomes the interface allows:
+  //   answered: cfg_err low, with the value for a read and zero for a write
+  //   refused: cfg_err high with zero data, only where the core reset takes part
+  //   abandoned: no reply before cfg_rst_n falls, only where the cfg reset takes part
+  // After a cfg reset alone THRESH holds its old value or, for a write that was answered or
+  // abandoned, the new one. The interface does not say whether an abandoned write is applied,
+  // only that it is never applied twice. After a core reset THRESH is zero, so a write that the
+  // core side applied after its reset would show. The first access after the reset must be
+  // served, and a replayed write would overwrite the one that follows it.
+  task automatic reset_in_transfer(input int kind, input bit write);
     localparam real STEP_NS = 0.125;
+    logic [31:0] old_value;
     logic [31:0] value;
     logic [31:0] data;
+    logic [31:0] thresh;
     logic error;
+    bit answered;
     realtime ack_time;
     realtime span;
+    int late;
+    int late_offsets;
+    int late_last;
     int steps;
-    int answered;
-    int refused;
-    logic last_error;
+    int outcome;
+    bit old_allowed;
+    bit new_allowed;
+    int last_outcome;
+    int counts [3];
+    int applied;
+    string outcome_names [3] = '{"answered", "refused", "abandoned"};
+    string access_name;
+    access_name = write ? "write" : "read";
 
     wait_ready();
-    value = 32'h5AC3_0F01;
-    set_thresh(value);
+    old_value = 32'h5AC3_0F01;
+    set_thresh(old_value);
     port_take();
     @(negedge cfg_clk);
-    read_under_core_reset(-1.0, data, error, span);
-    if (error !== 1'b0 || data !== value) fail($sformatf("THRESH reads %h with cfg_err %b, expected %h", data, error, value));
+    transfer_under_reset(write, ~old_value, kind, -1.0, answered, data, error, span, late);
+    if (!answered || error !== 1'b0 || data !== (write ? 32'd0 : old_value))
+      fail($sformatf("THRESH %s alone: cfg_err %b, cfg_rdata %h", access_name, error, data));
+    if (write) thresh_shadow = ~old_value;
+    reg_check(ADDR_THRESH, thresh_shadow, $sformatf("THRESH after a %s alone", access_name));
     steps = int'((span + 2.0 * cfg_period) / STEP_NS);
-    $display("core register read: acknowledge %0.3f ns after the request, %0d reset offsets", span, steps + 1);
+    $display("%s across a core register %s: acknowledge %0.3f ns after the request, %0d offsets",
+             reset_name(kind), access_name, span, steps + 1);
 
-    answered = 0;
-    refused = 0;
-    last_error = 1'bx;
+    counts = '{0, 0, 0};
+    applied = 0;
+    last_outcome = -1;
+    late_offsets = 0;
+    late_last = 0;
     for (int offset = 0; offset <= steps; offset++) begin
-      value = {8'hA5, 8'(offset), 16'hC35A ^ 16'(offset << 4)};
-      set_thresh(value);
+      old_value = {8'hA5, 8'(offset), 16'hC35A ^ 16'(offset << 4)};
+      value = {old_value[15:0], old_value[31:16]} ^ 32'h0F0F_0000;
+      set_thresh(old_value);
+      if (kind != RESET_CORE) reg_write(ADDR_SCRATCH, ~old_value);
       port_take();
       @(negedge cfg_clk);
-      read_under_core_reset(offset * STEP_NS, data, error, ack_time);
-      if (offset == 0 || error !== last_error)
-        $display("reset %0.3f ns after the request: cfg_err %b, cfg_rdata %h, acknowledge at %0.3f ns",
-                 offset * STEP_NS, error, data, ack_time);
-      last_error = error;
-      if (error === 1'b0 && data === value) begin
-        answered++;
-      end else if (error === 1'b1 && data === '0) begin
-        refused++;
-      end else begin
-        fail($sformatf("core_rst_n fell %0.3f ns after the THRESH request, acknowledge at %0.3f ns: cfg_err %b, cfg_rdata %h, THRESH was %h",
-                       offset * STEP_NS, ack_time, error, data, value));
-      end
+      transfer_under_reset(write, value, kind, offset * STEP_NS, answered, data, error, ack_time, late);
+      if (late != 0) late_offsets++;
+      if (late > late_last) late_last = late;
+
+      outcome = !answered ? 2 : error === 1'b0 ? 0 : 1;
+      counts[outcome]++;
+      if (outcome != last_outcome && answered)
+        $display("%s %0.3f ns after the request: %s, cfg_err %b, cfg_rdata %h, acknowledge at %0.3f ns",
+                 reset_name(kind), offset * STEP_NS, outcome_names[outcome], error, data, ack_time);
+      else if (outcome != last_outcome)
+        $display("%s %0.3f ns after the request: %s", reset_name(kind), offset * STEP_NS, outcome_names[outcome]);
+      last_outcome = outcome;
+      if (outcome == 0 && data !== (write ? 32'd0 : old_value))
+        fail($sformatf("%s fell %0.3f ns after the THRESH %s request: cfg_rdata %h with cfg_err low, THRESH was %h",
+                       reset_name(kind), offset * STEP_NS, access_name, data, old_value));
+      if (outcome == 1 && (kind == RESET_CFG || error !== 1'b1 || data !== '0))
+        fail($sformatf("%s fell %0.3f ns after the THRESH %s request: cfg_err %b, cfg_rdata %h",
+                       reset_name(kind), offset * STEP_NS, access_name, error, data));
+      if (outcome == 2 && kind == RESET_CORE)
+        fail($sformatf("core_rst_n fell %0.3f ns after the THRESH %s request: no acknowledge",
+                       offset * STEP_NS, access_name));
+
+      // first access after the reset
+      if (kind != RESET_CORE) reg_check(ADDR_SCRATCH, 32'd0, "SCRATCH in the first access after a cfg reset");
       wait_ready();
-      reg_check(ADDR_THRESH, 32'd0, "THRESH after a core reset during a read");
+      reg_read(ADDR_THRESH, thresh);
+      if (kind != RESET_CFG) begin
+        if (thresh !== '0)
+          fail($sformatf("THRESH %h after %s fell %0.3f ns after a THRESH %s request",
+                         thresh, reset_name(kind), offset * STEP_NS, access_name));
+      end else begin
+        old_allowed = !(write && outcome == 0);
+        new_allowed = write && outcome != 1;
+        if (write && outcome == 2 && thresh === value) applied++;
+        if (!(thresh === old_value && old_allowed) && !(thresh === value && new_allowed))
+          fail($sformatf("THRESH %h after cfg_rst_n fell %0.3f ns after a THRESH %s request (%s), was %h, wrote %h",
+                         thresh, offset * STEP_NS, access_name, outcome_names[outcome], old_value, value));
+      end
+
+      // a replayed or late access would overwrite this one
+      set_thresh(~value);
+      repeat (4) reg_check(ADDR_THRESH, ~value, "THRESH after a reset in a transfer");
     end
-    $display("core reset during a read: %0d answered, %0d refused", answered, refused);
-    if (answered == 0 || refused == 0) fail("bench: the reset sweep did not cover both outcomes of the read");
+    $display("%s across a %s: %0d answered, %0d refused, %0d abandoned", reset_name(kind), access_name,
+             counts[0], counts[1], counts[2]);
+    if (kind == RESET_CFG && write)
+      $display("cfg_rst_n across a write: %0d of the %0d abandoned writes applied", applied, counts[2]);
+    if (late_offsets != 0)
+      $display("%s across a %s: cfg_ack high with cfg_rst_n low at %0d offsets, at most %0d edges after the fall",
+               reset_name(kind), access_name, late_offsets, late_last);
+    if (counts[0] == 0 || counts[1] + counts[2] == 0)
+      fail($sformatf("bench: the %s sweep across a %s did not reach both outcomes", reset_name(kind), access_name));
   endtask
 
   // a reset in every cfg_clk cycle of a bridge transfer, after odd and even access counts
@@ -1220,7 +1326,7 @@ module kivu_doa_tb;
       end
     end
 
-    core_reset_in_read();
+    reset_in_transfer(RESET_CORE, 1'b0);
   endtask
 
   // detection buffer overflow, and detections cut short by a new first beat
