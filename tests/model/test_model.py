@@ -337,7 +337,7 @@ class CheckingSolver(model.Solver):
 def test_classes_equal_direct_passes(name):
     """Every coarse search of every case: each combine equals the atom's own pass."""
     scene = SCENES[name]
-    solver = CheckingSolver(TABLE, model.Timing(lanes=gen_cases.LANES))
+    solver = CheckingSolver(scene.table or TABLE, model.Timing(lanes=gen_cases.LANES))
     found, _ = solver.detect(gen_cases.samples(scene, TABLE), scene.limit, scene.thresh)
     reference, _, _ = gen_cases.solve(scene, TABLE)
     assert found == reference
