@@ -387,8 +387,13 @@ is also synchronised into the other domain.
 The bridge's idle state is request low and acknowledge low. After either reset
 the core side accepts a new request only after it has seen the request low.
 
-An access in flight when ``cfg_rst_n`` falls gets no acknowledge, and the
-master must lower ``cfg_req``. After the reset the port takes a request only
+An access in flight when ``cfg_rst_n`` falls gets no acknowledge once the
+reset has passed its synchroniser, which is at the third ``cfg_clk`` edge
+after the pin falls. Until that edge ``cfg_ack`` can still rise for the
+access, and the master must ignore it while it holds the reset. The master
+must lower ``cfg_req``. A write abandoned this way may or may not have taken
+effect in the core (it is never applied twice), so the master writes the
+register again after the reset. After the reset the port takes a request only
 once it has seen ``cfg_req`` low. It samples ``cfg_req`` while the reset is
 still held, so a request raised in the first cycle after the reset is served.
 

@@ -94,11 +94,14 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export KIVU_FUNC_SDC = $(SDC_FILE)
 
 # repair margins
-# Hold is repaired 15 ps past zero at both corners. Flat timing of two
+# Hold is repaired 12 ps past zero at both corners. Flat timing of two
 # abutted copies can read hold a few ps worse than the block alone, and the
-# SoC's wires on the reserved M7 tracks, switching with a clock net below,
-# took 11 ps from one hold path at FF in the trial with the tracks filled.
-export HOLD_SLACK_MARGIN = 15
+# SoC's wires on the reserved M7 tracks, switching beside the shielding
+# straps, took 1.7 ps from the worst hold path at FF (run freeze-l2). A
+# margin of 15 left sign-off's worst hold at +6.1 ps, on a scan input, and
+# cost about 1,400 more hold buffers (110 um2) than 10 did, which the 63%
+# utilisation of the frozen outline can't carry.
+export HOLD_SLACK_MARGIN = 12
 # Setup is repaired 20 ps past zero at SS. The SoC's switching wires on the
 # reserved M7 tracks cost up to 18 ps on paths whose clock or data nets cross
 # them, which the block's own extraction, with the tracks empty, can't see.
