@@ -157,3 +157,9 @@ signoff-bench:
 	signoff run signoff/kivu_doa.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
 
 FORCE:
+
+# mutant survivors of the sign-off run
+.PHONY: test-mutants
+test-mutants:
+	bash tests/mutants/prove.sh
+	bash tests/mutants/kill.sh
