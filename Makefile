@@ -33,7 +33,7 @@ FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(FUNC_SDC) flow/config.mk flow/pins.tcl \
   tools/layout.mk
 PLACE_INPUTS := $(LAYOUT_DIR)/floorplan.sha flow/scan_stitch.tcl flow/place_timing.tcl
 CTS_INPUTS := $(LAYOUT_DIR)/place.sha flow/clock_trunk.tcl flow/cts_repair.tcl
-ROUTE_INPUTS := $(LAYOUT_DIR)/cts.sha
+ROUTE_INPUTS := $(LAYOUT_DIR)/cts.sha flow/grt_repair.tcl
 FINAL_INPUTS := $(LAYOUT_DIR)/route.sha flow/final_rc.tcl
 
 define content_hash

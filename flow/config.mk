@@ -93,6 +93,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export KIVU_FUNC_SDC = $(SDC_FILE)
 
+# global route
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
+
 # repair margins
 # Hold is repaired 12 ps past zero at both corners. Flat timing of two
 # abutted copies can read hold a few ps worse than the block alone, and the

@@ -134,8 +134,19 @@ module lane_miter
     .cut_product(product)
   );
 
-  // The mutated register feeds only c_term, c_acc and sum_c, and the Newton
-  // unit takes the sums only with sums_valid.
+  // The mutated register feeds only c_term, the c and S3 accumulators and
+  // sum_c. The Newton unit takes the sums with sums_valid, and after a coarse
+  // pass S3 on sum_c in the next cycle.
+  logic fourth;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fourth <= 1'b0;
+    end else begin
+      fourth <= sums_valid[0] && sums_tag[0][TAG_BITS-1:6] == KIND_COARSE;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (started && !reset) begin
       assert (sums_valid[0] == sums_valid[1]);
@@ -143,25 +154,36 @@ module lane_miter
         assert (sums_tag[0] == sums_tag[1]);
         assert (sum_c[0] == sum_c[1]);
       end
+      if (fourth) begin
+        assert (sum_c[0] == sum_c[1]);
+      end
     end
   end
 
   // induction invariants, left out for the bad input
 `ifndef DROP_ELEMENT
-  // cover_at[k] marks an element k cycles back that lies inside a pass, and
-  // clean says that every term added since the last reload of c_acc came from
-  // a valid element.
+  // cover_at[k] marks an element k cycles back that lies inside a pass.
+  // s3_clean says that every term added since the last reload of s3_acc came
+  // from a valid element, and clean the same of c_acc, which reloads at a
+  // pass's first term or takes s3_acc in the cycle after a coarse pass.
   logic [15:1] cover_at;
   logic valid_14;
   logic clean;
+  logic s3_clean;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       cover_at <= '0;
       clean <= 1'b0;
+      s3_clean <= 1'b0;
     end else begin
       cover_at <= {cover_at[14:1], elem_first || in_pass};
-      clean <= u_lane.first_at[14] ? valid_14 : clean && valid_14;
+      if (u_lane.send_fourth) begin
+        clean <= s3_clean;
+      end else begin
+        clean <= u_lane.first_at[14] ? valid_14 : clean && valid_14;
+      end
+      s3_clean <= u_lane.first_at[14] ? valid_14 : s3_clean && valid_14;
     end
     valid_14 <= u_lane.valid_at[13];
   end
@@ -177,10 +199,21 @@ module lane_miter
       assert (u_lane.product_s13[0] == u_lane_mutant.product_s13[0]);
       assert (u_lane.c_term[0] == u_lane_mutant.c_term[0]);
       assert (u_lane.c_acc[0] == u_lane_mutant.c_acc[0]);
+      assert (u_lane.s3_acc[0] == u_lane_mutant.s3_acc[0]);
+      assert (u_lane.u_position_table.entry == u_lane_mutant.u_position_table.entry);
+      assert (u_lane.group_at == u_lane_mutant.group_at);
+      assert (u_lane.position_at == u_lane_mutant.position_at);
+      assert (u_lane.coarse_pass == u_lane_mutant.coarse_pass);
+      assert (u_lane.coarse_at == u_lane_mutant.coarse_at);
+      assert (u_lane.take_c == u_lane_mutant.take_c);
+      assert (u_lane.take_s3 == u_lane_mutant.take_s3);
+      assert (u_lane.send_fourth == u_lane_mutant.send_fourth);
       assert (!u_lane.valid_at[13] || u_lane.product_s13[1] == u_lane_mutant.product_s13[1]);
       assert (!valid_14 || u_lane.c_term[1] == u_lane_mutant.c_term[1]);
       assert (!clean || u_lane.c_acc[1] == u_lane_mutant.c_acc[1]);
-      assert (!cover_at[15] || clean);
+      assert (!s3_clean || u_lane.s3_acc[1] == u_lane_mutant.s3_acc[1]);
+      assert (!cover_at[15] || (clean && s3_clean));
+      assert (!fourth || clean);
     end
   end
 `endif
