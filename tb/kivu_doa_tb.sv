@@ -318,6 +318,7 @@ module kivu_doa_tb;
   probe_t res_probes [$];
   int det_latency = 0;
   int res_latency = 0;
+  int beats_in_cfg_reset = 0;
 
   // An output seen at edge t was captured from the input sampled at edge t-2.
   always @(posedge core_clk) begin
@@ -328,6 +329,7 @@ module kivu_doa_tb;
     res_history[2] = res_history[1];
     res_history[1] = res_history[0];
     res_history[0] = '{res_in_data, res_in_valid, res_in_tag};
+    if (det_in_valid === 1'b1 && cfg_rst_n === 1'b0) beats_in_cfg_reset++;
 
     // Outputs are low from the third edge after core_rst_n falls until the third after it rises.
     if (core_low >= 3 || (core_high >= 1 && core_high <= 2)) begin
@@ -730,6 +732,39 @@ module kivu_doa_tb;
              case_cycles(number), newton, case_newton(number));
   endtask
 
+  // Counters sampled while one detection is solved, until STATUS reads idle. Every read must
+  // show the value before or after this detection, never a third one.
+  int poll_reads = 0;
+
+  task automatic poll_until_idle(input int finished, input logic [31:0] cycles_before, input int number);
+    logic [31:0] status;
+    logic [31:0] data;
+    logic [31:0] det_count_last;
+    logic [31:0] newton_last;
+    det_count_last = finished;
+    reg_read(ADDR_NEWTON_MAX, newton_last);
+    for (int poll = 0; poll < 20000; poll++) begin
+      reg_read(ADDR_STATUS, status);
+      if (status[4:0] == 5'd0) return;
+
+      reg_read(ADDR_DET_COUNT, data);
+      if (data < det_count_last || data > finished + 1)
+        fail($sformatf("DET_COUNT reads %0d after %0d during detection %0d", data, det_count_last, finished + 1));
+      det_count_last = data;
+
+      reg_read(ADDR_DET_CYCLES, data);
+      if (data != cycles_before && (lanes != CASE_LANES || data != case_cycles(number)))
+        fail($sformatf("DET_CYCLES reads %0d during case %0d, before %0d, model %0d", data, number,
+                       cycles_before, case_cycles(number)));
+
+      reg_read(ADDR_NEWTON_MAX, data);
+      if (data < newton_last) fail($sformatf("NEWTON_MAX reads %0d after %0d", data, newton_last));
+      newton_last = data;
+      poll_reads += 4;
+    end
+    fail("solver never idle");
+  endtask
+
   // start of every run: both resets held longer than the minimum, then the ID
   task automatic power_on();
     logic [31:0] id;
@@ -765,6 +800,25 @@ module kivu_doa_tb;
   endtask
 
   // runs
+  //
+  // Where two events meet, the outcome the interface states and the run that shows it:
+  //   accesses one at a time, refused ones change nothing     registers
+  //   counter read while it changes, one cycle's value         detect, poll_until_idle
+  //   STATUS idle means the counters include the detection     detect
+  //   beat written during a load holds the load back           copies
+  //   POS read and refused POS write while busy                registers
+  //   THRESH written while busy applies to the next one        registers
+  //   THRESH, limit, number, copy_en with a detection queued   copies
+  //   number written or copy_en cleared during a capture       copies
+  //   CTRL in force when cfg_ack rises                         copies
+  //   det_in_first of any tag during a capture                 overflow
+  //   beats of another tag without a first beat                overflow
+  //   ninth detection with eight queued                        overflow
+  //   occupied slot against a queued word                      east-side checks, chain
+  //   result queue short of five words, solver waits           chain
+  //   beats during core_rst_n, accesses with it held low       core_reset
+  //   beats during cfg_rst_n                                   cfg_reset
+  //   access in flight at either reset, late cfg_ack           reset_in_transfer, bridge_reset
 
   // review cases one at a time, each against the model and its cycle count
   task automatic run_detect();
@@ -773,15 +827,21 @@ module kivu_doa_tb;
                       CASE_SINGLE_0, CASE_WORKLOAD_0, CASE_NEWTON_TIE, CASE_SMALL_SUMS,
                       CASE_COARSE_CLASS_0, CASE_COARSE_CLASS_1, CASE_COARSE_CLASS_2, CASE_COARSE_CLASS_3,
                       CASE_SHIFTED_POSITIONS, CASE_COARSE_TIE, CASE_COARSE_TIE_PASS};
+    logic [31:0] cycles_before;
     startup(2);
     slot_percent = 5;
     foreach (cases[n]) begin
       apply_settings(cases[n]);
       send_case(cases[n], -1);
-      wait_results();
+
+      // no waiting for the words: once STATUS reads idle the counters hold this detection
+      reg_read(ADDR_DET_CYCLES, cycles_before);
+      wait_sent();
+      poll_until_idle(n, cycles_before, cases[n]);
+      reg_check(ADDR_DET_COUNT, n + 1, "DET_COUNT at the first idle STATUS");
       check_detection_cycles(cases[n]);
+      wait_results();
       reg_check(ADDR_STATUS, 32'd0, "STATUS after a detection");
-      reg_check(ADDR_DET_COUNT, n + 1, "DET_COUNT");
 
       // a case with its own positions hands the standard table back to the cases after it
       if (case_table(cases[n]) != 0) begin
@@ -791,6 +851,8 @@ module kivu_doa_tb;
       end
     end
     reg_check(ADDR_DROP_COUNT, 32'd0, "DROP_COUNT");
+    $display("%0d counter reads while detections were solved", poll_reads);
+    if (poll_reads < 100) fail($sformatf("only %0d counter reads while detections were solved", poll_reads));
   endtask
 
   // sustained four-target detections and the figures
@@ -965,6 +1027,28 @@ module kivu_doa_tb;
     reg_write(ADDR_SCRATCH, 32'h1234_5678);
     pulse_core_reset();
     reg_check(ADDR_SCRATCH, 32'h1234_5678, "SCRATCH after a core reset");
+
+    // accesses while core_rst_n is held low: cfg registers answer, core registers are refused
+    wait_ready();
+    set_thresh(32'h0000_0077);
+    @(negedge core_clk);
+    core_reset_assert();
+    hold_low(32, 4);
+    reg_check(ADDR_ID, {16'h0001, 8'h00, 8'(lanes)}, "ID in a core reset");
+    reg_write(ADDR_SCRATCH, 32'h8765_4321);
+    reg_check(ADDR_SCRATCH, 32'h8765_4321, "SCRATCH in a core reset");
+    reg_check(ADDR_PORT_STATUS, 32'd0, "PORT_STATUS in a core reset");
+    reg_refused(1'b0, ADDR_CTRL, '0);
+    reg_refused(1'b1, ADDR_THRESH, 32'h0000_0055);
+    reg_refused(1'b1, ADDR_POS + 16'd8, 32'h0000_0011);
+    reg_refused(1'b0, ADDR_DET_COUNT, '0);
+    if (core_rst_n !== 1'b0) fail("bench: core_rst_n released before the accesses ended");
+    @(negedge core_clk);
+    core_reset_release();
+    wait_ready();
+    reg_check(ADDR_THRESH, 32'd0, "THRESH after a write refused in a core reset");
+    reg_check(ADDR_POS + 16'd8, 32'd0, "POS[2] after a write refused in a core reset");
+    reg_check(ADDR_SCRATCH, 32'h8765_4321, "SCRATCH written in a core reset");
   endtask
 
   // cfg reset alone in the middle of detections and register traffic
@@ -977,18 +1061,24 @@ module kivu_doa_tb;
     send_case(CASE_WORKLOAD_1);
     wait_sent();
     repeat (3000) @(posedge core_clk);
+
+    // a detection whose beats run through the cfg reset is taken and solved
+    send_case(CASE_WORKLOAD_2, 2);
+    repeat (20) @(posedge core_clk);
+    beats_in_cfg_reset = 0;
     pulse_cfg_reset_and_read(data);
     if (data !== '0) fail($sformatf("SCRATCH %h after a cfg reset", data));
+    if (beats_in_cfg_reset == 0) fail("bench: no beat while cfg_rst_n was low");
     repeat (200) @(posedge core_clk);
     stop_traffic();
     reg_write(ADDR_SCRATCH, 32'hCAFE_0002);
     wait_ready();
     reg_check(ADDR_CTRL, ctrl_shadow, "CTRL after a cfg reset");
     reg_check(ADDR_POS + 16'd400, {24'd0, position_mem[100]}, "POS[100] after a cfg reset");
-    send_case(CASE_WORKLOAD_2);
+    send_case(CASE_WORKLOAD_3);
     wait_results();
-    check_counts(3, 0);
-    check_detection_cycles(CASE_WORKLOAD_2);
+    check_counts(4, 0);
+    check_detection_cycles(CASE_WORKLOAD_3);
     reg_check(ADDR_SCRATCH, 32'hCAFE_0002, "SCRATCH");
 
     reset_in_transfer(RESET_CFG, 1'b0);
@@ -1257,6 +1347,9 @@ module kivu_doa_tb;
     if (late_offsets != 0)
       $display("%s across a %s: cfg_ack high with cfg_rst_n low at %0d offsets, at most %0d edges after the fall",
                reset_name(kind), access_name, late_offsets, late_last);
+    if (late_last > 3)
+      fail($sformatf("%s across a %s: cfg_ack high %0d cfg_clk edges after cfg_rst_n fell",
+                     reset_name(kind), access_name, late_last));
     if (counts[0] == 0 || counts[1] + counts[2] == 0)
       fail($sformatf("bench: the %s sweep across a %s did not reach both outcomes", reset_name(kind), access_name));
   endtask
@@ -1402,13 +1495,25 @@ module kivu_doa_tb;
     wait_sent();
     wait_results();
     check_counts(9 + taken + 2, 1 + int'(dropped) + 2);
+
+    // beats of another tag without a first beat, in the middle of ours, are passed and not taken
+    queue_beats(CASE_SINGLE_3, own_copy, 0, 12, 0);
+    queue_beats(CASE_SINGLE_1, own_copy + 1, 12, 5, 0);
+    queue_beats(CASE_SINGLE_3, own_copy, 12, BEATS - 12, 1);
+    expect_case(CASE_SINGLE_3, own_copy);
+    wait_sent();
+    wait_results();
+    check_counts(9 + taken + 3, 1 + int'(dropped) + 2);
     reg_check(ADDR_STATUS, 32'd0, "STATUS at the end");
   endtask
 
   // result chain with few free slots, then none for a while
   task automatic run_chain();
     logic [31:0] status;
+    logic [31:0] finished;
+    logic [31:0] cycles;
     int sent;
+    int polls;
     startup(1);
     apply_settings(CASE_SINGLE_0);
     slot_percent = 85;
@@ -1431,17 +1536,37 @@ module kivu_doa_tb;
     end
     wait_sent();
     repeat (3 * (4400 / lanes + 100)) @(posedge core_clk);
+    // A result is queued only with five words free, so twelve header words wait in the queue,
+    // the thirteenth detection waits in the solver and the fourteenth in the buffer. Queued
+    // detections already count in DET_COUNT.
     reg_read(ADDR_STATUS, status);
     $display("chain blocked: STATUS %h, %0d words waiting", status, expect_words.size());
-    if (status[10:8] != 3'd7) fail($sformatf("STATUS %h, expected seven results queued", status));
+    if (status !== 32'h0000_0711) fail($sformatf("STATUS %h with the chain blocked, expected 00000711", status));
+    reg_check(ADDR_DET_COUNT, 6 + 1 + 12, "DET_COUNT with the chain blocked");
     if (expect_words.size() != sent) fail("results left while the chain was full");
+
+    // the waiting detection's DET_CYCLES includes at least the 2,000 cycles held here
+    repeat (2000) @(posedge core_clk);
     slot_percent = 50;
+    polls = 0;
+    do begin
+      reg_read(ADDR_DET_COUNT, finished);
+      polls++;
+    end while (finished == 6 + 1 + 12 && polls < 200);
+    reg_read(ADDR_DET_CYCLES, cycles);
+    reg_check(ADDR_DET_COUNT, 6 + 1 + 13, "DET_COUNT around the DET_CYCLES read");
+    $display("waiting detection: DET_CYCLES %0d", cycles);
+    if (cycles <= 2000 + case_cycles(CASE_ZERO_THRESH))
+      fail($sformatf("DET_CYCLES %0d of the detection that waited for the chain", cycles));
     wait_results();
     check_counts(6 + 1 + sent, 0);
   endtask
 
   // copy numbers: none assigned, another copy's detections, a number changed during capture
   task automatic run_copies();
+    logic [31:0] finished;
+    logic [31:0] cycles;
+    int polls;
     power_on();
     write_positions();
     set_thresh(case_thresh(CASE_SINGLE_0));
@@ -1494,6 +1619,80 @@ module kivu_doa_tb;
     wait_sent();
     wait_results();
     check_counts(4, 0);
+
+    // Settings written while one detection is solved and the next waits in the buffer. The first
+    // keeps its own, the waiting one loads with the new number and THRESH, and copy_en low does
+    // not discard it. With THRESH 0 the no-signal case would give four targets instead of none.
+    set_thresh(case_thresh(CASE_WORKLOAD_0));
+    set_ctrl(1, 1'b1, case_limit(CASE_WORKLOAD_0));
+    expect_case(CASE_WORKLOAD_0, 1);
+    expect_case(CASE_ZERO_THRESH, 2);
+    queue_detection(CASE_WORKLOAD_0, 1);
+    queue_detection(CASE_ZERO_THRESH, 1);
+    wait_sent();
+    repeat (100) @(posedge core_clk);
+    reg_check(ADDR_STATUS, 32'h0000_0011, "STATUS with one detection solved and one waiting");
+    set_thresh(case_thresh(CASE_ZERO_THRESH));
+    set_ctrl(2, 1'b0, case_limit(CASE_ZERO_THRESH));
+    reg_check(ADDR_DET_COUNT, 32'd4, "DET_COUNT after the writes");
+    wait_results();
+    check_detection_cycles(CASE_ZERO_THRESH);
+    check_counts(6, 0);
+
+    // the target limit in the same way, from four to two
+    set_thresh(case_thresh(CASE_LIMIT_TWO));
+    set_ctrl(2, 1'b1, case_limit(CASE_WORKLOAD_1));
+    expect_case(CASE_WORKLOAD_1, 2);
+    expect_case(CASE_LIMIT_TWO, 2);
+    queue_detection(CASE_WORKLOAD_1, 2);
+    queue_detection(CASE_LIMIT_TWO, 2);
+    wait_sent();
+    repeat (100) @(posedge core_clk);
+    set_ctrl(2, 1'b1, case_limit(CASE_LIMIT_TWO));
+    reg_check(ADDR_DET_COUNT, 32'd6, "DET_COUNT after the limit write");
+
+    // the second detection's beats, written during the first one's load, held it back a cycle each
+    polls = 0;
+    do begin
+      reg_read(ADDR_DET_COUNT, finished);
+      polls++;
+    end while (finished == 32'd6 && polls < 1000);
+    reg_read(ADDR_DET_CYCLES, cycles);
+    reg_check(ADDR_DET_COUNT, 32'd7, "DET_COUNT around the DET_CYCLES read");
+    if (lanes == CASE_LANES && cycles != case_cycles(CASE_WORKLOAD_1) + BEATS)
+      fail($sformatf("DET_CYCLES %0d with a detection captured during the load, model %0d plus %0d",
+                     cycles, case_cycles(CASE_WORKLOAD_1), BEATS));
+    wait_results();
+    check_detection_cycles(CASE_LIMIT_TWO);
+    check_counts(8, 0);
+
+    // copy_en cleared during a capture: that detection completes, the next one is not taken
+    set_ctrl(2, 1'b1, case_limit(CASE_SINGLE_0));
+    expect_case(CASE_SINGLE_0, 2);
+    queue_detection(CASE_SINGLE_0, 2, 7);
+    while (det_history[0].first !== 1'b1 || det_history[0].valid !== 1'b1) @(posedge core_clk);
+    set_ctrl(2, 1'b0, case_limit(CASE_SINGLE_0));
+    if (beat_queue.size() == 0) fail("bench: the CTRL write came after the last beat");
+    wait_sent();
+    queue_detection(CASE_SINGLE_1, 2);
+    wait_sent();
+    wait_results();
+    repeat (3000) @(posedge core_clk);
+    check_counts(9, 0);
+
+    // a first beat sent as cfg_ack rises for a CTRL write already meets the new number
+    expect_case(CASE_SINGLE_2, 1);
+    fork
+      set_ctrl(1, 1'b1, case_limit(CASE_SINGLE_2));
+      begin
+        @(posedge cfg_clk iff (cfg_req === 1'b1 && cfg_ack === 1'b1));
+        queue_detection(CASE_SINGLE_2, 1);
+      end
+    join
+    wait_sent();
+    wait_results();
+    check_counts(10, 0);
+    reg_check(ADDR_STATUS, 32'd0, "STATUS at the end");
   endtask
 
   // design assertions wait for the resets
