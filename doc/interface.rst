@@ -192,21 +192,37 @@ A detection is dropped whole, and ``DROP_COUNT`` counts it, in two cases:
 
 * all eight slots of the detection buffer are occupied when its first beat
   arrives;
-* another ``det_in_first`` arrives before its 32nd beat. The new detection is
-  captured if its tag matches.
+* another ``det_in_first`` arrives before its 32nd beat, whatever its tag. The
+  new detection is captured if its tag matches.
+
+A valid beat without ``det_in_first`` whose tag is not the one being captured
+is passed east and ignored. It neither counts towards the 32 beats nor ends
+the capture. A detection still being captured is not yet in the buffer, so
+``STATUS`` does not count it and it does not set ``busy``.
 
 After any reset a copy waits for the next ``det_in_first`` that carries its
 number before it captures, so a detection already under way on the bus is
-never taken partly.
+never taken partly. The core reset also clears ``CTRL``, and nothing is
+captured until ``CTRL`` is written again. The cfg reset leaves the detection
+bus alone, and beats that arrive during it are captured as usual.
+
+The detection buffer has a single port. A captured beat is written in the
+cycle after it arrives, and that write wins over the solver's read of the
+detection it is loading. Each beat that arrives during a load therefore holds
+the load back by one cycle, and ``DET_CYCLES`` of the loading detection grows
+by the same amount. For example, a detection sent back to back behind
+another adds 32 cycles to the count of the first.
 
 Result chain
 ------------
 
 The chain carries one slot per ``core_clk`` cycle. ``res_in_valid`` high marks
 an occupied slot. A copy passes occupied slots on unchanged, two cycles later,
-and fills a free slot with its next queued result word. Each word carries the
-copy number that was in ``CTRL`` when its detection started to load. The words of one
-copy's result leave in order. Words of other copies may come between them.
+and fills a free slot with its next queued result word. An occupied slot
+always goes first, and a queued word waits for the next free slot however
+long that takes. Each word carries the copy number that was in ``CTRL`` when
+its detection started to load. The words of one copy's result leave in order.
+Words of other copies may come between them.
 
 .. list-table:: Result tag
    :header-rows: 1
@@ -247,9 +263,17 @@ copy's result leave in order. Words of other copies may come between them.
      - target index, in the order found
 
 Each detection gives a header and then its targets. A detection with no target
-gives the header alone, with tag bit 3 set. The result queue holds 16 words.
-When it has no room for a finished detection's words, the solver waits before
-it starts the next detection, so no result is lost.
+gives the header alone, with tag bit 3 set.
+
+The result queue holds 16 words. The solver queues a finished detection's
+words only while at least five words are free, which is room for the longest
+result, so at most twelve header-only results can wait in the queue. Until
+there is room the solver holds the finished detection with ``STATUS.busy``
+set and does not start the next one, so no result is lost. The detection
+buffer keeps taking detections meanwhile and drops one only when all eight
+slots are full. ``DET_COUNT`` and ``DET_CYCLES`` count a detection when its
+last word enters the queue, not when it leaves on the chain, and
+``DET_CYCLES`` includes the wait.
 
 Register port
 -------------
@@ -354,10 +378,30 @@ the reset before the cfg side saw it, never with changed data. Accesses are serv
 one at a time in the order the master issues them, so two accesses to one
 register never meet.
 
+A write is in force in the core before its ``cfg_ack`` rises. A read returns
+the value the register held in one ``core_clk`` cycle between the request and
+the acknowledge, never a mix of two values. Two reads are two separate
+samples, so a ``DET_CYCLES`` read after ``DET_COUNT`` may already belong to a
+later detection. ``STATUS.busy`` stays set until the last result word of a
+detection is queued, so once a read shows it clear, every later read of
+``DET_COUNT``, ``DET_CYCLES`` and ``NEWTON_MAX`` includes that detection.
+
 ``THRESH`` and the target limit are taken when a detection starts to load, so
-a write during a detection applies from the next one. A write to ``CTRL``
-changes the copy number at once, and the next ``det_in_first`` is compared
-with the new value. A detection already being captured completes.
+a write during a detection applies from the next one to load, including one
+already waiting in the buffer. For a detection that starts to load while the
+write is in flight either value may apply. A write to ``CTRL`` changes the
+copy number at once, and a ``det_in_first`` that arrives after ``cfg_ack``
+rises is compared with the new value. One that arrives while the write is in
+flight may meet either value. A detection already being captured completes,
+even when the write clears ``copy_en``. Detections already in the buffer are
+kept and solved, and each carries the copy number that is in ``CTRL`` when it
+starts to load, so a new copy number also applies to detections captured
+under the old one.
+
+``POS`` can be read at any time, also while ``STATUS.busy`` is set. The solver
+reads the position table only after a detection has loaded, so a ``POS``
+write that completes without ``cfg_err`` applies to every detection solved
+after it.
 
 Resets
 ------
@@ -377,12 +421,13 @@ is also synchronised into the other domain.
      - clears the solver, the buffers, the result queue and every core
        register; ``det_out_valid`` and ``res_out_valid`` are low while it is
        held; core accesses complete with ``cfg_err``; the cfg registers keep
-       their values
+       their values and answer as usual, with ``PORT_STATUS`` reading 0
    * - ``cfg_rst_n``
      - 4 ``cfg_clk`` cycles and 8 ``core_clk`` cycles
      - clears the cfg registers and both halves of the bridge; the core keeps
-       solving and its registers keep their values; an access in flight is
-       abandoned and never applied twice
+       capturing and solving, results keep leaving, and the core registers
+       keep their values; an access in flight is abandoned and never applied
+       twice
 
 The bridge's idle state is request low and acknowledge low. After either reset
 the core side accepts a new request only after it has seen the request low.
