@@ -447,6 +447,68 @@ Since the pins pass through the synchronisers, ``det_out_valid`` and
 falls, and can be high again from the third edge after it rises. Core
 accesses complete with ``cfg_err`` until ``PORT_STATUS`` bit 0 is set again.
 
+Concurrent events
+-----------------
+
+The table collects every case in which two events meet on one register,
+buffer or bus, with the outcome stated in the sections above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - event
+     - outcome
+   * - two register accesses
+     - served one at a time in the order issued
+   * - read of a register while its value changes
+     - the value of one clock cycle within the access
+   * - ``POS`` read while ``STATUS.busy`` is set
+     - served as usual
+   * - ``POS`` write while ``STATUS.busy`` is set
+     - completes with ``cfg_err`` and changes nothing
+   * - ``POS`` write that completes without ``cfg_err``
+     - applies to every detection solved after it
+   * - ``THRESH`` or target limit written while a detection is solved
+     - applies from the next detection to load, queued ones included
+   * - copy number written during a capture
+     - the capture completes, and the next ``det_in_first`` is compared with
+       the new number
+   * - ``copy_en`` cleared during a capture or with detections queued
+     - the capture completes, queued detections are solved, and no new
+       detection is captured
+   * - copy number written with detections queued
+     - each queued detection carries the number in ``CTRL`` when it starts
+       to load
+   * - ``det_in_first`` of any tag during a capture
+     - the capture is dropped and counted, and the new detection is captured
+       if its tag matches
+   * - beat of another tag without ``det_in_first`` during a capture
+     - passed east and ignored
+   * - ``det_in_first`` with eight detections queued
+     - the new detection is dropped whole and counted
+   * - beat arriving while a detection loads
+     - the beat is written first and the load waits one cycle
+   * - occupied ``res_in`` slot while a result word is queued
+     - the slot passes unchanged and the word waits for a free slot
+   * - detection finishing with fewer than five queue words free
+     - the solver waits with ``busy`` set, and nothing is lost
+   * - ``STATUS`` read as a detection finishes
+     - once ``busy`` reads clear, later counter reads include the detection
+   * - beat or slot while ``core_rst_n`` is low
+     - nothing is captured, and nothing leaves east while the valid outputs
+       are held low (around a reset of one copy alone the buses must be idle)
+   * - beat or slot while ``cfg_rst_n`` is low
+     - captured, solved and passed on as usual
+   * - access while ``core_rst_n`` is low
+     - cfg registers answer and ``PORT_STATUS`` reads 0, while core registers
+       complete with ``cfg_err``
+   * - access in flight when ``core_rst_n`` falls
+     - completes with its answer, or with ``cfg_err`` and no change
+   * - access in flight when ``cfg_rst_n`` falls
+     - abandoned with no ``cfg_ack`` after the third ``cfg_clk`` edge, and a
+       write is applied once or not at all
+
 Integration
 -----------
 
