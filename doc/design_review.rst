@@ -234,8 +234,13 @@ that were found, with three that a reading of the plan had raised before.
        floorplan check stops at 63%, about 190 um2 of room. The first cut of
        the change synthesized 528 um2 larger and routed at 63.8%
      - high
-     - AREA_FIX
-     - AREA_RUN
+     - the zoom c is taken from the held total instead of three stage
+       registers (192 flops), the class masks ride on the moment weights and
+       the term registers, the combine runs on 30 bits and the S3 accumulator
+       on 29; hold is repaired 12 ps past zero instead of 15, which cut about
+       1,400 hold buffers, mostly on scan inputs. Routed at 62.9% (18,471 um2)
+     - ``make check-layout`` on run ``class-l2`` (utilisation against the
+       63% limit); trials in ``runs/class-l2.rst``
    * - C3
      - DET_CYCLES must equal the model's count, and the model's schedule,
        the cases' cycle counts and the specification's tables could drift

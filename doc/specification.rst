@@ -352,12 +352,14 @@ Newton unit are 1.6 and 3.4 times their first estimates (16,000 and 10,000
 cells), mostly in multiplier slices and in the registers that the stage
 budget at 694 ps needs.
 
-The outline was fixed at RTL freeze. The routed layout holds about
+The outline was fixed at RTL freeze. The routed layout then held about
 18,300 um2 of cells, taps and macros, which wants a core of about
 29,500 um2 for 62% utilisation. With the 1.4 aspect ratio, the 1.728 um width
 unit and a 2.16 um margin round the core, 86 units (148.608 by 208.051 um,
-30,918 um2, core 29,374 um2) give 62.4%, the nearest to 62%; 85 units gave
-63.9%.
+30,918 um2, core 29,374 um2) gave 62.4%, the nearest to 62%; 85 units gave
+63.9%. The coarse search by position class came later, inside the same
+outline, and the routed layout now holds 18,471 um2, 62.9% of the core, under
+the 63% that the floorplan check allows.
 
 Newton loop
 ~~~~~~~~~~~
