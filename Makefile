@@ -145,12 +145,14 @@ test-bench:
 test-pair:
 	bash tests/pair/run.sh
 
-# The whole sign-off: the layout from a clean checkout, the sign-off command,
-# then the project's own checks, which run even when sign-off fails.
+# The whole sign-off: the layout and the hand-off views from a clean checkout,
+# the sign-off command, which compares the committed views with the built
+# ones, then the project's own checks, which run even when sign-off fails.
 .PHONY: signoff
 signoff: final
-	status=0; signoff run signoff/kivu_doa.toml --out $(BUILD)/signoff/kivu_doa || status=1; \
-	$(MAKE) check-route check-layout check-clock test-scan views check-liberty pair-timing \
+	status=0; $(MAKE) views || status=1; \
+	signoff run signoff/kivu_doa.toml --out $(BUILD)/signoff/kivu_doa || status=1; \
+	$(MAKE) check-route check-layout check-clock test-scan check-liberty pair-timing \
 	  m7-fill-timing || status=1; exit $$status
 
 signoff-bench:

@@ -238,7 +238,7 @@ that were found, with three that a reading of the plan had raised before.
        registers (192 flops), the class masks ride on the moment weights and
        the term registers, the combine runs on 30 bits and the S3 accumulator
        on 29; hold is repaired 12 ps past zero instead of 15, which cut about
-       1,400 hold buffers, mostly on scan inputs. Routed at 62.9% (18,471 um2)
+       750 hold buffers, mostly on scan inputs. Routed at 62.9% (18,471 um2)
      - ``make check-layout`` on run ``class-l2`` (utilisation against the
        63% limit); trials in ``runs/class-l2.rst``
    * - C3
