@@ -25,6 +25,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the 16 chains stitched after placement"
 
+# hand-off views, committed from make views on the released layout
+[[rebuilt]]
+committed = "views/kivu_doa.lef"
+built = "build/views/kivu_doa.lef"
+
+[[rebuilt]]
+committed = "views/kivu_doa_SS.lib"
+built = "build/views/kivu_doa_SS.lib"
+
+[[rebuilt]]
+committed = "views/kivu_doa_TT.lib"
+built = "build/views/kivu_doa_TT.lib"
+
+[[rebuilt]]
+committed = "views/kivu_doa_FF.lib"
+built = "build/views/kivu_doa_FF.lib"
+
 [files]
 synth = "build/synth/kivu_doa.v"
 def = "build/layout/final.def"
