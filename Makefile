@@ -125,7 +125,7 @@ equiv-routed: $(LAYOUT_DIR)/final.def
 # continuous integration
 # Checks that need no layout come first, so that a fault there ends the run early.
 .PHONY: ci test-model test-units test-bench test-pair signoff-bench
-ci: test-model test-units test-bench test-pair test-fourstate signoff-bench synth place check-floorplan \
+ci: test-model test-units test-bench test-proofs test-pair test-fourstate signoff-bench synth place check-floorplan \
   check-floorplan-mutants early equiv equiv-placed final check-route check-route-mutants check-layout \
   check-layout-mutants check-clock check-clock-bad equiv-routed views check-liberty check-liberty-bad \
   pair-timing pair-timing-bad m7-fill-timing test-scan
@@ -160,8 +160,11 @@ signoff-bench:
 
 FORCE:
 
-# mutant survivors of the sign-off run
-.PHONY: test-mutants
-test-mutants:
+# mutant survivors of the sign-off run: the proofs (seconds) run in CI, the
+# kill runs from a start of zeros (three bench builds) only here
+.PHONY: test-mutants test-proofs
+test-proofs:
 	bash tests/mutants/prove.sh
+
+test-mutants: test-proofs
 	bash tests/mutants/kill.sh
