@@ -191,7 +191,7 @@ test, a sweep or a timing run before anything was changed.
      - three lanes synthesize to about 128,000 cells, beyond the about
        110,000 that sign-off runs on one level of this machine, so two lanes
        stay. The coarse search by position class (below) then takes a
-       four-target detection from 16,135 to 10,075 cycles at two lanes
+       four-target detection from 16,135 to 10,074 cycles at two lanes
      - bench ``workload``; engine test (``tests/engine``) at 2 to 6 lanes
 
 Coarse search by position class
