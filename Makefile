@@ -128,7 +128,7 @@ equiv-routed: $(LAYOUT_DIR)/final.def
 ci: test-model test-units test-bench test-pair test-fourstate signoff-bench synth place check-floorplan \
   check-floorplan-mutants early equiv equiv-placed final check-route check-route-mutants check-layout \
   check-layout-mutants check-clock check-clock-bad equiv-routed views check-liberty check-liberty-bad \
-  pair-timing pair-timing-bad m7-fill-timing test-scan
+  pair-timing pair-timing-bad m7-fill-timing test-pins test-scan
 
 test-model:
 	$(PYTHON) -m pytest -q tests/model
@@ -154,6 +154,14 @@ signoff: final
 	signoff run signoff/kivu_doa.toml --out $(BUILD)/signoff/kivu_doa || status=1; \
 	$(MAKE) check-route check-layout check-clock test-scan check-liberty pair-timing \
 	  m7-fill-timing || status=1; exit $$status
+
+# pin table of the abstract, committed as doc/pins.rst
+.PHONY: pin-table test-pins
+pin-table:
+	$(PYTHON) scripts/pin_table.py $(BUILD)/views/kivu_doa.lef --out doc/pins.rst
+
+test-pins:
+	$(PYTHON) -m pytest -q tests/pins
 
 signoff-bench:
 	signoff run signoff/kivu_doa.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
