@@ -497,7 +497,7 @@ buffer or bus, with the outcome stated in the sections above.
      - once ``busy`` reads clear, later counter reads include the detection
    * - beat or slot while ``core_rst_n`` is low
      - nothing is captured, and nothing leaves east while the valid outputs
-       are held low (around a reset of one copy alone the buses must be idle)
+       are held low (see ``integration.rst`` for a reset of one copy alone)
    * - beat or slot while ``cfg_rst_n`` is low
      - captured, solved and passed on as usual
    * - access while ``core_rst_n`` is low
@@ -512,15 +512,8 @@ buffer or bus, with the outcome stated in the sections above.
 Integration
 -----------
 
-Four copies abut west to east, each with its own copy number. The buses must
-be idle (no valid beat or occupied slot) for 64 ``core_clk`` cycles around a
-reset of one copy alone, because a copy in reset drives no valid word east.
-
-The ``core_clk`` pins of two neighbouring copies must switch within 15 ps of
-each other, either way round, at every corner. The copies abut with no room
-for a buffer, so the margin for that skew is built into each copy. Every west
-input is held 15 ps longer than the mean clock arrival for hold, on top of
-the 8 ps hold uncertainty. For setup the two 347 ps budgets leave one setup
-uncertainty (20.8 ps) spare on the joined path, which covers the skew.
-The static IR drop budget is 1% of the supply from the macro's M9 pins, and the
-SoC's grid down to those pins takes the other 1%.
+Four copies abut west to east, and each needs its own copy number in
+``CTRL``. ``integration.rst`` covers placement, pins, power, clocks, scan and
+the timing views. It also holds the two rules that bind the SoC at this
+interface, the clock skew allowed between neighbouring copies and the quiet
+buses around a reset of one copy alone.

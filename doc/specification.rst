@@ -524,7 +524,7 @@ both buses for the copies east of it. Its copy number resets to none, so after
 the reset it takes no detection and fills no slot until the number is written
 again, and it never takes a detection meant for another copy. After any reset
 it waits for a ``det_in_first`` with its own number, so it never captures half
-a detection. The integration notes ask for quiet buses around a reset of one
+a detection. ``integration.rst`` asks for quiet buses around a reset of one
 copy alone.
 
 Modes
