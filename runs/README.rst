@@ -110,3 +110,14 @@ sign-off recorded for the last run.
      - 0 / 0
      - 115,808
      - 148.6 x 208.1
+   * - ``class-l2``
+     - d2ea044
+     - 2
+     - GDS, sign-off
+     - +20.0
+     - 0
+     - +10.5
+     - 0
+     - 0 / 0
+     - 116,468
+     - 148.6 x 208.1

@@ -4,7 +4,7 @@ Coarse search by position class
 The RTL with the coarse search by position class (16 coarse passes of four
 class sums instead of 64) at the frozen outline of 86 width units, with the
 same floorplan, grid and clock tree as ``freeze-l2``. Flow at commit
-``COMMIT`` (``make final``, eight threads), whole sign-off with four threads
+``d2ea044`` (``make final``, eight threads), whole sign-off with four threads
 and ``--record``.
 
 Area
@@ -112,12 +112,85 @@ slew or load violation in OpenSTA on the flow's extraction at SS.
 Sign-off
 --------
 
-SIGNOFF_EXCERPT
+The second whole run, on the layout with the scan enable repair, passed every
+check:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        5 of 5 items passed
+         bench_detection_cycles pass 10074 (at most 12000)
+   SIGNOFF PASS kivu_doa: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``freeze-l2``
+     - this run
+   * - four-target detection (bench)
+     - 16,135 cycles
+     - 10,074 cycles
+   * - synthesized cells (sign-off)
+     - 102,685
+     - 104,860
+   * - placed standard cells
+     - 115,808
+     - 116,468
+   * - utilisation
+     - 62.4% (86 units)
+     - 62.9% (86 units)
+   * - setup slack, func, SS
+     - +20.2 ps
+     - +20.0 ps
+   * - hold slack, func, SS and FF
+     - +18.2 ps, +6.1 ps
+     - +24.2 ps, +10.5 ps
+   * - clock insertion at SS, skew at SS and FF
+     - 281 to 298 ps, 16.7 ps, 13.7 ps
+     - 270 to 284 ps, 14.7 ps, 17.2 ps
+   * - static drop, VDD
+     - 0.47% (3.3 mV)
+     - 0.40% (2.8 mV)
+   * - power, workload at TT
+     - 80.4 mW
+     - 76.6 mW
+   * - DRC markers judged
+     - 0
+     - 0
+
+The worst setup path is the m2 moment multiply of lane 1
+(``m1_s13[1][6]`` to ``m2_term[1][30]``), and both worst hold paths end on
+scan inputs. Sign-off's mutant check passes with the same four survivors as
+before (31, 90, 92 and 100); ``tests/mutants`` proves 92 unobservable at two
+lanes and kills 31 and 100 from a start of zeros, and 90 stays argued only.
+The ``rebuilt`` check was not applicable in this run, because the views were
+committed after it started.
 
 Checks of the project on this layout
 ------------------------------------
 
-CHECKS_EXCERPT
+.. code-block:: text
+
+   check_floorplan: 10 passed, 0 failed  (utilisation 62.9%, SLVT 14.7%)
+   core_clk 15847 pins insertion min 269.5 max 284.1 mean 277.1 ps, skew 14.7 ps (SS)
+   core_clk 15847 pins insertion min 158.4 max 175.6 mean 169.2 ps, skew 17.2 ps (FF)
+   route check: setup 13.25 ps, hold 8.43 ps, 0 unrouted nets, 0 router markers
+   PASS liberty check SS: 4160 arcs within 10 ps  (worst -5.35 ps, res_in_data[58] setup)
+   PASS pair timing SS: no negative setup hold slack at skews 0 15 -15
+   PASS pair timing FF: no negative hold slack at skews 0 15 -15  (worst +5.78 ps)
+   switching  SS  setup  9.46   hold 22.80
+   switching  FF  setup 169.33 hold  7.07
+   equivalence: EQUIVALENT (exit 0), routed netlist against the RTL
+   lane proof for mutant 92: PASS (k-induction), bad input FAIL as expected
+
+The scan shift simulation of the routed netlist passed all 16 chains
+(``make test-scan``).
 
 The picture is ``class-l2.png`` and the congestion map
 ``class-l2-congestion.png``.
