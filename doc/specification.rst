@@ -516,6 +516,105 @@ acknowledge, and each reset into the other domain) are the only crossings.
 Address, data and read data are held stable while the request or acknowledge
 is high.
 
+Clock gates
+~~~~~~~~~~~
+
+Most of the block's flops hold their value for most of a detection, and a flop
+that sees the clock draws about 75 times the power of one behind a closed gate
+(1.5 against 0.02 uW in the power check of release 1.0). The clock is therefore
+gated by register group, with a ``kivu_clock_gate`` instance in the RTL for
+every gate. Synthesis inserts none. Every gate has ``scan_en`` on its test
+enable, so shift clocks every flop, and the domain's synchronised reset ORed
+into its enable, so a reset reaches every flop behind it.
+
+Five gates carry whole units: one for each lane (open while the engine is
+busy, in reset or on a position write), one for the Newton unit and the peak
+selector (busy or reset), one for the detection buffer path and one for the
+core register file. The Newton unit's gate keeps that enable, because the
+solve and its apply run after the last pass has drained. The gates below sit
+inside those units, behind the unit's gate where it has one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - register group
+     - enable
+     - open
+   * - transport, ``c`` channel
+     - first transport stage of ``c`` (256 flops)
+     - lane sums valid, or the coarse pass's :math:`S_3` load
+     - one cycle a pass, two after a coarse pass
+   * - transport, moments
+     - first transport stage of :math:`m_1`, :math:`m_2` and the tag (712)
+     - lane sums valid
+     - one cycle a pass
+   * - transport, second stage
+     - second transport stage (968)
+     - first stage loaded in the cycle before
+     - as the first stage, a cycle later
+   * - adder tree
+     - group sums (488)
+     - second stage loaded in the cycle before
+     - a cycle later again
+   * - totals
+     - totals, tag and magnitude (282)
+     - adder tree loaded in the cycle before
+     - a cycle later again
+   * - Newton step
+     - shift, normalisation, products, divider data, step side band and angle choices (about 1,200)
+     - a Newton total, and an eight-cycle count after it
+     - nine cycles for each Newton update
+   * - insert
+     - zoom result held for the component table (about 60)
+     - zoom result valid
+     - one cycle for each new component
+   * - Gram solver
+     - the solver's matrix, vector, factors, multiplier and counters (about 1,390)
+     - a Gram or correlate total, the solve start, or the solver not idle
+     - each Gram and correlate total, and the solve
+   * - component ``n`` (four)
+     - angle, amplitude and correction of component ``n`` (108)
+     - its own angle write or insert, the solver's result, the solve's apply, or the table clear
+     - a few cycles a Newton round and a refit
+   * - class hold
+     - the peak selector's class 0 totals and pass index (64)
+     - coarse total
+     - one cycle a coarse pass
+   * - power stage ``k`` (four)
+     - the peak selector's power pipeline, stage ``k`` (about 90 each)
+     - stage ``k - 1`` valid (stage 0: an atom under combine or a zoom total)
+     - four cycles a coarse pass, one a zoom pass
+   * - result queue word ``i`` (16)
+     - queue word and tag ``i`` (68)
+     - result push with the write pointer at ``i``
+     - one cycle for each result word
+   * - position table (one a lane)
+     - the lane's 64 positions (512)
+     - position write
+     - one cycle for each register-port write of a position
+   * - bank write data ``b`` (eight)
+     - write data of residual bank ``b`` (46)
+     - a write or a load beat into bank ``b``
+     - the writing passes and the detection load
+
+A pipeline stage that loads every cycle from the stage before it gets, as its
+enable, the registered enable of that stage, so its value is at every cycle
+the one that an ungated stage would hold. Stages whose data is only read under
+a valid flag (the Newton step, the peak selector's power stages, the insert
+hold) may hold older data while closed, and every valid flag stays on the
+unit's clock, outside the inner gates, so that it always drains.
+
+A group keeps its load multiplexer inside the gate where one gate serves
+registers with different load conditions (the component table, the position
+entries, the store's write data between a pass and the load). Groups whose
+enable is deep keep the multiplexer and get no gate, because a gate is clocked
+about 200 ps ahead of its flops at SS and its enable would then miss the
+gate's setup. These are the sequencer's start-loaded registers and the peak
+selector's best atom. Groups of fewer than 16 flops get no gate either.
+Each enable is a register output or a few gates behind one, and the layout's
+run record lists every gate's enable slack at SS.
+
 One copy in reset
 ~~~~~~~~~~~~~~~~~
 
@@ -532,9 +631,7 @@ Modes
 
 The modes are ``func`` and ``shift``. Scan has 16 chains: fifteen of
 ``core_clk`` flops and one of ``cfg_clk`` flops, and no chain mixes clocks.
-The clock gates have ``scan_en`` on their test enable. There is one gate for
-each lane, one for the Newton unit and peak selector, one for the detection
-buffer path and one for the core register file.
+Every clock gate has ``scan_en`` on its test enable (see Clock gates).
 
 Floorplan
 ---------
