@@ -236,6 +236,7 @@ module kivu_doa #(
   kivu_result_chain result_chain (
     .clk(core_clk),
     .rst(core_rst),
+    .test_enable(scan_en),
     .in_data(res_in_data),
     .in_valid(res_in_valid),
     .in_tag(res_in_tag),

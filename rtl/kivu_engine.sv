@@ -192,6 +192,7 @@ module kivu_engine
     ) u_lane (
       .clk(lane_clk),
       .rst(rst),
+      .test_enable(scan_en),
       .elem_valid(elem_valid[lane]),
       .elem_first(elem_first),
       .elem_last(elem_last),
@@ -238,6 +239,7 @@ module kivu_engine
   ) u_newton (
     .clk(newton_clk),
     .rst(rst),
+    .test_enable(scan_en),
     .sums_valid(sums_valid[0]),
     .sums_tag(sums_tag[0]),
     .sum_c(sum_c),
@@ -265,6 +267,7 @@ module kivu_engine
   kivu_peak u_peak (
     .clk(newton_clk),
     .rst(rst),
+    .test_enable(scan_en),
     .total_valid(total_valid),
     .total_tag(total_tag),
     .total_c(total_c),

@@ -9,6 +9,7 @@ module kivu_gram_solver
 (
   input  logic clk,
   input  logic rst,
+  input  logic test_enable,
   input  logic gram_write,
   input  logic [1:0] gram_row,
   input  logic [1:0] gram_column,
@@ -133,6 +134,18 @@ module kivu_gram_solver
   // sequence
   state_t state;
   state_t after_drain;
+
+  // The store, the multiplier and the counters see the clock only while a total
+  // arrives or a solve runs. The state and the multiplier's valid flags stay on
+  // the unit's clock.
+  logic solver_clk;
+
+  kivu_clock_gate u_gate (
+    .clk(clk),
+    .enable(rst || gram_write || correlate_write || start || state != IDLE),
+    .test_enable(test_enable),
+    .gated_clk(solver_clk)
+  );
   logic [2:0] components;
   logic [2:0] row;
   logic [2:0] column;
@@ -279,7 +292,7 @@ module kivu_gram_solver
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge solver_clk) begin
     operand_a <= issue_a;
     operand_b <= issue_b;
     stage_first[1] <= issue_first;
@@ -342,7 +355,7 @@ module kivu_gram_solver
   assign reciprocal_start = state == DIAG_END;
 
   kivu_reciprocal reciprocal (
-    .clk(clk),
+    .clk(solver_clk),
     .rst(rst),
     .start(reciprocal_start),
     .divisor(diag_new),
@@ -473,7 +486,7 @@ module kivu_gram_solver
   end
 
   // loop counters
-  always_ff @(posedge clk) begin
+  always_ff @(posedge solver_clk) begin
     part <= issue && !last_part ? part + 2'd1 : 2'd0;
     case (state)
       IDLE: begin
@@ -546,7 +559,7 @@ module kivu_gram_solver
   end
 
   // accumulator, temporaries, factors and vector
-  always_ff @(posedge clk) begin
+  always_ff @(posedge solver_clk) begin
     case (state)
       DIAG_LOAD: begin
         acc_re <= ACC_BITS'(matrix_re[gram_slot(column_index, column_index)]);

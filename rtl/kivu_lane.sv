@@ -13,6 +13,7 @@ module kivu_lane
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic test_enable,
 
   // element stream, S0
   input  logic elem_valid,
@@ -127,6 +128,7 @@ module kivu_lane
   ) u_position_table (
     .clk(clk),
     .rst(rst),
+    .test_enable(test_enable),
     .we(pos_we),
     .index(pos_index),
     .wdata(pos_wdata),

@@ -11,6 +11,7 @@ module kivu_newton
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic test_enable,
 
   // lane sums
   input  logic sums_valid,
@@ -109,16 +110,70 @@ module kivu_newton
     return NORM_M2_BITS'(kept + M2_BITS'(up));
   endfunction
 
-  // Transport. Only the first stage waits for sums_valid, because the lanes'
-  // sums move on. Every later register loads each cycle from held values, and
-  // the valid flags qualify what it holds. After a coarse pass the c channel
-  // loads once more, with S3, while m1 and m2 keep S1 and S2.
+  // Transport. The first stage loads on sums_valid, because the lanes' sums
+  // move on. Each later stage loads in the cycle after the stage before it did,
+  // so it always holds what a stage loading every cycle would hold. After a
+  // coarse pass the c channel loads once more, with S3, while m1 and m2 keep S1
+  // and S2. The valid flags stay on the unit's clock, so they always drain.
   logic hop_fourth;
   logic [1:0] hop_valid;
-  logic [TAG_BITS-1:0] hop_tag [2];
-  logic [LANES-1:0][1:0][C_BITS-1:0] hop_c [2];
-  logic [LANES-1:0][1:0][M1_BITS-1:0] hop_m1 [2];
-  logic [LANES-1:0][1:0][M2_BITS-1:0] hop_m2 [2];
+  logic [TAG_BITS-1:0] hop_tag_in;
+  logic [TAG_BITS-1:0] hop_tag_out;
+  logic [LANES-1:0][1:0][C_BITS-1:0] hop_c_in;
+  logic [LANES-1:0][1:0][C_BITS-1:0] hop_c_out;
+  logic [LANES-1:0][1:0][M1_BITS-1:0] hop_m1_in;
+  logic [LANES-1:0][1:0][M1_BITS-1:0] hop_m1_out;
+  logic [LANES-1:0][1:0][M2_BITS-1:0] hop_m2_in;
+  logic [LANES-1:0][1:0][M2_BITS-1:0] hop_m2_out;
+  logic hop_load;
+  logic group_load;
+  logic total_load;
+  logic hop_c_clk;
+  logic hop_moments_clk;
+  logic hop_out_clk;
+  logic group_clk;
+  logic total_clk;
+
+  always_ff @(posedge clk) begin
+    hop_load <= rst || sums_valid || hop_fourth;
+    group_load <= rst || hop_load;
+    total_load <= rst || group_load;
+  end
+
+  kivu_clock_gate u_gate_hop_c (
+    .clk(clk),
+    .enable(rst || sums_valid || hop_fourth),
+    .test_enable(test_enable),
+    .gated_clk(hop_c_clk)
+  );
+
+  kivu_clock_gate u_gate_hop_moments (
+    .clk(clk),
+    .enable(rst || sums_valid),
+    .test_enable(test_enable),
+    .gated_clk(hop_moments_clk)
+  );
+
+  kivu_clock_gate u_gate_hop_out (
+    .clk(clk),
+    .enable(rst || hop_load),
+    .test_enable(test_enable),
+    .gated_clk(hop_out_clk)
+  );
+
+  kivu_clock_gate u_gate_group (
+    .clk(clk),
+    .enable(rst || group_load),
+    .test_enable(test_enable),
+    .gated_clk(group_clk)
+  );
+
+  kivu_clock_gate u_gate_total (
+    .clk(clk),
+    .enable(rst || total_load),
+    .test_enable(test_enable),
+    .gated_clk(total_clk)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -136,19 +191,21 @@ module kivu_newton
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sums_valid || hop_fourth) begin
-      hop_c[0] <= sum_c;
-    end
-    if (sums_valid) begin
-      hop_tag[0] <= sums_tag;
-      hop_m1[0] <= sum_m1;
-      hop_m2[0] <= sum_m2;
-    end
-    hop_tag[1] <= hop_tag[0];
-    hop_c[1] <= hop_c[0];
-    hop_m1[1] <= hop_m1[0];
-    hop_m2[1] <= hop_m2[0];
+  always_ff @(posedge hop_c_clk) begin
+    hop_c_in <= sum_c;
+  end
+
+  always_ff @(posedge hop_moments_clk) begin
+    hop_tag_in <= sums_tag;
+    hop_m1_in <= sum_m1;
+    hop_m2_in <= sum_m2;
+  end
+
+  always_ff @(posedge hop_out_clk) begin
+    hop_tag_out <= hop_tag_in;
+    hop_c_out <= hop_c_in;
+    hop_m1_out <= hop_m1_in;
+    hop_m2_out <= hop_m2_in;
   end
 
   // adder tree, two groups of up to three lanes
@@ -169,9 +226,9 @@ module kivu_newton
         group_m2_next[g][p] = '0;
         for (int l = 0; l < LANES; l++) begin
           if ((l < FIRST_GROUP) == (g == 0)) begin
-            group_c_next[g][p] = group_c_next[g][p] + hop_c[1][l][p];
-            group_m1_next[g][p] = group_m1_next[g][p] + hop_m1[1][l][p];
-            group_m2_next[g][p] = group_m2_next[g][p] + hop_m2[1][l][p];
+            group_c_next[g][p] = group_c_next[g][p] + hop_c_out[l][p];
+            group_m1_next[g][p] = group_m1_next[g][p] + hop_m1_out[l][p];
+            group_m2_next[g][p] = group_m2_next[g][p] + hop_m2_out[l][p];
           end
         end
       end
@@ -186,8 +243,8 @@ module kivu_newton
     end
   end
 
-  always_ff @(posedge clk) begin
-    group_tag <= hop_tag[1];
+  always_ff @(posedge group_clk) begin
+    group_tag <= hop_tag_out;
     group_c <= group_c_next;
     group_m1 <= group_m1_next;
     group_m2 <= group_m2_next;
@@ -221,7 +278,7 @@ module kivu_newton
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge total_clk) begin
     sum_tag <= group_tag;
     magnitude_or <= magnitude_next;
     for (int p = 0; p < 2; p++) begin
@@ -261,6 +318,31 @@ module kivu_newton
 
   assign newton_total = total_valid && total_kind == KIND_NEWTON;
 
+  // The step path loads in the cycle of a Newton total and the eight cycles
+  // after it, up to the quotient and the angle choices. Its data is only read
+  // under the valid flags.
+  localparam logic [3:0] STEP_CYCLES = 4'd8;
+
+  logic [3:0] step_count;
+  logic step_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      step_count <= '0;
+    end else if (newton_total) begin
+      step_count <= STEP_CYCLES;
+    end else if (step_count != '0) begin
+      step_count <= step_count - 4'd1;
+    end
+  end
+
+  kivu_clock_gate u_gate_step (
+    .clk(clk),
+    .enable(rst || newton_total || step_count != '0),
+    .test_enable(test_enable),
+    .gated_clk(step_clk)
+  );
+
   always_comb begin
     shift_next = '0;
     for (int b = 15; b < C_BITS; b++) begin
@@ -279,7 +361,7 @@ module kivu_newton
   end
 
   // The fine shift is registered once per operand to keep its fan-out low.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clk) begin
     shift_index <= total_index[1:0];
     fine_c <= shift_next[1:0];
     fine_m1 <= shift_next[1:0];
@@ -306,7 +388,7 @@ module kivu_newton
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clk) begin
     norm_index <= shift_index;
     for (int p = 0; p < 2; p++) begin
       norm_c[p] <= NORM_C_BITS'(fine_shift({{(M2_BITS-C_BITS){coarse_c[p][C_BITS+1]}}, coarse_c[p]}, fine_c, NORM_C_BITS));
@@ -330,7 +412,7 @@ module kivu_newton
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clk) begin
     part_index <= norm_index;
     for (int p = 0; p < 2; p++) begin
       part_num[p][0] <= norm_m1[1 - p] * $signed({1'b0, norm_c[p][7:0]});
@@ -369,7 +451,7 @@ module kivu_newton
                 - (41'(part_num[0][1]) <<< 8) - 41'(part_num[0][0]);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clk) begin
     full_index <= part_index;
     full_negative <= num_next[ABS_NUM_BITS];
     full_magnitude <= ABS_NUM_BITS'(num_next[ABS_NUM_BITS] ? num_negated : num_next);
@@ -394,7 +476,7 @@ module kivu_newton
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clk) begin
     scaled_index <= full_index;
     scaled_negative <= full_negative;
     scaled_num <= DIVIDEND_BITS'(full_magnitude) * DIVIDEND_BITS'(K_STEP);
@@ -417,6 +499,7 @@ module kivu_newton
     .DIVISOR_BITS(DIVISOR_BITS)
   ) divider (
     .clk(clk),
+    .data_clk(step_clk),
     .rst(rst),
     .in_valid(scaled_valid),
     .dividend(scaled_num),
@@ -427,7 +510,7 @@ module kivu_newton
     .round_up(quotient_round)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clk) begin
     side_index[0] <= scaled_index;
     side_negative[0] <= scaled_negative;
     side_skip[0] <= scaled_den2 <= 0;
@@ -454,7 +537,16 @@ module kivu_newton
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic insert_clk;
+
+  kivu_clock_gate u_gate_insert (
+    .clk(clk),
+    .enable(rst || insert_valid),
+    .test_enable(test_enable),
+    .gated_clk(insert_clk)
+  );
+
+  always_ff @(posedge insert_clk) begin
     insert_held_index <= insert_index;
     insert_held_w <= insert_w;
     for (int p = 0; p < 2; p++) begin
@@ -515,7 +607,7 @@ module kivu_newton
   end
 
   // A table clear takes effect after the add, to keep it off the adder's input.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge step_clk) begin
     for (int k = 0; k < 3; k++) begin
       angle_choice[k] <= table_clear ? angle_offset[k] : angle_base + angle_offset[k];
     end
@@ -529,6 +621,7 @@ module kivu_newton
   kivu_gram_solver solver (
     .clk(clk),
     .rst(rst),
+    .test_enable(test_enable),
     .gram_write(total_valid && total_kind == KIND_GRAM),
     .gram_row(total_index[3:2]),
     .gram_column(total_index[1:0]),
@@ -552,31 +645,53 @@ module kivu_newton
   // the next cycle.
   logic solve_apply;
 
-  // component table
-  always_ff @(posedge clk) begin
-    if (rst || table_clear) begin
-      comp_w <= '0;
-      comp_x <= '0;
-      comp_delta <= '0;
-    end else begin
-      for (int n = 0; n < MAX_TARGETS; n++) begin
-        if (quotient_valid && side_index[3] == 2'(n)) begin
-          comp_w[n] <= angle_next;
+  // Component table, one gate a component. The solver's result, its apply and
+  // the clear write every component in one cycle.
+  for (genvar n = 0; n < MAX_TARGETS; n++) begin : g_component
+    logic angle_write;
+    logic insert_write;
+    logic component_clk;
+    logic [FREQ_BITS-1:0] w;
+    logic [1:0][AMP_BITS-1:0] x;
+    logic [1:0][AMP_BITS-1:0] delta;
+
+    assign angle_write = quotient_valid && side_index[3] == 2'(n);
+    assign insert_write = insert_held && insert_held_index == 2'(n);
+
+    kivu_clock_gate u_gate (
+      .clk(clk),
+      .enable(rst || table_clear || solver_done || solve_apply || angle_write || insert_write),
+      .test_enable(test_enable),
+      .gated_clk(component_clk)
+    );
+
+    always_ff @(posedge component_clk) begin
+      if (rst || table_clear) begin
+        w <= '0;
+        x <= '0;
+        delta <= '0;
+      end else begin
+        if (angle_write) begin
+          w <= angle_next;
         end
-        if (insert_held && insert_held_index == 2'(n)) begin
-          comp_w[n] <= insert_held_w;
-          comp_x[n] <= insert_held_x;
+        if (insert_write) begin
+          w <= insert_held_w;
+          x <= insert_held_x;
         end
         if (solver_done && n < int'(solve_components)) begin
-          comp_delta[n] <= solver_delta[n];
+          delta <= solver_delta[n];
         end
         if (solve_apply && n < int'(solve_components)) begin
           for (int p = 0; p < 2; p++) begin
-            comp_x[n][p] <= AMP_BITS'(saturate(49'($signed(comp_x[n][p])) + 49'($signed(comp_delta[n][p])), AMP_BITS));
+            x[p] <= AMP_BITS'(saturate(49'($signed(x[p])) + 49'($signed(delta[p])), AMP_BITS));
           end
         end
       end
     end
+
+    assign comp_w[n] = w;
+    assign comp_x[n] = x;
+    assign comp_delta[n] = delta;
   end
 
   always_ff @(posedge clk) begin

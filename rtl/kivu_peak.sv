@@ -11,6 +11,7 @@ module kivu_peak
 (
   input  logic clk,
   input  logic rst,
+  input  logic test_enable,
   input  logic [31:0] thresh,
   input  logic total_valid,
   input  logic [TAG_BITS-1:0] total_tag,
@@ -65,12 +66,19 @@ module kivu_peak
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (coarse_total) begin
-      class0[0] <= COMBINE_BITS'(total_c[0]);
-      class0[1] <= COMBINE_BITS'(total_c[1]);
-      combine_pass <= total_tag[3:0];
-    end
+  logic class_clk;
+
+  kivu_clock_gate u_gate_class (
+    .clk(clk),
+    .enable(rst || coarse_total),
+    .test_enable(test_enable),
+    .gated_clk(class_clk)
+  );
+
+  always_ff @(posedge class_clk) begin
+    class0[0] <= COMBINE_BITS'(total_c[0]);
+    class0[1] <= COMBINE_BITS'(total_c[1]);
+    combine_pass <= total_tag[3:0];
   end
 
   // Atom a + 16 k: S2 adds for even k, S1 and S3 swap parts for odd k, and the
@@ -109,10 +117,14 @@ module kivu_peak
   // came. Only a zoom atom's c is kept, and the Newton unit holds a zoom total
   // on total_c until the next pass's sums, at least 21 cycles, so the decision
   // takes it from there instead of carrying it down the stages.
+  // Power pipeline, one gate a stage. Stage k loads only in the cycle after
+  // stage k - 1 took a valid atom, and its data is only read under the valid
+  // flags, which stay on the unit's clock with the atom index.
   logic [3:0] stage_valid;
   logic stage_zoom [4];
   logic [5:0] stage_index [4];
   logic [1:0][C_BITS-1:0] stage_c;
+  logic [3:0] stage_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -122,15 +134,29 @@ module kivu_peak
     end
   end
 
+  for (genvar k = 0; k < 4; k++) begin : g_stage
+    logic load;
+
+    if (k == 0) begin : g_first
+      assign load = combining || zoom_total;
+    end else begin : g_later
+      assign load = stage_valid[k - 1];
+    end
+
+    kivu_clock_gate u_gate (
+      .clk(clk),
+      .enable(rst || load),
+      .test_enable(test_enable),
+      .gated_clk(stage_clk[k])
+    );
+  end
+
   always_ff @(posedge clk) begin
     stage_zoom[0] <= !combining;
     if (combining) begin
       stage_index[0] <= {combine_k, combine_pass};
-      stage_c[0] <= C_BITS'(combined[0]);
-      stage_c[1] <= C_BITS'(combined[1]);
     end else begin
       stage_index[0] <= total_tag[5:0];
-      stage_c <= total_c;
     end
     for (int s = 1; s < 4; s++) begin
       stage_zoom[s] <= stage_zoom[s - 1];
@@ -138,23 +164,37 @@ module kivu_peak
     end
   end
 
-  // Power: rounding, partial squares, sum. Each rounded part is split into a
-  // signed high half and an unsigned low half of 13 and 12 bits, and its square
-  // is high^2 2^24 + high low 2^13 + low^2.
+  always_ff @(posedge stage_clk[0]) begin
+    if (combining) begin
+      stage_c[0] <= C_BITS'(combined[0]);
+      stage_c[1] <= C_BITS'(combined[1]);
+    end else begin
+      stage_c <= total_c;
+    end
+  end
+
   logic signed [ROUNDED_BITS-1:0] rounded [2];
   logic [23:0] square_low [2];
   logic signed [24:0] square_cross [2];
   logic signed [25:0] square_high [2];
   logic [POWER_WIDTH-1:0] power;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     for (int p = 0; p < 2; p++) begin
       rounded[p] <= ROUNDED_BITS'($signed(stage_c[p]) >>> 8)
                   + ROUNDED_BITS'(stage_c[p][7] && (|stage_c[p][6:0] || stage_c[p][8]));
+    end
+  end
+
+  always_ff @(posedge stage_clk[2]) begin
+    for (int p = 0; p < 2; p++) begin
       square_low[p] <= rounded[p][11:0] * rounded[p][11:0];
       square_cross[p] <= $signed(rounded[p][24:12]) * $signed({1'b0, rounded[p][11:0]});
       square_high[p] <= $signed(rounded[p][24:12]) * $signed(rounded[p][24:12]);
     end
+  end
+
+  always_ff @(posedge stage_clk[3]) begin
     power <= POWER_WIDTH'((49'(square_high[0]) <<< 24) + (49'(square_cross[0]) <<< 13) + 49'(square_low[0])
                         + (49'(square_high[1]) <<< 24) + (49'(square_cross[1]) <<< 13) + 49'(square_low[1]));
   end

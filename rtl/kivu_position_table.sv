@@ -7,6 +7,7 @@ module kivu_position_table
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic test_enable,
 
   // register file port, by element
   input  logic we,
@@ -31,7 +32,17 @@ module kivu_position_table
 
   // Writes arrive while the engine is idle, so the lane's clock gate must be open
   // whenever we is high. Otherwise the write is lost.
-  always_ff @(posedge clk) begin
+  // The table is written only from the register port, so one gate serves it
+  logic table_clk;
+
+  kivu_clock_gate u_gate (
+    .clk(clk),
+    .enable(rst || we),
+    .test_enable(test_enable),
+    .gated_clk(table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
     if (rst) begin
       for (int g = 0; g < ENTRIES; g++) begin
         entry[g] <= '0;

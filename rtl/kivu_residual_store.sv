@@ -277,14 +277,36 @@ module kivu_residual_store
     for (int bank = 0; bank < BANKS; bank++) begin
       if (bank_write[bank]) begin
         bank_addr[bank] <= bank_write_word[bank];
-        bank_wdata[bank] <= bank_write_data[bank];
       end else if (load_hit[bank]) begin
         bank_addr[bank] <= {load_half, load_beat[4:1]};
-        bank_wdata[bank] <= load_sample[bank];
       end else if (read_hit[bank]) begin
         bank_addr[bank] <= read_word[bank];
       end
     end
+  end
+
+  // write data, one gate a bank
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_wdata
+    logic wdata_clk;
+
+    kivu_clock_gate u_gate (
+      .clk(clk),
+      .enable(rst || bank_write[bank] || load_hit[bank]),
+      .test_enable(scan_en),
+      .gated_clk(wdata_clk)
+    );
+
+    logic [2*RES_BITS-1:0] wdata;
+
+    always_ff @(posedge wdata_clk) begin
+      if (bank_write[bank]) begin
+        wdata <= bank_write_data[bank];
+      end else begin
+        wdata <= load_sample[bank];
+      end
+    end
+
+    assign bank_wdata[bank] = wdata;
   end
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank

@@ -6,6 +6,7 @@
 module kivu_result_chain (
   input  logic clk,
   input  logic rst,
+  input  logic test_enable,
   input  logic [63:0] in_data,
   input  logic in_valid,
   input  logic [3:0] in_tag,
@@ -50,11 +51,27 @@ module kivu_result_chain (
   assign pop_last = pop && queue_tag[read_pointer][3];
   assign count_next = count + {4'd0, push} - {4'd0, pop};
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue_word[write_pointer] <= push_word;
-      queue_tag[write_pointer] <= push_tag;
+  // one gate a queue word, opened by its own write
+  for (genvar i = 0; i < DEPTH; i++) begin : g_word
+    logic word_clk;
+
+    kivu_clock_gate u_gate (
+      .clk(clk),
+      .enable(rst || (push && write_pointer == 4'(i))),
+      .test_enable(test_enable),
+      .gated_clk(word_clk)
+    );
+
+    logic [63:0] word;
+    logic [3:0] tag;
+
+    always_ff @(posedge word_clk) begin
+      word <= push_word;
+      tag <= push_tag;
     end
+
+    assign queue_word[i] = word;
+    assign queue_tag[i] = tag;
   end
 
   always_ff @(posedge clk) begin

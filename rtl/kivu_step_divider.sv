@@ -4,6 +4,7 @@ module kivu_step_divider #(
   parameter int DIVISOR_BITS = 49
 ) (
   input  logic clk,
+  input  logic data_clk,
   input  logic rst,
   input  logic in_valid,
   input  logic [DIVIDEND_BITS-1:0] dividend,
@@ -82,7 +83,7 @@ module kivu_step_divider #(
     over_half = first_dividend - (first_divisor << 6);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     bits[0] <= {4'd0, !over_half[WIDE-1]};
     rest[0] <= DIVIDEND_BITS'(over_half[WIDE-1] ? first_dividend : over_half);
     single[0] <= divisor;
@@ -98,7 +99,7 @@ module kivu_step_divider #(
     third = radix4(WIDE'(rest[1]), WIDE'(single[1]) << 2, WIDE'(triple[1]) << 2);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     bits[1] <= {bits[0][2:0], second.digit};
     rest[1] <= DIVIDEND_BITS'(second.rest);
     single[1] <= single[0];
@@ -116,7 +117,7 @@ module kivu_step_divider #(
     last = radix4(WIDE'(rest[2]), WIDE'(single[2]), WIDE'(triple[2]));
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     quotient <= {bits[2], last.digit};
     round_up <= last.digit[0] && (last.rest_nonzero || last.digit[1]);
   end
