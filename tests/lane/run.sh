@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build="$root/build/lane_test"
 cases="tests/cases/lane"
 rtl=(rtl/kivu_pkg.sv rtl/kivu_sincos.sv rtl/kivu_steer.sv rtl/kivu_complex_multiply.sv
-     rtl/kivu_position_table.sv rtl/kivu_lane.sv)
+     rtl/kivu_clock_gate.sv tb/models/ICGx1_ASAP7_75t_R.sv rtl/kivu_position_table.sv rtl/kivu_lane.sv)
 passed=0
 failed=0
 

@@ -43,6 +43,7 @@ module tb_lane #(
     .LANE(LANE)
   ) dut (
     .clk(clk),
+    .test_enable(1'b0),
     .rst(rst),
     .elem_valid(elem_valid),
     .elem_first(elem_first),

@@ -76,6 +76,7 @@ module lane_miter
   ) u_lane (
     .clk(clk),
     .rst(reset),
+    .test_enable(1'b0),
     .elem_valid(elem_valid),
     .elem_first(elem_first),
     .elem_last(elem_last),
@@ -108,6 +109,7 @@ module lane_miter
   ) u_lane_mutant (
     .clk(clk),
     .rst(reset),
+    .test_enable(1'b0),
     .elem_valid(elem_valid),
     .elem_first(elem_first),
     .elem_last(elem_last),

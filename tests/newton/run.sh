@@ -24,6 +24,8 @@ fi
 
 sources=(
   "$root/rtl/kivu_pkg.sv"
+  "$root/rtl/kivu_clock_gate.sv"
+  "$root/tb/models/ICGx1_ASAP7_75t_R.sv"
   "$root/rtl/kivu_step_divider.sv"
   "$root/rtl/kivu_reciprocal.sv"
   "$root/rtl/kivu_gram_solver.sv"

@@ -54,6 +54,7 @@ module tb_newton
   ) newton (
     .clk(clk),
     .rst(rst),
+    .test_enable(1'b0),
     .sums_valid(sums_valid),
     .sums_tag(sums_tag),
     .sum_c(sum_c),
@@ -81,6 +82,7 @@ module tb_newton
   kivu_peak peak (
     .clk(clk),
     .rst(rst),
+    .test_enable(1'b0),
     .thresh(thresh),
     .total_valid(total_valid),
     .total_tag(total_tag),

@@ -50,7 +50,8 @@ run_bench() {
 
 buffer_sources=(tests/periphery/tb_det_buffer.sv rtl/kivu_det_buffer.sv rtl/kivu_sram_256x64.sv
                 rtl/kivu_clock_gate.sv "${models[@]}")
-bus_sources=(tests/periphery/tb_buses.sv rtl/kivu_feedthrough.sv rtl/kivu_result_chain.sv)
+bus_sources=(tests/periphery/tb_buses.sv rtl/kivu_feedthrough.sv rtl/kivu_result_chain.sv
+             rtl/kivu_clock_gate.sv "${models[@]}")
 bridge_sources=(tests/periphery/tb_bridge.sv rtl/kivu_sync.sv rtl/kivu_reset_sync.sv
                 rtl/kivu_clock_gate.sv rtl/kivu_reg_port.sv rtl/kivu_bridge_core.sv "${models[@]}")
 

@@ -54,6 +54,7 @@ module tb_buses;
   kivu_result_chain chain (
     .clk(clk),
     .rst(rst),
+    .test_enable(1'b0),
     .in_data(res_in_data),
     .in_valid(res_in_valid),
     .in_tag(res_in_tag),
