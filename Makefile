@@ -98,7 +98,7 @@ early: $(LAYOUT_DIR)/place.def
 
 # routed layout
 ROUTE_CHECK_ARGS = --report $(LAYOUT_DIR)/route_checks.rpt --log $(LAYOUT_DIR)/route_checks.log \
-  --drc $(LAYOUT_DIR)/route_drc.rpt --route-log $(LAYOUT_DIR)/route.log --pending signoff/pending
+  --drc $(LAYOUT_DIR)/route_drc.rpt --route-log $(LAYOUT_DIR)/route.log --pending tb/pending
 
 .PHONY: check-route check-route-mutants
 check-route: $(LAYOUT_DIR)/route_checks.rpt
@@ -127,7 +127,7 @@ equiv-routed: $(LAYOUT_DIR)/final.def
 .PHONY: ci test-model test-units test-bench test-pair signoff-bench
 ci: test-model test-units test-bench test-proofs test-pair test-fourstate signoff-bench synth place check-floorplan \
   check-floorplan-mutants early equiv equiv-placed final check-route check-route-mutants check-layout \
-  check-layout-mutants check-clock check-clock-bad equiv-routed views check-liberty check-liberty-bad \
+  check-layout-mutants check-clock check-clock-bad check-gates check-gates-bad equiv-routed views check-liberty check-liberty-bad \
   pair-timing pair-timing-bad m7-fill-timing test-pins test-scan
 
 test-model:
@@ -152,7 +152,7 @@ test-pair:
 signoff: final
 	status=0; $(MAKE) views || status=1; \
 	signoff run signoff/kivu_doa.toml --out $(BUILD)/signoff/kivu_doa || status=1; \
-	$(MAKE) check-route check-layout check-clock test-scan check-liberty pair-timing \
+	$(MAKE) check-route check-layout check-clock check-gates test-scan check-liberty pair-timing \
 	  m7-fill-timing || status=1; exit $$status
 
 # pin table of the abstract, committed as doc/pins.rst

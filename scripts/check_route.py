@@ -61,7 +61,7 @@ def main():
     parser.add_argument("--log", required=True, help="log of the same session")
     parser.add_argument("--drc", required=True, help="the router's violation report")
     parser.add_argument("--route-log", required=True, help="log of detailed routing")
-    parser.add_argument("--pending", required=True, help="signoff/pending")
+    parser.add_argument("--pending", required=True, help="the open items, tb/pending")
     args = parser.parse_args()
 
     problems = []

@@ -14,7 +14,7 @@ CHECKS_DIR = $(BUILD)/checks
 
 # The targets name no files as prerequisites, so a check never starts the
 # layout flow. A missing input fails the check.
-.PHONY: check-layout check-layout-mutants check-clock check-clock-bad test-scan test-scan-bad
+.PHONY: check-layout check-layout-mutants check-clock check-clock-bad check-gates check-gates-bad test-scan test-scan-bad
 
 # DEF
 check-layout:
@@ -34,6 +34,20 @@ check-clock:
 check-clock-bad:
 	$(PYTHON) scripts/clock_check.py --layout $(CLOCK_BAD_LAYOUT) --corners SS --expect-fail \
 	  --lef $(LAYOUT_LEFS) --sdc $(FUNC_SDC) --flow-home $(FLOW_HOME) --out $(CHECKS_DIR)/clock_bad
+
+# clock gates at SS: enable slack, flops behind each gate
+GATE_LAYOUT ?= $(LAYOUT_DIR)/final.def
+GATE_SPEF ?= $(LAYOUT_DIR)/final.spef
+GATE_CUT ?= engine.u_newton.u_gate_step.gate
+
+check-gates:
+	$(PYTHON) scripts/gate_check.py --layout $(GATE_LAYOUT) --spef $(GATE_SPEF) \
+	  --lef $(LAYOUT_LEFS) --sdc $(FUNC_SDC) --flow-home $(FLOW_HOME) --out $(CHECKS_DIR)/gates
+
+# A gate taken off its tree drives nothing, so the check must fail.
+check-gates-bad:
+	$(PYTHON) scripts/gate_check.py --layout $(GATE_LAYOUT) --spef $(GATE_SPEF) --cut-gate $(GATE_CUT) \
+	  --expect-fail --lef $(LAYOUT_LEFS) --sdc $(FUNC_SDC) --flow-home $(FLOW_HOME) --out $(CHECKS_DIR)/gates_bad
 
 # scan shift
 test-scan:

@@ -42,6 +42,12 @@ built = "build/views/kivu_doa_TT.lib"
 committed = "views/kivu_doa_FF.lib"
 built = "build/views/kivu_doa_FF.lib"
 
+# Power of the sustained workload at TT, with the clock gated by register
+# group: the specification's target for this release
+[[goal]]
+figure = "power_mw"
+max = 68
+
 [files]
 synth = "build/synth/kivu_doa.v"
 def = "build/layout/final.def"
