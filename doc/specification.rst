@@ -539,64 +539,98 @@ inside those units, behind the unit's gate where it has one.
 
    * - gate
      - register group
-     - enable
+     - flops
+     - enable (ORed with the reset)
      - open
+     - enable slack at SS (ps)
    * - transport, ``c`` channel
-     - first transport stage of ``c`` (256 flops)
+     - first transport stage of ``c``
+     - 128
      - lane sums valid, or the coarse pass's :math:`S_3` load
      - one cycle a pass, two after a coarse pass
+     - 111
    * - transport, moments
-     - first transport stage of :math:`m_1`, :math:`m_2` and the tag (712)
+     - first transport stage of :math:`m_1`, :math:`m_2` and the tag
+     - 361
      - lane sums valid
      - one cycle a pass
+     - 177
    * - transport, second stage
-     - second transport stage (968)
+     - second transport stage
+     - 489
      - first stage loaded in the cycle before
      - as the first stage, a cycle later
+     - 172
    * - adder tree
-     - group sums (488)
+     - group sums
+     - 489
      - second stage loaded in the cycle before
      - a cycle later again
+     - 205
    * - totals
-     - totals, tag and magnitude (282)
+     - totals, tag and magnitude
+     - 266
      - adder tree loaded in the cycle before
      - a cycle later again
+     - 171
    * - Newton step
-     - shift, normalisation, products, divider data, step side band and angle choices (about 1,200)
+     - shift, normalisation, products, divider data, step side band and angle choices
+     - 1,783
      - a Newton total, and an eight-cycle count after it
      - nine cycles for each Newton update
+     - 138
    * - insert
-     - zoom result held for the component table (about 60)
+     - zoom result held for the component table
+     - 64
      - zoom result valid
      - one cycle for each new component
+     - 118
    * - Gram solver
-     - the solver's matrix, vector, factors, multiplier and counters (about 1,390)
+     - matrix, vector, factors, multiplier, reciprocal and counters
+     - 1,370
      - a Gram or correlate total, the solve start, or the solver not idle
      - each Gram and correlate total, and the solve
+     - 110
    * - component ``n`` (four)
-     - angle, amplitude and correction of component ``n`` (108)
+     - angle, amplitude and correction of component ``n``
+     - 108 each
      - its own angle write or insert, the solver's result, the solve's apply, or the table clear
      - a few cycles a Newton round and a refit
+     - 127
    * - class hold
-     - the peak selector's class 0 totals and pass index (64)
+     - class 0 totals and pass index of the peak selector
+     - 64
      - coarse total
      - one cycle a coarse pass
+     - 185
    * - power stage ``k`` (four)
-     - the peak selector's power pipeline, stage ``k`` (about 90 each)
-     - stage ``k - 1`` valid (stage 0: an atom under combine or a zoom total)
+     - stage ``k`` of the peak selector's power pipeline
+     - 64, 50, 146, 48
+     - stage ``k - 1`` valid (stage 0: an atom under combine, or a zoom total)
      - four cycles a coarse pass, one a zoom pass
+     - 206
    * - result queue word ``i`` (16)
-     - queue word and tag ``i`` (68)
+     - queue word and tag ``i``
+     - 68 each
      - result push with the write pointer at ``i``
      - one cycle for each result word
+     - 151
    * - position table (one a lane)
-     - the lane's 64 positions (512)
+     - the lane's 64 positions
+     - 512 each
      - position write
      - one cycle for each register-port write of a position
+     - 187
    * - bank write data ``b`` (eight)
-     - write data of residual bank ``b`` (46)
+     - write data of residual bank ``b``
+     - 46 each
      - a write or a load beat into bank ``b``
      - the writing passes and the detection load
+     - 60
+
+The flop counts and the worst enable slack of each kind of gate are those of
+the routed layout of run gate-l2 (``make check-gates``, worst of the gates of
+one kind). The unit gates there have 70 to 166 ps.
 
 A pipeline stage that loads every cycle from the stage before it gets, as its
 enable, the registered enable of that stage, so its value is at every cycle
