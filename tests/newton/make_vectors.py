@@ -606,6 +606,202 @@ def write_peak(path, rng, recorder):
     write(path, [f"# {len(searches)} searches, {len(recorder.searches)} from model runs"] + lines)
 
 
+# detections replayed pass by pass, with idle gaps and resets
+
+GATES = ["hop_c", "hop_moments", "hop_out", "group", "total", "step", "insert", "component0", "component1",
+         "component2", "component3", "solver", "class", "stage0", "stage1", "stage2", "stage3"]
+
+
+def coarse_decision(classes, thresh):
+    best = None
+    for a, sums in enumerate(classes):
+        for k in range(km.COARSE_CLASSES):
+            index = a + km.COARSE_PASSES * k
+            pw = km.power(km.combine(sums, k))
+            if best is None or km.better(pw, index, best[0], best[1]):
+                best = (pw, index)
+    return km.wrap16(best[1] * km.COARSE_STEP), (best[0] >> 16) < thresh
+
+
+def replay(solver, found, thresh, gaps):
+    """The Newton unit's view of one detection, from the passes the model ran.
+
+    gaps names the idle stretches to put in: "search" before the coarse search,
+    "newton" inside a Newton set, "refit" between the Gram and the correlate
+    totals, and "solve" between the last total and the solve start.
+    """
+    passes = list(solver.passes)
+    lines = ["L", "T " + hex_of(thresh, 32)]
+    comps = []
+    unsubtracted = []
+    delta = []
+    at = 0
+
+    def take(kind):
+        nonlocal at
+        p = passes[at]
+        assert p.kind == kind, (p.kind, kind)
+        at += 1
+        return p
+
+    while at < len(passes):
+        if "search" in gaps and comps:
+            lines.append("D " + hex_of(gaps["search"], 16))
+        classes = [take("coarse").classes for _ in range(km.COARSE_PASSES)]
+        for a, sums in enumerate(classes):
+            lines.append("Q " + " ".join([hex_of(a, 6)] + [hex_of(s[p], 32) for s in sums for p in range(2)]))
+        coarse_w, stop = coarse_decision(classes, thresh)
+        lines.append("C " + hex_of(coarse_w, 16) + " " + hex_of(int(stop), 1))
+        if stop:
+            break
+        zoom = None
+        for z in range(km.ZOOM_ATOMS):
+            p = take("zoom")
+            c = p.sums[0]
+            lines.append("P " + " ".join([hex_of(1, 1), hex_of(z, 6), hex_of(c[0], 32), hex_of(c[1], 32)]))
+            if zoom is None or km.power(c) > zoom[0]:
+                zoom = (km.power(c), p.atom_w, c)
+        lines.append("Z " + " ".join([hex_of(zoom[1], 16), hex_of(zoom[2][0], 32), hex_of(zoom[2][1], 32)]))
+        new = len(comps)
+        comps.append([zoom[1], km.csat(km.crne(zoom[2], 7), km.AMP_BITS)])
+        lines.append("F " + " ".join([hex_of(new, 2), hex_of(comps[new][0], 16), hex_of(comps[new][1][0], 23),
+                                       hex_of(comps[new][1][1], 23)]))
+        unsubtracted.append(new)
+        first = [i for i in unsubtracted if i != new]
+        order = first + [new] + [i for i in range(len(comps)) if i != new and i not in first]
+        for update in range(km.NEWTON_ROUNDS * len(order)):
+            j = order[update % len(order)]
+            p = take("newton")
+            assert p.atom_w == comps[j][0]
+            c, m1, m2 = p.sums
+            comps[j][0] = km.wrap16(comps[j][0] + km.newton_step(c, m1, m2))
+            unsubtracted = [j]
+            if "newton" in gaps and update == len(order):
+                lines.append("D " + hex_of(gaps["newton"], 16))
+            lines.append("M " + " ".join([hex_of(j, 2), hex_of(c[0], 32), hex_of(c[1], 32), hex_of(m1[0], 40),
+                                           hex_of(m1[1], 40), hex_of(m2[0], 48), hex_of(m2[1], 48),
+                                           hex_of(comps[j][0], 16)]))
+        k = len(comps)
+        gram = [[None] * k for _ in range(k)]
+        for i in range(k):
+            for j in range(i, k):
+                gram[i][j] = take("gram").sums[0]
+                lines.append("E " + " ".join([hex_of(3, 3), hex_of(4 * i + j, 6), hex_of(gram[i][j][0], 32),
+                                               hex_of(gram[i][j][1], 32)]))
+        if "refit" in gaps:
+            lines.append("D " + hex_of(gaps["refit"], 16))
+        b = []
+        for i in range(k):
+            b.append(take("correlate").sums[0])
+            lines.append("E " + " ".join([hex_of(4, 3), hex_of(i, 6), hex_of(b[i][0], 32), hex_of(b[i][1], 32)]))
+        if "solve" in gaps:
+            lines.append("D " + hex_of(gaps["solve"], 16))
+        delta = km.solve(gram, b)
+        for i in range(k):
+            comps[i][1] = km.csat((comps[i][1][0] + delta[i][0], comps[i][1][1] + delta[i][1]), km.AMP_BITS)
+        fields = [hex_of(k, 3), hex_of(solve_cycles(k), 16)]
+        for n in range(km.MAX_TARGETS):
+            d = delta[n] if n < k else (0, 0)
+            fields += [hex_of(d[0], 23), hex_of(d[1], 23)]
+        for n in range(km.MAX_TARGETS):
+            x = comps[n][1] if n < k else (0, 0)
+            fields += [hex_of(x[0], 23), hex_of(x[1], 23)]
+        lines.append("V " + " ".join(fields))
+        while at < len(passes) and passes[at].kind == "rebuild":
+            c = take("rebuild").sums[0]
+            lines.append("E " + " ".join([hex_of(5, 3), hex_of(0, 6), hex_of(c[0], 32), hex_of(c[1], 32)]))
+    assert at == len(passes)
+    assert [(w, tuple(x)) for w, x in comps] == [(w, tuple(x)) for w, x in found]
+    for n in range(km.MAX_TARGETS):
+        w, x = comps[n] if n < len(comps) else (0, (0, 0))
+        d = delta[n] if n < len(delta) else (0, 0)
+        lines.append("U " + " ".join([hex_of(n, 2), hex_of(w, 16), hex_of(x[0], 23), hex_of(x[1], 23),
+                                       hex_of(d[0], 23), hex_of(d[1], 23)]))
+    return lines, len(comps)
+
+
+def sequence_detection(rng, count, max_targets=km.MAX_TARGETS, stop_after=None, gaps=None):
+    """A model detection of count targets and its replay lines.
+
+    With stop_after the threshold sits just above the best coarse power of that
+    search, so the search stops there.
+    """
+    positions = positions_for(rng)
+    targets = []
+    for _ in range(count):
+        w = rng.randint(-32768, 32767)
+        amplitude = rng.choice([3000, 8000, 15000])
+        phase = rng.uniform(0, 2 * math.pi)
+        targets.append((w, (int(amplitude * math.cos(phase)), int(amplitude * math.sin(phase)))))
+    samples = detection(rng, positions, targets, 40)
+    thresh = 0
+    if stop_after is not None:
+        solver = km.Solver(positions)
+        _, powers = solver.detect(samples, max_targets, 0)
+        thresh = (powers[stop_after] >> 16) + 1
+    solver = km.Solver(positions)
+    found, _ = solver.detect(samples, max_targets, thresh)
+    return replay(solver, found, thresh, gaps or {})
+
+
+# where each reset lands: gate, cycles of reset, and how many of the gate's
+# open cycles pass first
+RESETS = [
+    ("hop_c", 3, 1),          # the S3 load of the first coarse pass
+    ("hop_moments", 2, 24),   # the first Newton sums
+    ("hop_out", 3, 20),       # a coarse pass in the second stage
+    ("group", 4, 33),         # a zoom total in the adder tree
+    ("total", 2, 45),         # a Newton total
+    ("step", 3, 4),           # the middle of the first Newton update
+    ("step", 2, 8),           # its last cycle
+    ("insert", 3, 0),         # the first insert
+    ("component0", 3, 0),     # the table clear at the start
+    ("component0", 2, 2),     # an angle write
+    ("component1", 3, 1),
+    ("component2", 3, 1),
+    ("component3", 4, 1),
+    ("solver", 3, 0),         # the first Gram total
+    ("solver", 3, 18),        # the middle of the first solve
+    ("solver", 2, 60),        # the middle of the second solve
+    ("class", 3, 5),
+    ("stage0", 3, 2),
+    ("stage1", 2, 9),
+    ("stage2", 3, 40),        # a zoom atom
+    ("stage3", 5, 63),        # the last atom of the coarse search
+]
+
+
+def write_sequence(path, rng):
+    lines = []
+    counts = []
+
+    def add(block):
+        body, found = block
+        lines.extend(body)
+        counts.append(found)
+
+    # every gate through its windows at the shortest spacing
+    add(sequence_detection(rng, 4))
+    add(sequence_detection(rng, 1))
+    add(sequence_detection(rng, 3, stop_after=2))
+    add(sequence_detection(rng, 4, max_targets=2))
+    # idle stretches inside and between refits
+    lines.append("D " + hex_of(400, 16))
+    add(sequence_detection(rng, 3, gaps={"search": 300, "newton": 250, "refit": 300, "solve": 300}))
+    lines.append("D " + hex_of(500, 16))
+    add(sequence_detection(rng, 2, gaps={"refit": 700, "solve": 450}))
+    # a reset in each gate's window, then a fresh detection
+    for gate, length, skip in RESETS:
+        assert gate in GATES
+        body, found = sequence_detection(rng, 4)
+        lines.append(f"J {gate} {hex_of(length, 8)} {hex_of(skip, 16)}")
+        lines.extend(body)
+        lines.append("K " + hex_of(40, 8))
+        add(sequence_detection(rng, rng.choice([1, 2, 3])))
+    write(path, [f"# {len(counts)} detections replayed ({sum(counts)} components), "
+                 f"{len(RESETS)} resets inside a gate's window"] + lines)
+
+
 def write(path, lines):
     path.write_text("\n".join([f"# generated by: {COMMAND}"] + lines) + "\n")
 
@@ -622,6 +818,7 @@ def main():
     write_insert(args.out / "insert.txt", rng)
     write_solve(args.out / "solve.txt", rng, recorder)
     write_peak(args.out / "peak.txt", rng, recorder)
+    write_sequence(args.out / "sequence.txt", random.Random(args.seed + 1))
 
 
 if __name__ == "__main__":

@@ -29,6 +29,7 @@ sources=(
   "$root/rtl/kivu_gram_solver.sv"
   "$root/rtl/kivu_newton.sv"
   "$root/rtl/kivu_peak.sv"
+  "$root/tests/engine/clock_gate_monitor.sv"
   "$root/tests/newton/tb_newton.sv"
 )
 
