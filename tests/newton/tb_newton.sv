@@ -77,9 +77,7 @@ module tb_newton
   ) newton (
     .clk(clk),
     .rst(rst),
-`ifdef CLOCK_GATES
     .test_enable(test_enable),
-`endif
     .sums_valid(sums_valid),
     .sums_tag(sums_tag),
     .sum_c(sum_c),
@@ -107,9 +105,7 @@ module tb_newton
   kivu_peak peak (
     .clk(clk),
     .rst(rst),
-`ifdef CLOCK_GATES
     .test_enable(test_enable),
-`endif
     .thresh(thresh),
     .total_valid(total_valid),
     .total_tag(total_tag),
@@ -522,7 +518,6 @@ module tb_newton
   int unsigned gate_closed_cycles [GATES];
   int unsigned gate_errors [GATES];
 
-`ifdef CLOCK_GATES
   `define GATE_PORTS(gate, path) \
     assign gate_enable[gate] = path.enable; \
     assign gate_test_enable[gate] = path.test_enable; \
@@ -565,17 +560,6 @@ module tb_newton
       .errors(gate_errors[g])
     );
   end
-`else
-  assign gate_enable = '1;
-  assign gate_open = '0;
-  initial begin
-    for (int g = 0; g < GATES; g++) begin
-      gate_open_cycles[g] = 1;
-      gate_closed_cycles[g] = 1;
-      gate_errors[g] = 0;
-    end
-  end
-`endif
 
   // reset inside a window
   // J arms a reset for the gate's next open cycle after skip others, and K
@@ -962,11 +946,9 @@ module tb_newton
     repeat (8) begin
       @(negedge clk);
       checks++;
-`ifdef CLOCK_GATES
       if (gate_open != '1) begin
         fail($sformatf("gates closed in shift: %b", ~gate_open));
       end
-`endif
     end
     test_enable = 1'b0;
     rst = 1'b1;
