@@ -561,6 +561,22 @@ module tb_newton
     );
   end
 
+  // Bad-input runs for the checks themselves: +break=closed holds the step
+  // gate's enable low, +break=open holds the stage 2 gate's high, and
+  // +break=leak passes the clock through the insert gate. Each must fail.
+  initial begin
+    string mode;
+    if ($value$plusargs("break=%s", mode)) begin
+      $display("tb_newton: break %s", mode);
+      case (mode)
+        "closed": force newton.u_gate_step.enable = 1'b0;
+        "open": force peak.g_stage[2].u_gate.enable = 1'b1;
+        "leak": force newton.u_gate_insert.gated_clk = clk;
+        default: fail({"unknown break ", mode});
+      endcase
+    end
+  end
+
   // reset inside a window
   // J arms a reset for the gate's next open cycle after skip others, and K
   // waits for it to end. The reset comes from the falling edge, so it meets
