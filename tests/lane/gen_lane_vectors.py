@@ -272,6 +272,108 @@ def write_config(out, lanes, lane):
     print(f"LANES={lanes} LANE={lane}: {len(stream)} cycles, {len(passes)} passes, "
           f"{idle} idle groups, {ties[0]} term and {ties[1]} product ties, "
           f"{saturated[RES_MAX]} parts of u at the top rail and {saturated[RES_MIN]} at the bottom")
+    write_rewrites(out, lanes, lane, positions)
+
+
+# Position rewrites between passes. Each stream line also carries the register
+# port (we, element, position) and the reset, and the tb reads the element on
+# the port back in the next cycle.
+
+def port_line(rng, we=0, element=None, position=0, reset=0):
+    """An idle stream cycle with the register port and reset fields."""
+    if element is None:
+        element = rng.randrange(ELEMENTS)
+    return noise_line(rng) + f" {we} {hex_word(element, 7)} {hex_word(position, 8)} {reset}"
+
+
+def pass_lines(rng, positions, spec, tag, lanes, lane):
+    """A pass's stream lines, each with a read of a random element, and its sums line."""
+    check_against_model(positions, spec["residual"], spec, lanes)
+    groups, sums, _ = lane_pass(positions, spec["residual"], spec, lanes, lane)
+    lines = []
+    for index, (valid, g, r, u) in enumerate(groups):
+        constants = [hex_word(spec["w_b"], 16), hex_word(pack(spec["x_in"], 23), 46),
+                     hex_word(pack(spec["x_out"], 23), 46), str(int(spec["gram"])), hex_word(tag, 9)]
+        if valid:
+            residual = hex_word(pack(r, 23), 46)
+            written = hex_word(pack(u, 23), 46)
+        else:
+            residual = hex_word(rng.getrandbits(46), 46)
+            written = hex_word(0, 46)
+        lines.append(" ".join([str(int(valid)), str(int(index == 0)), str(int(index == len(groups) - 1)),
+                               hex_word(g, 7), hex_word(spec["w_a"], 16)] + constants + [residual, written])
+                     + f" 0 {hex_word(rng.randrange(ELEMENTS), 7)} {hex_word(rng.getrandbits(8), 8)} 0")
+    c, m1, m2, s3 = sums
+    sums_line = " ".join([hex_word(tag, 9), hex_word(pack(c, 32), 64), hex_word(pack(m1, 40), 80),
+                          hex_word(pack(m2, 48), 96), str(int(s3 is not None)), hex_word(pack(s3 or (0, 0), 32), 64)])
+    return lines, sums_line
+
+
+def write_rewrites(out, lanes, lane, positions):
+    """Passes with the table rewritten between them, and a reset inside a burst of writes."""
+    rng = random.Random(SEED + 7000 + 100 * lanes + lane)
+    table = list(positions)
+    own = [e for e in range(lane, ELEMENTS, lanes)]
+    stream = []
+    sums_lines = []
+    tags = iter(rng.sample(range(64), 16))
+    drain = 15 + 8
+
+    def writes(pairs, reset_after=None, reset_cycles=3):
+        for n, (e, value) in enumerate(pairs):
+            if n == reset_after:
+                for _ in range(reset_cycles):
+                    stream.append(port_line(rng, reset=1))
+                for k in range(ELEMENTS):
+                    table[k] = 0
+            stream.append(port_line(rng, 1, e, value))
+            table[e] = value
+
+    def read_back():
+        for e in own:
+            stream.append(port_line(rng, element=e))
+
+    def run(kind, elements=ELEMENTS, gap=None):
+        residual = [random_pair(rng, -(1 << 21), 1 << 21) for _ in range(ELEMENTS)]
+        x_in = (0, 0) if kind in ("coarse", "zoom", "correlate", "gram") else random_pair(rng, -(1 << 20), 1 << 20)
+        spec = dict(name=kind, kind=kind, w_a=random_w(rng) if kind != "coarse" else wrap16(rng.randrange(16) << 10),
+                    w_b=random_w(rng), x_out=random_pair(rng, -(1 << 20), 1 << 20), x_in=x_in,
+                    gram=kind == "gram", elements=elements, residual=residual)
+        tag = (KIND_COARSE if kind == "coarse" else KINDS[kind]) << 6 | next(tags)
+        lines, sums_line = pass_lines(rng, table, spec, tag, lanes, lane)
+        stream.extend(lines)
+        sums_lines.append(sums_line)
+        for _ in range(gap if gap is not None else rng.randint(2, 4)):
+            stream.append(port_line(rng))
+
+    # a new table in one burst, straight into a coarse pass
+    writes([(e, rng.randint(0, 63)) for e in range(COARSE_ELEMENTS)]
+           + [(e, rng.randint(0, 255)) for e in rng.sample(range(COARSE_ELEMENTS, ELEMENTS), 64)])
+    run("coarse", COARSE_ELEMENTS)
+    # single rewrites of the lane's own elements between passes
+    for kind in ("newton", "gram", "correlate"):
+        writes([(e, rng.choice([0, 255, rng.randint(0, 255)])) for e in rng.sample(own, 4)]
+               + [(rng.randrange(ELEMENTS), rng.randint(0, 255)) for _ in range(3)])
+        run(kind)
+    # the pass's pipeline drains, then a reset halfway through a burst of writes
+    for _ in range(drain):
+        stream.append(port_line(rng))
+    burst = [(e, rng.randint(0, 255)) for e in rng.sample(range(ELEMENTS), 40)]
+    writes(burst, reset_after=20)
+    read_back()
+    run("coarse", COARSE_ELEMENTS)
+    # the whole table again, then a writing pass
+    writes([(e, rng.randint(0, 255)) for e in range(ELEMENTS)])
+    read_back()
+    run("newton", gap=drain)
+
+    header = f"// {COMMAND}\n"
+    (out / "rewrite.txt").write_text(
+        header + "// valid first last group w w_b x_in x_out gram tag r u we element position reset\n"
+        + "\n".join(stream) + "\n")
+    (out / "rewrite_sums.txt").write_text(
+        header + "// tag c m1 m2 coarse s3 (class sums S0 S1 S2 S3 in a coarse pass)\n" + "\n".join(sums_lines) + "\n")
+    print(f"LANES={lanes} LANE={lane}: rewrites, {len(stream)} cycles, {len(sums_lines)} passes")
 
 
 def write_sincos(out):

@@ -6,7 +6,8 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build="$root/build/lane_test"
 cases="tests/cases/lane"
 rtl=(rtl/kivu_pkg.sv rtl/kivu_sincos.sv rtl/kivu_steer.sv rtl/kivu_complex_multiply.sv
-     rtl/kivu_clock_gate.sv tb/models/ICGx1_ASAP7_75t_R.sv rtl/kivu_position_table.sv rtl/kivu_lane.sv)
+     rtl/kivu_clock_gate.sv tb/models/ICGx1_ASAP7_75t_R.sv rtl/kivu_position_table.sv rtl/kivu_lane.sv
+     tests/engine/clock_gate_monitor.sv)
 passed=0
 failed=0
 
@@ -58,6 +59,45 @@ for config in "4 1" "3 2" "6 5" "2 0"; do
   run_bench "tb_lane_${lanes}_${lane}" tb_lane "$cases/lanes${lanes}_lane${lane}" \
     -GLANES="$lanes" -GLANE="$lane" "${rtl[@]}" tests/lane/tb_lane.sv
 done
+
+# Bad inputs on lane 0 of 2: each run must fail, with the message of the check
+# it aims at. The gate's enable held low loses the lane's own position writes,
+# and a wrong S0 in the pass after the reset stands for a table that kept its
+# old positions.
+expect_bad() {
+  local name=$1 message=$2
+  shift 2
+  local log="$build/bad_$name.log"
+  if [ ! -x "$build/tb_lane_2_0/tb_lane" ]; then
+    echo "bad input $name: no tb_lane_2_0 binary"
+    failed=$((failed + 1))
+    return
+  fi
+  timeout 300 "$build/tb_lane_2_0/tb_lane" "$@" > "$log" 2>&1
+  local status=$?
+  if [ $status -eq 0 ] || grep -q "^PASS tb_lane" "$log" || ! grep -q "$message" "$log"; then
+    echo "bad input $name: did not fail with \"$message\" (exit $status), see $log"
+    failed=$((failed + 1))
+  else
+    echo "bad input $name: failed as it must ($message)"
+    passed=$((passed + 1))
+  fi
+}
+
+bad="$build/bad_cases"
+rm -rf "$bad"
+cp -r "$cases/lanes2_lane0" "$bad"
+python3 - "$cases/lanes2_lane0/rewrite_sums.txt" "$bad/rewrite_sums.txt" <<'END' || fail "cannot write the bad sums"
+import sys
+lines = open(sys.argv[1]).read().split("\n")
+passes = [n for n, line in enumerate(lines) if line and not line.startswith("//")]
+fields = lines[passes[4]].split()
+fields[1] = format(int(fields[1], 16) ^ 1, "016x")
+lines[passes[4]] = " ".join(fields)
+open(sys.argv[2], "w").write("\n".join(lines))
+END
+expect_bad closed "closed where it must be open" +cases="$cases/lanes2_lane0" +break=closed
+expect_bad sums "sum_c is" +cases="$bad"
 
 if [ $failed -ne 0 ]; then
   echo "FAIL tests/lane"
