@@ -51,7 +51,7 @@ run_bench() {
 buffer_sources=(tests/periphery/tb_det_buffer.sv rtl/kivu_det_buffer.sv rtl/kivu_sram_256x64.sv
                 rtl/kivu_clock_gate.sv "${models[@]}")
 bus_sources=(tests/periphery/tb_buses.sv rtl/kivu_feedthrough.sv rtl/kivu_result_chain.sv
-             rtl/kivu_clock_gate.sv "${models[@]}")
+             rtl/kivu_clock_gate.sv "${models[@]}" tests/engine/clock_gate_monitor.sv)
 bridge_sources=(tests/periphery/tb_bridge.sv rtl/kivu_sync.sv rtl/kivu_reset_sync.sv
                 rtl/kivu_clock_gate.sv rtl/kivu_reg_port.sv rtl/kivu_bridge_core.sv "${models[@]}")
 
@@ -63,6 +63,29 @@ fi
 if build_bench buses tb_buses "${bus_sources[@]}"; then
   run_bench buses 1
   run_bench buses 7
+fi
+
+# bad input: a result word's gate held closed loses the words pushed there
+expect_bad() {
+  local name=$1 seed=$2 message=$3
+  shift 3
+  local log="$build/$name.bad.log"
+  timeout 300 "$build/$name/sim" +verilator+seed+"$seed" +verilator+rand+reset+2 "$@" > "$log" 2>&1
+  local status=$?
+  if [ $status -eq 0 ] && grep -q '^FAIL' "$log" && grep -q "$message" "$log"; then
+    echo "bad input $name $*: failed as it must ($message)"
+    passed=$((passed + 1))
+  else
+    echo "FAIL bad input $name $* (exit $status): did not fail with \"$message\", see $log"
+    failed=$((failed + 1))
+  fi
+}
+
+if [ -x "$build/buses/sim" ]; then
+  expect_bad buses 1 "closed where it must be open" +break=closed
+else
+  echo "FAIL bad input buses: no binary"
+  failed=$((failed + 1))
 fi
 
 if build_bench bridge tb_bridge "${bridge_sources[@]}"; then

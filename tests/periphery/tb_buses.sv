@@ -10,6 +10,7 @@ module tb_buses;
   always #(PERIOD / 2) clk = ~clk;
 
   logic rst;
+  logic test_enable = 1'b0;
   logic [127:0] det_in_data;
   logic det_in_valid;
   logic det_in_first;
@@ -54,7 +55,7 @@ module tb_buses;
   kivu_result_chain chain (
     .clk(clk),
     .rst(rst),
-    .test_enable(1'b0),
+    .test_enable(test_enable),
     .in_data(res_in_data),
     .in_valid(res_in_valid),
     .in_tag(res_in_tag),
@@ -168,6 +169,60 @@ module tb_buses;
     cycle++;
   end
 
+  // result queue gates
+  // Word i is open exactly in the cycles of a push with the write pointer at i,
+  // and the pointer is the count of pushes since the reset.
+  localparam int DEPTH = 16;
+
+  logic [3:0] write_pointer = '0;
+  logic [DEPTH-1:0] word_must;
+  logic [DEPTH-1:0] word_open;
+  int unsigned word_open_cycles [DEPTH];
+  int unsigned word_closed_cycles [DEPTH];
+  int unsigned word_errors [DEPTH];
+
+  always @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= '0;
+    end else if (push) begin
+      write_pointer <= write_pointer + 4'd1;
+    end
+  end
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_word_monitor
+    assign word_must[i] = push && !rst && write_pointer == 4'(i);
+
+    clock_gate_monitor #(
+      .NAME($sformatf("result word %0d", i))
+    ) monitor (
+      .clk(clk),
+      .enable(chain.g_word[i].u_gate.enable),
+      .test_enable(chain.g_word[i].u_gate.test_enable),
+      .gated_clk(chain.g_word[i].u_gate.gated_clk),
+      .rst(rst),
+      .unit_test_enable(test_enable),
+      .may_open(word_must[i] || test_enable),
+      .must_open(word_must[i]),
+      .open_now(word_open[i]),
+      .open_cycles(word_open_cycles[i]),
+      .closed_cycles(word_closed_cycles[i]),
+      .errors(word_errors[i])
+    );
+  end
+
+  // bad-input run: +break=closed holds word 5's enable low, and must fail
+  initial begin
+    string mode;
+    if ($value$plusargs("break=%s", mode)) begin
+      $display("tb_buses: break %s", mode);
+      if (mode == "closed") begin
+        force chain.g_word[5].u_gate.enable = 1'b0;
+      end else begin
+        fail({"unknown break ", mode});
+      end
+    end
+  end
+
   // result producer: one detection at a time, started only with room
   int occupied_percent;
   int results_pushed;
@@ -257,9 +312,31 @@ module tb_buses;
     if (most_queued < 16) begin
       fail($sformatf("the queue never filled, at most %0d words", most_queued));
     end
+
+    // Shift opens every word's gate. A reset then empties the queue.
+    test_enable = 1;
+    repeat (4) tick();
+    if (word_open != '1) begin
+      fail($sformatf("result words closed in shift: %b", ~word_open));
+    end
+    test_enable = 0;
+    rst = 1;
+    repeat (3) tick();
+    rst = 0;
+    repeat (8) tick();
+
+    for (int i = 0; i < DEPTH; i++) begin
+      $display("tb_buses: result word %0d gate open %0d cycles, closed %0d, %0d errors", i,
+               word_open_cycles[i], word_closed_cycles[i], word_errors[i]);
+      if (word_open_cycles[i] == 0 || word_closed_cycles[i] == 0 || word_errors[i] != 0) begin
+        fail($sformatf("result word %0d gate: open %0d, closed %0d, %0d errors", i, word_open_cycles[i],
+                       word_closed_cycles[i], word_errors[i]));
+      end
+    end
     if (errors == 0) begin
-      $display("PASS tb_buses: %0d words inserted, %0d slots passed, %0d results, queue up to %0d",
-               inserted, passed, results_pushed, most_queued);
+      $display("PASS tb_buses: %0d words inserted, %0d slots passed, %0d results, queue up to %0d, each of the %0d word gates open %0d to %0d cycles",
+               inserted, passed, results_pushed, most_queued, DEPTH, word_open_cycles.min()[0],
+               word_open_cycles.max()[0]);
     end else begin
       $display("FAIL tb_buses: %0d errors", errors);
     end
