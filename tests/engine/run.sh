@@ -37,7 +37,7 @@ for lanes in $lane_counts; do
   # shellcheck disable=SC2086
   if ! timeout 900 verilator --binary --timing --assert -j 3 --timescale 1ns/100ps \
        -Wno-fatal --top-module tb_engine -GLANES="$lanes" --Mdir "$dir" -o tb_engine \
-       rtl/kivu_pkg.sv $extra_rtl -y rtl -y tb/models tests/engine/tb_engine.sv \
+       rtl/kivu_pkg.sv $extra_rtl -y rtl -y tb/models tests/engine/clock_gate_monitor.sv tests/engine/tb_engine.sv \
        > "$build/lanes$lanes.build.log" 2>&1; then
     tail -20 "$build/lanes$lanes.build.log"
     echo "engine: LANES=$lanes build failed"
@@ -54,6 +54,25 @@ for lanes in $lane_counts; do
     failed=$((failed + 1))
   fi
 done
+
+# Bad input: bank 3's write data gate held closed must fail the run, and the
+# gate must be reported as never opened.
+first=${lane_counts%% *}
+if [ -x "$build/lanes$first/tb_engine" ]; then
+  log="$build/bad_closed.log"
+  timeout 900 "$build/lanes$first/tb_engine" +cases="$cases" +break=closed > "$log" 2>&1
+  status=$?
+  if [ $status -ne 0 ] && ! grep -q '^PASS$' "$log" && grep -q "gate write data 3 never opened" "$log"; then
+    echo "engine: bad input (write data 3 held closed) failed as it must"
+    passed=$((passed + 1))
+  else
+    echo "engine: bad input (write data 3 held closed) did not fail as it must, see $log"
+    failed=$((failed + 1))
+  fi
+else
+  echo "engine: no LANES=$first binary for the bad input"
+  failed=$((failed + 1))
+fi
 
 echo "engine: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ] || [ "$passed" -eq 0 ]; then

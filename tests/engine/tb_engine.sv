@@ -275,6 +275,120 @@ module tb_engine;
     end
   end
 
+  // clock gates
+  // Every gate instance is watched: its gated clock against its enable, the
+  // reset rule and the test enable. Each must open and close during the cases,
+  // the residual store's write data gates included.
+  localparam int INNER_GATES = 26;
+  localparam int GATES = INNER_GATES + 2 * LANES;
+
+  logic [GATES-1:0] gate_clk_in;
+  logic [GATES-1:0] gate_enable;
+  logic [GATES-1:0] gate_test_enable;
+  logic [GATES-1:0] gate_out;
+  logic [GATES-1:0] gate_open;
+  int unsigned gate_open_cycles [GATES];
+  int unsigned gate_closed_cycles [GATES];
+  int unsigned gate_errors [GATES];
+
+  `define GATE_PORTS(gate, path) \
+    assign gate_clk_in[gate] = path.clk; \
+    assign gate_enable[gate] = path.enable; \
+    assign gate_test_enable[gate] = path.test_enable; \
+    assign gate_out[gate] = path.gated_clk;
+
+  `GATE_PORTS(0, dut.u_newton.u_gate_hop_c)
+  `GATE_PORTS(1, dut.u_newton.u_gate_hop_moments)
+  `GATE_PORTS(2, dut.u_newton.u_gate_hop_out)
+  `GATE_PORTS(3, dut.u_newton.u_gate_group)
+  `GATE_PORTS(4, dut.u_newton.u_gate_total)
+  `GATE_PORTS(5, dut.u_newton.u_gate_step)
+  `GATE_PORTS(6, dut.u_newton.u_gate_insert)
+  `GATE_PORTS(7, dut.u_newton.g_component[0].u_gate)
+  `GATE_PORTS(8, dut.u_newton.g_component[1].u_gate)
+  `GATE_PORTS(9, dut.u_newton.g_component[2].u_gate)
+  `GATE_PORTS(10, dut.u_newton.g_component[3].u_gate)
+  `GATE_PORTS(11, dut.u_newton.solver.u_gate)
+  `GATE_PORTS(12, dut.u_peak.u_gate_class)
+  `GATE_PORTS(13, dut.u_peak.g_stage[0].u_gate)
+  `GATE_PORTS(14, dut.u_peak.g_stage[1].u_gate)
+  `GATE_PORTS(15, dut.u_peak.g_stage[2].u_gate)
+  `GATE_PORTS(16, dut.u_peak.g_stage[3].u_gate)
+  `GATE_PORTS(17, dut.u_newton_clock_gate)
+  for (genvar b = 0; b < 8; b++) begin : g_wdata_ports
+    `GATE_PORTS(18 + b, dut.u_store.g_wdata[b].u_gate)
+  end
+  for (genvar l = 0; l < LANES; l++) begin : g_lane_ports
+    `GATE_PORTS(INNER_GATES + l, dut.g_lane[l].u_clock_gate)
+    `GATE_PORTS(INNER_GATES + LANES + l, dut.g_lane[l].u_lane.u_position_table.u_gate)
+  end
+  `undef GATE_PORTS
+
+  function automatic string gate_name(input int gate);
+    string names [18] = '{"hop_c", "hop_moments", "hop_out", "group", "total", "step", "insert",
+                          "component0", "component1", "component2", "component3", "solver", "class",
+                          "stage0", "stage1", "stage2", "stage3", "newton unit"};
+    if (gate < 18) return names[gate];
+    if (gate < INNER_GATES) return $sformatf("write data %0d", gate - 18);
+    if (gate < INNER_GATES + LANES) return $sformatf("lane %0d", gate - INNER_GATES);
+    return $sformatf("position table %0d", gate - INNER_GATES - LANES);
+  endfunction
+
+  for (genvar g = 0; g < GATES; g++) begin : g_monitor
+    clock_gate_monitor #(
+      .NAME($sformatf("engine gate %0d", g))
+    ) monitor (
+      .clk(gate_clk_in[g]),
+      .enable(gate_enable[g]),
+      .test_enable(gate_test_enable[g]),
+      .gated_clk(gate_out[g]),
+      .rst(rst),
+      .unit_test_enable(scan_en),
+      .may_open(1'b1),
+      .must_open(1'b0),
+      .open_now(gate_open[g]),
+      .open_cycles(gate_open_cycles[g]),
+      .closed_cycles(gate_closed_cycles[g]),
+      .errors(gate_errors[g])
+    );
+  end
+
+  // bad-input run: +break=closed holds bank 3's write data gate closed, and must fail
+  initial begin
+    string mode;
+    if ($value$plusargs("break=%s", mode)) begin
+      $display("tb_engine: break %s", mode);
+      if (mode == "closed") begin
+        force dut.u_store.g_wdata[3].u_gate.enable = 1'b0;
+      end else begin
+        $display("tb_engine: unknown break %s", mode);
+        failures++;
+      end
+    end
+  end
+
+  function automatic int gate_report();
+    int bad;
+    string wdata;
+    bad = 0;
+    wdata = "";
+    for (int g = 0; g < GATES; g++) begin
+      $display("gate %s: open %0d cycles, closed %0d, %0d errors", gate_name(g), gate_open_cycles[g],
+               gate_closed_cycles[g], gate_errors[g]);
+      if (gate_open_cycles[g] == 0 || gate_closed_cycles[g] == 0 || gate_errors[g] != 0) begin
+        $display("tb_engine: gate %s %s", gate_name(g), gate_open_cycles[g] == 0 ? "never opened"
+                 : gate_closed_cycles[g] == 0 ? "never closed" : "has errors");
+        bad++;
+      end
+      if (g >= 18 && g < INNER_GATES) begin
+        wdata = {wdata, $sformatf(" %0d", gate_open_cycles[g])};
+      end
+    end
+    $display("tb_engine: %0d gates watched, %0d of them failed; write data gates open%s cycles", GATES, bad,
+             wdata);
+    return bad;
+  endfunction
+
   initial begin
     wait (all_done);
     repeat (40) @(posedge clk);
@@ -283,6 +397,7 @@ module tb_engine;
       failures++;
       passes--;
     end
+    failures += gate_report();
     $display("tb_engine: %0d passed, %0d failed", passes, cases - passes);
     if (failures == 0 && passes == cases) begin
       $display("PASS");
