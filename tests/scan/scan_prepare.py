@@ -211,14 +211,59 @@ class Chains:
             inversions += 1
             net = self.outputs[name]["QN"]
 
+    def gate_pins(self, name):
+        """Test, clock and output pins of a clock gate, or None for any other cell."""
+        pins = self.cells.get(self.masters[name], {}).get("pins", {})
+        roles = {}
+        for pin, attributes in pins.items():
+            for role in ("test", "clock", "out"):
+                if attributes.get(f"clock_gate_{role}_pin") == "true":
+                    roles[role] = pin
+        if len(roles) != 3:
+            return None
+        return roles["test"], roles["clock"], roles["out"]
 
-def cut_chain(text, instances, flop):
-    """The netlist with one flop's scan input tied low."""
+    def gated_flops(self, gate):
+        """Flops clocked through a gate's output, across buffers, inverters and further gates."""
+        flops = []
+        others = []
+        pending = list(self.outputs.get(gate, {}).values())
+        seen = set()
+        while pending:
+            net = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for name, pin in self.loads.get(net, []):
+                flop = self.cells.get(self.masters[name], {}).get("ff")
+                nested = self.gate_pins(name)
+                if self.repeater(name) is not None or (nested and pin == nested[1]):
+                    pending.extend(self.outputs.get(name, {}).values())
+                elif flop and pin == flop.get("clocked_on", "").strip("()! "):
+                    flops.append(name)
+                else:
+                    others.append((name, pin))
+        return flops, others
+
+
+def tie_low(text, instances, target, pin):
+    """The netlist with one pin of one instance tied low."""
     for master, name, connections, offset in instances:
-        if name == flop:
-            match = re.compile(r"\.SI\(\s*(\\\S+\s|[^()\s]+)\s*\)").search(text, offset)
-            return text[:match.start()] + ".SI(1'b0)" + text[match.end():]
-    raise PrepareError(f"no instance {flop}")
+        if name == target:
+            pattern = re.compile(r"\." + pin + r"\(\s*(\\\S+\s|[^()\s]+)\s*\)")
+            match = pattern.search(text, offset, text.index(");", offset) + 1)
+            if not match:
+                raise PrepareError(f"{target} has no {pin} connection")
+            return text[:match.start()] + f".{pin}(1'b0)" + text[match.end():]
+    raise PrepareError(f"no instance {target}")
+
+
+def find_instance(chains, name):
+    """The netlist's name of an instance, given with or without the escape."""
+    for candidate in (name, "\\" + name):
+        if candidate in chains.masters:
+            return candidate
+    raise PrepareError(f"no instance {name} in the netlist")
 
 
 def main():
@@ -227,6 +272,9 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     parser.add_argument("--cut-chain", type=int, help="write netlist_cut.v with this chain cut in the middle")
+    parser.add_argument("--tie-low-gate", metavar="INSTANCE",
+                        help="write netlist_gate.v with this clock gate's test enable tied low, "
+                             "and gate_chains.txt with the chains that hold a flop behind it")
     arguments = parser.parse_args()
     try:
         text, instances = read_netlist(arguments.netlist)
@@ -268,14 +316,36 @@ def main():
         print(f"{len(instances)} instances, {len(used)} cell masters ({len(used & kept)} from tb/models), "
               f"{flops} scan flops on {CHAINS} chains: {lengths}")
 
-        # broken copy
+        # broken copies
         if arguments.cut_chain is not None:
             members = table[arguments.cut_chain][0]
             flop = members[len(members) // 2]
             with open(os.path.join(arguments.out, "netlist_cut.v"), "w") as handle:
-                handle.write(cut_chain(text, instances, flop))
+                handle.write(tie_low(text, instances, flop, "SI"))
             print(f"netlist_cut.v: chain {arguments.cut_chain} cut at {flop}, "
                   f"stage {len(members) // 2} of {len(members)}")
+        if arguments.tie_low_gate is not None:
+            gate = find_instance(chains, arguments.tie_low_gate)
+            pins = chains.gate_pins(gate)
+            if pins is None:
+                raise PrepareError(f"{gate} is a {chains.masters[gate]}, not a clock gate")
+            flops, others = chains.gated_flops(gate)
+            chain_of = {flop: chain for chain, (members, inversions) in enumerate(table) for flop in members}
+            behind = defaultdict(int)
+            for flop in flops:
+                if flop in chain_of:
+                    behind[chain_of[flop]] += 1
+            if not behind:
+                raise PrepareError(f"{gate} clocks {len(flops)} flops and {len(others)} other pins, "
+                                   f"but no flop on a scan chain")
+            with open(os.path.join(arguments.out, "netlist_gate.v"), "w") as handle:
+                handle.write(tie_low(text, instances, gate, pins[0]))
+            with open(os.path.join(arguments.out, "gate_chains.txt"), "w") as handle:
+                handle.write(f"# chains with flops behind {gate}: chain, flops\n")
+                handle.writelines(f"{chain} {behind[chain]}\n" for chain in sorted(behind))
+            print(f"netlist_gate.v: {gate} {pins[0]} tied low, {len(flops)} flops behind it "
+                  f"({sum(behind.values())} on chains {', '.join(str(chain) for chain in sorted(behind))}), "
+                  f"{len(others)} other clock pins")
     except (PrepareError, OSError, KeyError) as error:
         print(f"ERROR scan_prepare: {error}")
         return 2
