@@ -1,14 +1,18 @@
 #!/usr/bin/env bash
-# Scan shift simulation of a netlist: run.sh NETLIST [--cut CHAIN]
+# Scan shift simulation of a netlist: run.sh NETLIST [--cut CHAIN | --tie-low-gate INSTANCE]
 set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-netlist=${1:?usage: run.sh NETLIST [--cut CHAIN]}
+netlist=${1:?usage: run.sh NETLIST [--cut CHAIN | --tie-low-gate INSTANCE]}
 cut=""
-if [ "${2:-}" = "--cut" ]; then
-  cut=${3:?--cut needs a chain number}
-fi
+gate=""
+case "${2:-}" in
+  --cut) cut=${3:?--cut needs a chain number} ;;
+  --tie-low-gate) gate=${3:?--tie-low-gate needs an instance name} ;;
+  "") ;;
+  *) echo "FAIL scan shift: unknown option $2"; exit 1 ;;
+esac
 python=${PYTHON:-python3}
 out=${SCAN_OUT:-$root/build/checks/scan}
 threads=${SCAN_THREADS:-4}
@@ -21,12 +25,17 @@ command -v verilator > /dev/null || { echo "FAIL scan shift: verilator is not on
 
 # models and chain table
 mkdir -p "$out"
-"$python" "$here/scan_prepare.py" --netlist "$netlist" --out "$out" ${cut:+--cut-chain "$cut"}
+"$python" "$here/scan_prepare.py" --netlist "$netlist" --out "$out" ${cut:+--cut-chain "$cut"} \
+  ${gate:+--tie-low-gate "$gate"} || { echo "FAIL scan shift: no models or chain table"; exit 1; }
 simulated=$netlist
 name=good
 if [ -n "$cut" ]; then
   simulated=$out/netlist_cut.v
   name=cut
+fi
+if [ -n "$gate" ]; then
+  simulated=$out/netlist_gate.v
+  name=gate
 fi
 
 # build
@@ -46,9 +55,29 @@ verilator --binary --timing -j "$threads" --timescale 1ns/1ps \
   > "$out/build_$name.log" 2>&1 || { tail -n 30 "$out/build_$name.log"; echo "FAIL scan shift: build failed"; exit 1; }
 
 # run
+# The gated flops start from random states, and so does the enable of the
+# tied gate, so that run takes a seed that is printed and can be given again.
+seed=""
+if [ -n "$gate" ]; then
+  seed=${SCAN_SEED:-$((RANDOM + 1))}
+  echo "seed $seed (SCAN_SEED)"
+fi
 status=0
-timeout 1800 "$out/obj_$name/Vtb_scan" +verilator+rand+reset+2 > "$out/run_$name.log" 2>&1 || status=$?
+timeout 1800 "$out/obj_$name/Vtb_scan" +verilator+rand+reset+2 ${seed:+"+verilator+seed+$seed"} \
+  > "$out/run_$name.log" 2>&1 || status=$?
 grep -E "^(PASS|FAIL)|passed, .* failed" "$out/run_$name.log" || true
+
+# Every chain with a flop behind the tied gate must fail, and every other
+# chain must shift as before.
+if [ -n "$gate" ]; then
+  if "$python" "$here/scan_verdict.py" --log "$out/run_$name.log" --status "$status" \
+    --expect "$out/gate_chains.txt"; then
+    echo "PASS the gate $gate with its test enable tied low fails the scan shift, as expected"
+    exit 0
+  fi
+  echo "FAIL the gate $gate with its test enable tied low was not caught (exit $status, log $out/run_$name.log)"
+  exit 1
+fi
 
 if [ -z "$cut" ]; then
   if [ "$status" -eq 0 ] && grep -q "^16 passed, 0 failed$" "$out/run_$name.log"; then
