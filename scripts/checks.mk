@@ -10,11 +10,13 @@ CLOCK_SPEF ?= $(LAYOUT_DIR)/final.spef
 CLOCK_BAD_LAYOUT ?= $(LAYOUT_DIR)/place.def
 SCAN_NETLIST ?= $(LAYOUT_DIR)/final.v
 SCAN_CUT_CHAIN ?= 3
+SCAN_BAD_GATE ?= engine.u_newton_clock_gate.gate
 CHECKS_DIR = $(BUILD)/checks
 
 # The targets name no files as prerequisites, so a check never starts the
 # layout flow. A missing input fails the check.
-.PHONY: check-layout check-layout-mutants check-clock check-clock-bad test-scan test-scan-bad
+.PHONY: check-layout check-layout-mutants check-clock check-clock-bad test-scan test-scan-bad \
+  test-scan-gate-bad
 
 # DEF
 check-layout:
@@ -43,3 +45,9 @@ test-scan:
 test-scan-bad:
 	SCAN_OUT=$(abspath $(CHECKS_DIR))/scan_cut PYTHON=$(PYTHON) FLOW_HOME=$(FLOW_HOME) \
 	  bash tests/scan/run.sh $(SCAN_NETLIST) --cut $(SCAN_CUT_CHAIN)
+
+# One clock gate with its test enable tied low must fail exactly the chains
+# that hold a flop behind it.
+test-scan-gate-bad:
+	SCAN_OUT=$(abspath $(CHECKS_DIR))/scan_gate PYTHON=$(PYTHON) FLOW_HOME=$(FLOW_HOME) \
+	  bash tests/scan/run.sh $(SCAN_NETLIST) --tie-low-gate '$(SCAN_BAD_GATE)'
