@@ -10,7 +10,10 @@ CLOCK_SPEF ?= $(LAYOUT_DIR)/final.spef
 CLOCK_BAD_LAYOUT ?= $(LAYOUT_DIR)/place.def
 SCAN_NETLIST ?= $(LAYOUT_DIR)/final.v
 SCAN_CUT_CHAIN ?= 3
-SCAN_BAD_GATE ?= engine.u_newton_clock_gate.gate
+# The Newton gate's enable (busy or reset) stayed high through the whole shift
+# with its test enable tied low, so its flops shifted and that gate can't
+# serve as the bad input. The bridge gate's flops do miss edges.
+SCAN_BAD_GATE ?= bridge_core.clock_gate.gate
 CHECKS_DIR = $(BUILD)/checks
 
 # The targets name no files as prerequisites, so a check never starts the

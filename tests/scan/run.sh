@@ -26,7 +26,7 @@ command -v verilator > /dev/null || { echo "FAIL scan shift: verilator is not on
 # models and chain table
 mkdir -p "$out"
 "$python" "$here/scan_prepare.py" --netlist "$netlist" --out "$out" ${cut:+--cut-chain "$cut"} \
-  ${gate:+--tie-low-gate "$gate"} || { echo "FAIL scan shift: no models or chain table"; exit 1; }
+  ${gate:+--tie-low-gate "$gate"} || { echo "FAIL scan shift: scan_prepare.py stopped"; exit 1; }
 simulated=$netlist
 name=good
 if [ -n "$cut" ]; then
