@@ -502,6 +502,49 @@ Change ``scan_en`` only while both clocks are stopped.
 16 chains of the routed netlist, 3,200 bits a chain, and every chain passed
 on run ``class-l2``. It is a zero-delay simulation of shifting only.
 
+Two broken copies of the netlist show that the simulation can fail.
+``make test-scan-bad`` ties the scan input of the middle flop of chain 3 low
+and passes only if chain 3 fails alone. ``make test-scan-gate-bad`` ties the
+test enable (``SE``) of one clock gate low, given by ``SCAN_BAD_GATE``. In
+shift the gate then opens only while its functional enable is high, and the
+flops behind it miss the other shift edges. We find those flops by tracing
+the gate's ``GCLK`` through clock buffers, inverters and further gates to
+flop clock pins, and look up their chains in the chain table. The check
+passes only if exactly those chains fail and every other chain passes. A
+name that is not in the netlist, a cell that is not a clock gate, a gate with
+no chain flop behind it, a failed build, a time-out and a result that can't
+be read all fail it.
+
+.. list-table:: Clock gate with its test enable tied low, release 1.0 netlist (layout of ``class-l2``)
+   :header-rows: 1
+
+   * - gate
+     - flops behind it
+     - their chains
+     - chains that failed
+     - check
+   * - ``bridge_core.clock_gate.gate`` (default)
+     - 160
+     - 9 to 12
+     - 9 to 12
+     - pass
+   * - ``engine.u_newton_clock_gate.gate``
+     - 6,041
+     - 0 to 14
+     - none
+     - fail
+
+The Newton gate's functional enable is ``busy || rst``. With random bits in
+the sequencer's state and the reset synchronizer it was high at every one of
+the 4,272 shift edges, so the gate passed every edge even with ``SE`` low.
+The shift simulation therefore does not notice a lost test enable on that
+gate, and a gate can serve as the bad input only if its enable falls during
+the shift. Note that the chain split is only as sharp as the
+stitching allows. Flops of one unit are spread over many chains, and the
+Newton gate's flops sit on every ``core_clk`` chain. Ten of the 15 gates
+each clock one SRAM and no flop, so the check refuses them. The other three
+(``det_buffer.clock_gate.gate`` and the two lane gates) were not simulated.
+
 What was not checked
 --------------------
 
@@ -511,6 +554,8 @@ What was not checked
   origin rule above comes from the track arithmetic, not from a SoC layout.
 * Capture mode in scan, the timing of the ``scan_en`` tree, and any shift
   simulation with delays. There is no Liberty view for shift mode.
+* A lost test enable on the Newton unit's clock gate, which the shift
+  simulation does not see (see Scan).
 * SRAM corners. The SRAMs have typical views only, so every figure that
   passes through them is an estimate.
 * Antenna effects across the boundary, since the kit has no antenna rules,
