@@ -55,8 +55,8 @@ verilator --binary --timing -j "$threads" --timescale 1ns/1ps \
   > "$out/build_$name.log" 2>&1 || { tail -n 30 "$out/build_$name.log"; echo "FAIL scan shift: build failed"; exit 1; }
 
 # run
-# The gated flops start from random states, and so does the enable of the
-# tied gate, so that run takes a seed that is printed and can be given again.
+# A flop behind the tied gate keeps its random start value while the gate is
+# shut, so the wrong bits depend on the seed. It is printed to repeat a run.
 seed=""
 if [ -n "$gate" ]; then
   seed=${SCAN_SEED:-$((RANDOM + 1))}
