@@ -10,11 +10,16 @@ CLOCK_SPEF ?= $(LAYOUT_DIR)/final.spef
 CLOCK_BAD_LAYOUT ?= $(LAYOUT_DIR)/place.def
 SCAN_NETLIST ?= $(LAYOUT_DIR)/final.v
 SCAN_CUT_CHAIN ?= 3
+# The Newton gate's enable (busy or reset) stayed high through the whole shift
+# with its test enable tied low, so its flops shifted and that gate can't
+# serve as the bad input. The bridge gate's flops do miss edges.
+SCAN_BAD_GATE ?= bridge_core.clock_gate.gate
 CHECKS_DIR = $(BUILD)/checks
 
 # The targets name no files as prerequisites, so a check never starts the
 # layout flow. A missing input fails the check.
-.PHONY: check-layout check-layout-mutants check-clock check-clock-bad check-gates check-gates-bad test-scan test-scan-bad
+.PHONY: check-layout check-layout-mutants check-clock check-clock-bad check-gates check-gates-bad test-scan \
+  test-scan-bad test-scan-gate-bad
 
 # DEF
 check-layout:
@@ -57,3 +62,9 @@ test-scan:
 test-scan-bad:
 	SCAN_OUT=$(abspath $(CHECKS_DIR))/scan_cut PYTHON=$(PYTHON) FLOW_HOME=$(FLOW_HOME) \
 	  bash tests/scan/run.sh $(SCAN_NETLIST) --cut $(SCAN_CUT_CHAIN)
+
+# One clock gate with its test enable tied low must fail exactly the chains
+# that hold a flop behind it.
+test-scan-gate-bad:
+	SCAN_OUT=$(abspath $(CHECKS_DIR))/scan_gate PYTHON=$(PYTHON) FLOW_HOME=$(FLOW_HOME) \
+	  bash tests/scan/run.sh $(SCAN_NETLIST) --tie-low-gate '$(SCAN_BAD_GATE)'
