@@ -108,3 +108,22 @@ def test_missing_report(tmp_path):
     result = run(case)
     assert result.returncode == 1
     assert "cannot read" in result.stderr
+
+
+def test_gating(tmp_path):
+    case = copy_case(tmp_path)
+    result = run(case, "--load-share", str(case / "load_share.tsv"))
+    assert result.returncode == 0, result.stderr
+    assert "(median 1.50 uW)" in result.stdout
+    rows = {row[0]: row[1:] for row in table(result.stdout, "at 1.50 uW per clocked flop")}
+    assert rows["hop_c[0]"] == ["Newton unit", "1000", "2.00", "0.2500", "0.375", "0.345"]
+    assert rows["total"] == ["1576", "1.239", "1.208"]
+    assert "solver" not in rows
+
+
+def test_gating_unknown_base(tmp_path):
+    case = copy_case(tmp_path)
+    edit(case / "load_share.tsv", "\tresult_chain.queue_word\n", "\tresult_chain.queue_words\n")
+    result = run(case, "--load-share", str(case / "load_share.tsv"))
+    assert result.returncode == 1
+    assert "base result_chain.queue_words matches no register group" in result.stderr
