@@ -128,7 +128,7 @@ equiv-routed: $(LAYOUT_DIR)/final.def
 ci: test-model test-units test-bench test-proofs test-pair test-fourstate signoff-bench synth place check-floorplan \
   check-floorplan-mutants early equiv equiv-placed final check-route check-route-mutants check-layout \
   check-layout-mutants check-clock check-clock-bad equiv-routed views check-liberty check-liberty-bad \
-  pair-timing pair-timing-bad m7-fill-timing test-pins test-scan
+  pair-timing pair-timing-bad m7-fill-timing test-pins test-power test-scan
 
 test-model:
 	$(PYTHON) -m pytest -q tests/model
@@ -162,6 +162,20 @@ pin-table:
 
 test-pins:
 	$(PYTHON) -m pytest -q tests/pins
+
+# power record of a signed-off layout: load share on the workload run, then the power tables
+POWER_SIGNOFF ?= $(BUILD)/signoff/kivu_doa
+POWER_RECORD ?= runs/power-1.0
+.PHONY: load-share power-tables test-power
+load-share:
+	bash tests/power/load_share.sh --rst $(POWER_RECORD)-load.rst
+
+power-tables: load-share
+	$(PYTHON) scripts/power_groups.py $(POWER_SIGNOFF)/power --activity $(POWER_SIGNOFF)/activity/activity.tcl \
+	  --groups 40 --load-share $(BUILD)/load_share/load_share.tsv --rst $(POWER_RECORD)-power.rst
+
+test-power:
+	$(PYTHON) -m pytest -q tests/power
 
 signoff-bench:
 	signoff run signoff/kivu_doa.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench

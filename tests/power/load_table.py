@@ -105,8 +105,9 @@ def read_log(path):
                             int(match.group("cycles")))
         elif line.strip() and not line.startswith("- "):
             bench.append(line)
-    if any("BENCH FAIL" in line or "%Error" in line for line in bench):
-        raise LoadError(f"{path}: the bench failed: {next(l for l in bench if 'BENCH FAIL' in l or '%Error' in l)}")
+    failed = [line for line in bench if "BENCH FAIL" in line or "%Error" in line]
+    if failed:
+        raise LoadError(f"{path}: the bench failed: {failed[0]}")
     if not bench or bench[-1] != "BENCH PASS":
         raise LoadError(f"{path}: the run does not end with BENCH PASS")
     return counts

@@ -114,7 +114,7 @@ def test_gating(tmp_path):
     case = copy_case(tmp_path)
     result = run(case, "--load-share", str(case / "load_share.tsv"))
     assert result.returncode == 0, result.stderr
-    assert "(median 1.50 uW)" in result.stdout
+    assert "Quiet register groups, median 1.50 uW per clocked flop" in result.stdout
     rows = {row[0]: row[1:] for row in table(result.stdout, "at 1.50 uW per clocked flop")}
     assert rows["hop_c[0]"] == ["Newton unit", "1000", "2.00", "0.2500", "0.375", "0.345"]
     assert rows["total"] == ["1576", "1.239", "1.208"]
