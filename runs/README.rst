@@ -121,3 +121,7 @@ sign-off recorded for the last run.
      - 0 / 0
      - 116,468
      - 148.6 x 208.1
+
+``power-1.0`` is no layout run. It records the power of release 1.0 by unit,
+register group and clock gate, from the sign-off run of ``class-l2``, and how
+often each large register group changes on the bench's workload.
