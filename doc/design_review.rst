@@ -277,3 +277,76 @@ that were found, with three that a reading of the plan had raised before.
      - low
      - table corrected; the measured updates (65, 48, 44) stay inside
      - engine test
+
+Clock gating for power
+----------------------
+
+The clock gates of release 1.1 (see Clock gates in the specification) were
+reviewed from the power record of release 1.0 (``runs/power-1.0.rst``) and the
+plan of the gates, before the RTL was written. Each case is a way the gates
+could have broken the function, the timing or the power target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - one target; the last correlate pass issues its last group at cycle t.
+       A Newton unit gate that opens only while a lane pass is in flight
+       closes after the drain, about t + 32, while the solve starts at about
+       t + 21 and runs some 30 cycles, so ``solve_done`` never rises and the
+       sequencer waits for ever
+     - high
+     - the unit gate keeps its released enable (busy or reset), and the new
+       gates sit inside it
+     - locked bench (detect, workload) on the RTL and in sign-off's bench
+       and gate-level runs; Newton unit test (17 gates watched)
+   * - P2
+     - the correlate passes load the solver's right-hand side and the last
+       Gram total arrives 19 cycles after its pass, both outside a window of
+       Gram passes and solve. The vector has no reset, so the solve uses the
+       previous detection's and the amplitude word differs. The solve's apply
+       and the table clear write every component at once
+     - high
+     - the solver's gate opens on every Gram and correlate total, on the
+       solve start and while the solver is not idle; every component gate
+       also opens on the solver's result, the apply and the table clear
+     - locked bench; Newton unit test (replayed detections with idle gaps
+       inside a refit, resets inside each window, window checks per gate)
+   * - P3
+     - a gate is clocked about 200 ps ahead of its flops at SS; the
+       sequencer's start-loaded registers and the peak selector's best atom
+       reach their D pins with about 100 ps to spare and would miss the
+       gate's setup by 80 to 110 ps
+     - medium
+     - those groups keep their multiplexer; every enable is a register or a
+       few gates behind one, and a gate stays only after its enable slack at
+       SS is read
+     - ``make check-gates`` (every gate's enable slack at SS, worst 59.9 ps
+       in run gate-l2); sign-off ``slack``
+   * - P4
+     - the first list of gates saves about 7.9 mW at the released clock-only
+       rate, which leaves about 68.7 mW against 68
+     - medium
+     - one gate for each position table, opened by a position write or reset,
+       and gates on the Newton unit's transport, adder tree, totals and step
+       path, which load only after a pass
+     - sign-off ``power`` with the goal ``power_mw`` at most 68 in
+       ``signoff/kivu_doa.toml``: 59.5 mW in run gate-l2
+   * - P5
+     - the synthesis script bars the gate cells and keeps only instantiated
+       gates, so a group left to synthesis gets none; with the bar lifted, an
+       inserted gate's test enable is not on ``scan_en`` and the scan swap
+       step stops
+     - medium
+     - every gate is a ``kivu_clock_gate`` instance in the RTL with
+       ``scan_en`` on its test enable
+     - ``make check-layout`` (58 gates with their SE pins on the scan enable
+       tree); ``make test-scan`` through all 16 chains and
+       ``make test-scan-gate-bad`` with a queue word gate's test enable tied
+       low

@@ -12,8 +12,10 @@ Nothing was laid out or signed off again. The power figures are read from the
 sign-off output of run ``class-l2`` (RTL and flow at ``d2ea044``, 28 checks
 passed), whose routed DEF (SHA-256 ``95f99c714a31ade9``) is the one of release
 1.0. That output was linked as ``build/signoff/kivu_doa`` from the release
-checkout. The load share comes from an RTL simulation on this branch, whose
-RTL, testbench and cases are those of ``fbb83df``.
+checkout. The load share comes from an RTL simulation of the RTL, testbench and cases
+of ``fbb83df``. The probe names release 1.0's registers, several of which were
+renamed or split by the clock gates of release 1.1, so ``make load-share``
+runs only in a checkout of ``fbb83df`` with ``tests/power`` added.
 
 The sign-off power check
 ------------------------

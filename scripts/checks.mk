@@ -10,10 +10,10 @@ CLOCK_SPEF ?= $(LAYOUT_DIR)/final.spef
 CLOCK_BAD_LAYOUT ?= $(LAYOUT_DIR)/place.def
 SCAN_NETLIST ?= $(LAYOUT_DIR)/final.v
 SCAN_CUT_CHAIN ?= 3
-# The Newton gate's enable (busy or reset) stayed high through the whole shift
-# with its test enable tied low, so its flops shifted and that gate can't
-# serve as the bad input. The bridge gate's flops do miss edges.
-SCAN_BAD_GATE ?= bridge_core.clock_gate.gate
+# A result queue word's gate opens only on a push to its own word, so with its
+# test enable tied low its flops miss most shift edges. The Newton unit's gate
+# can't serve: its enable (busy or reset) stayed high through a whole shift.
+SCAN_BAD_GATE ?= result_chain.g_word[5].u_gate.gate
 CHECKS_DIR = $(BUILD)/checks
 
 # The targets name no files as prerequisites, so a check never starts the
