@@ -10,8 +10,11 @@ read_verilog $::env(PAIR_BLOCK_NETLIST)
 read_verilog $::env(PAIR_NETLIST)
 link_design -hier kivu_doa_pair
 
-read_spef -path copy_a $::env(PAIR_SPEF)
-read_spef -path copy_b $::env(PAIR_SPEF)
+# Nets inside each copy from the block's extraction, and the nets that cross
+# a copy's edge, with the block's wire on each side, at the top
+read_spef -path copy_a $::env(PAIR_INNER_SPEF)
+read_spef -path copy_b $::env(PAIR_INNER_SPEF)
+read_spef $::env(PAIR_TOP_SPEF)
 read_sdc $::env(PAIR_SDC)
 set_propagated_clock [all_clocks]
 

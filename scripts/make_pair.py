@@ -8,6 +8,16 @@ are the block's own, from its final SDC, moved onto those top ports and onto
 the copies' reference pins. Constraints of the ports that now meet inside the
 pair are dropped, because the other copy's real timing takes their place.
 
+The parasitics follow the same split. Nets inside a copy keep the block's
+extraction, written once without the port nets (read for each copy with
+read_spef -path). A net that crosses a copy's edge is driven on one side and
+loaded on the other, so it is written again at the top: for each copy it
+reaches, the block's network of that port net, with the port node turned into
+the top port, or, where the copies abut, into one node that joins A's output
+wire to B's input wire. Couplings become capacitance to ground, as read_spef
+takes them by default. Without this, a flat session leaves the loads of a
+crossing net off its driver's network and their wire delay out.
+
 core_clk is defined twice, as core_clk at copy A's clock pin and as
 core_clk_b at copy B's, with the same waveform, so that a source latency on
 core_clk_b can move copy B's clock against copy A's. Every constraint on
@@ -19,6 +29,7 @@ import re
 import sys
 
 COPIES = ("a", "b")
+TOP_NAME = ["kivu_doa"]
 SHARED = ("core_clk", "cfg_clk")
 EAST = ("det_out_", "res_out_")
 SKEWED = "core_clk"
@@ -120,6 +131,30 @@ def clock_lists(line, copy):
     return line
 
 
+BUDGET_REF = re.compile(r"-clock \[get_clocks \{(\S+)\}\](.*?) -reference_pin \[get_pins \{copy_[ab]/[^}]*\}\]")
+
+# The block's port budgets count from the mean clock arrival of the corner in
+# the session, which the final SDC has already turned into one register's pin.
+# Each corner's session of the pair finds its own again, for each copy.
+BUDGET_PRELUDE = """set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+foreach budget_clock {%s} {
+  set budget_outside($budget_clock) [at_mean_arrival $budget_clock]
+}"""
+
+
+def mean_reference(line):
+    """Port budgets against the mean arrival found in the pair's own session."""
+    if not line.startswith(("set_input_delay", "set_output_delay")):
+        return line, None
+    match = BUDGET_REF.search(line)
+    if not match:
+        return line, None
+    clock = match.group(1)
+    line = line[:match.start()] + f"{{*}}$budget_outside({clock}){match.group(2)}" + line[match.end():]
+    return line, clock
+
+
 def pair_sdc(text, ports, top, pair, command):
     names = {name for _, name, _ in ports}
     bits = set()
@@ -162,7 +197,203 @@ def pair_sdc(text, ports, top, pair, command):
             out.append(clock_lists(moved, copy))
     if clocks != 1:
         raise ValueError(f"the SDC defines {SKEWED} on its port {clocks} times, not once")
+    budgets = []
+    first = None
+    for index, line in enumerate(out):
+        line, clock = mean_reference(line)
+        if clock:
+            out[index] = line
+            first = index if first is None else first
+            if clock not in budgets:
+                budgets.append(clock)
+    if first is None:
+        raise ValueError("the SDC has no port budget against a reference pin")
+    out.insert(first, BUDGET_PRELUDE % " ".join(budgets))
     return "\n".join(out) + "\n"
+
+
+
+# parasitics
+class Spef:
+    """The block's SPEF: header, name map, and each D_NET as lines."""
+
+    def __init__(self, path):
+        self.header = []
+        self.names = {}
+        self.ports = {}
+        self.inner = []
+        section = "header"
+        block = None
+        with open(path) as handle:
+            for line in handle:
+                if section == "header":
+                    if line.startswith("*NAME_MAP"):
+                        section = "map"
+                    else:
+                        self.header.append(line)
+                    continue
+                if section == "map":
+                    if line.startswith("*D_NET"):
+                        section = "nets"
+                    elif line.startswith("*") and line[1:2].isdigit():
+                        key, name = line.split(None, 1)
+                        self.names[key] = name.strip()
+                        continue
+                    else:
+                        continue
+                if block is None:
+                    if line.startswith("*D_NET"):
+                        block = [line]
+                    elif line.strip():
+                        raise ValueError(f"{path}: unparsed line outside a net: {line.strip()[:80]}")
+                    continue
+                block.append(line)
+                if line.startswith("*END"):
+                    self.add(block, path)
+                    block = None
+        if block is not None:
+            raise ValueError(f"{path}: the last net has no *END")
+        if not self.ports:
+            raise ValueError(f"{path}: no net with a port")
+
+    def add(self, block, path):
+        ports = [line.split()[1] for line in block if line.startswith("*P ")]
+        if not ports:
+            self.inner.append(block)
+            return
+        if len(ports) > 1:
+            raise ValueError(f"{path}: net {block[0].split()[1]} joins ports {' '.join(ports)}")
+        self.ports[ports[0]] = block
+
+    def name(self, token):
+        """A node or pin with its name map entry read."""
+        head, sep, tail = token.partition(":")
+        if head.startswith("*") and head in self.names:
+            head = self.names[head]
+        elif head.startswith("*"):
+            raise ValueError(f"SPEF name {head} is not in the name map")
+        return head + sep + tail
+
+
+def spef_network(spef, port, copy, port_node, top, offset):
+    """One copy's network of a port net, renamed onto the top net."""
+    block = spef.ports[port]
+    own = block[0].split()[1]
+    conns, caps, res = [], [], []
+    section = None
+
+    def node(token):
+        if token == port:
+            return port_node
+        head, _, tail = token.partition(":")
+        if head == own:
+            if not tail.isdigit():
+                raise ValueError(f"net {port}: internal node {token} has no number")
+            return f"{top}:{int(tail) + offset}"
+        return f"copy_{copy}/{spef.name(token)}"
+
+    def ours(token):
+        head = token.partition(":")[0]
+        return token == port or head == own or token in pins
+
+    pins = set()
+    for line in block[1:]:
+        fields = line.split()
+        if not fields:
+            continue
+        if fields[0] in ("*CONN", "*CAP", "*RES"):
+            section = fields[0]
+        elif fields[0] == "*END":
+            break
+        elif section == "*CONN" and fields[0] == "*I":
+            pins.add(fields[1])
+            conns.append(" ".join(["*I", node(fields[1])] + fields[2:]))
+        elif section == "*CONN" and fields[0] == "*P":
+            continue
+        elif section == "*CAP" and len(fields) == 3:
+            caps.append((node(fields[1]), float(fields[2])))
+        elif section == "*CAP" and len(fields) == 4:
+            # a coupling: its share stays on this net's node, to ground
+            mine = [token for token in fields[1:3] if ours(token)]
+            if not mine:
+                raise ValueError(f"net {port}: coupling with no node of its own: {line.strip()}")
+            caps.append((node(mine[0]), float(fields[3])))
+        elif section == "*RES" and len(fields) == 4:
+            res.append((node(fields[1]), node(fields[2]), float(fields[3])))
+        else:
+            raise ValueError(f"net {port}: unparsed line: {line.strip()[:80]}")
+    return conns, caps, res
+
+
+def port_bits(name, width):
+    return [f"{name}[{i}]" for i in range(width)] if width else [name]
+
+
+def top_nets(ports):
+    """Each top net that reaches a copy's port: (net, top port or None, [(copy, port)])."""
+    nets = []
+    for _, name, width in ports:
+        for bit in port_bits(name, width):
+            if name in SHARED:
+                nets.append((bit, bit, [("a", bit), ("b", bit)]))
+                continue
+            if inside("a", name):
+                nets.append((wire_name(bit), None, [("a", bit), ("b", bit.replace("_out_", "_in_"))]))
+            for copy in COPIES:
+                if not inside(copy, name):
+                    nets.append((f"{copy}_{bit}", f"{copy}_{bit}", [(copy, bit)]))
+    reached = [pair for _, _, reaches in nets for pair in reaches]
+    every = [(copy, bit) for copy in COPIES for _, name, width in ports for bit in port_bits(name, width)]
+    if sorted(reached) != sorted(every):
+        raise ValueError("the top nets do not reach every port of both copies once")
+    return nets
+
+
+def pair_spef(spef, ports, pair, command):
+    header = [line.replace(f'*DESIGN "{TOP_NAME[0]}"', f'*DESIGN "{pair}"') for line in spef.header
+              if not line.startswith("*PORTS")]
+    out = [f"// generated by: {command}\n"] + header
+    directions = {}
+    for direction, name, width in ports:
+        for bit in port_bits(name, width):
+            directions[bit] = "I" if direction == "input" else "O"
+    written = 0
+    for net, port, reaches in top_nets(ports):
+        conns, caps, res = [], {}, []
+        for index, (copy, bit) in enumerate(reaches):
+            if bit not in spef.ports:
+                continue
+            port_node = port if port else f"{net}:0"
+            c, k, r = spef_network(spef, bit, copy, port_node, net, 1 + 1000000 * index)
+            conns += c
+            res += r
+            for node, value in k:
+                caps[node] = caps.get(node, 0.0) + value
+        if not conns:
+            continue
+        written += 1
+        lines = [f"*D_NET {net} {sum(caps.values()):.6g}", "*CONN"]
+        if port:
+            lines.append(f"*P {port} {directions[reaches[0][1]]}")
+        lines += conns + ["*CAP"]
+        lines += [f"{i} {node} {value:.6g}" for i, (node, value) in enumerate(caps.items(), 1)]
+        lines.append("*RES")
+        lines += [f"{i} {a} {b} {value:.6g}" for i, (a, b, value) in enumerate(res, 1)]
+        lines.append("*END")
+        out.append("\n" + "\n".join(lines) + "\n")
+    if not written:
+        raise ValueError("no top net has parasitics")
+    return "".join(out), written
+
+
+def inner_spef(spef, command):
+    """The block's extraction without its port nets, for each copy."""
+    out = [f"// generated by: {command}\n"] + spef.header + ["*NAME_MAP\n"]
+    out += [f"{key} {name}\n" for key, name in spef.names.items()]
+    out.append("\n")
+    for block in spef.inner:
+        out += block
+    return "".join(out)
 
 
 def main():
@@ -173,6 +404,9 @@ def main():
     parser.add_argument("--pair", default="kivu_doa_pair")
     parser.add_argument("--out-netlist", required=True)
     parser.add_argument("--out-sdc", required=True)
+    parser.add_argument("--spef", required=True, help="parasitics of the routed block")
+    parser.add_argument("--out-spef", required=True, help="parasitics of the nets at the top of the pair")
+    parser.add_argument("--out-inner-spef", required=True, help="the block's parasitics less its port nets")
     args = parser.parse_args()
     command = "python3 scripts/make_pair.py " + " ".join(sys.argv[1:])
 
@@ -183,6 +417,14 @@ def main():
                 raise ValueError(f"copy {copy} has no port that meets the other copy")
         netlist = pair_netlist(ports, args.top, args.pair, command)
         constraints = pair_sdc(open(args.sdc).read(), ports, args.top, args.pair, command)
+        TOP_NAME[0] = args.top
+        spef = Spef(args.spef)
+        bits = {bit for _, name, width in ports for bit in port_bits(name, width)}
+        missing = sorted(set(spef.ports) - bits)
+        if missing:
+            raise ValueError(f"the SPEF has port nets that the netlist lacks: {' '.join(missing[:5])}")
+        top_parasitics, written = pair_spef(spef, ports, args.pair, command)
+        inner_parasitics = inner_spef(spef, command)
     except (OSError, ValueError) as error:
         print(f"make_pair: {error}", file=sys.stderr)
         return 1
@@ -190,8 +432,13 @@ def main():
         handle.write(netlist)
     with open(args.out_sdc, "w") as handle:
         handle.write(constraints)
+    with open(args.out_spef, "w") as handle:
+        handle.write(top_parasitics)
+    with open(args.out_inner_spef, "w") as handle:
+        handle.write(inner_parasitics)
     print(f"{args.out_netlist}: {args.pair} with copy_a west of copy_b; {args.out_sdc}: "
-          f"{constraints.count(chr(10)) - 1} commands")
+          f"{constraints.count(chr(10)) - 1} commands; {args.out_spef}: {written} nets at the top; "
+          f"{args.out_inner_spef}: {len(spef.inner)} nets inside each copy")
     return 0
 
 
