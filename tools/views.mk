@@ -136,7 +136,8 @@ PAIR_BAD_SKEW := 250
 $(PAIR_DIR)/kivu_doa_pair.v: $(VIEWS_DIR)/layout.sha256 scripts/make_pair.py
 	@mkdir -p $(@D)
 	@$(PYTHON) scripts/make_pair.py --netlist $(VIEWS_DIR)/kivu_doa.v --sdc $(VIEWS_DIR)/kivu_doa.sdc \
-	  --out-netlist $@ --out-sdc $(PAIR_DIR)/kivu_doa_pair.sdc
+	  --spef $(VIEWS_DIR)/kivu_doa.spef --out-netlist $@ --out-sdc $(PAIR_DIR)/kivu_doa_pair.sdc \
+	  --out-spef $(PAIR_DIR)/kivu_doa_pair.spef --out-inner-spef $(PAIR_DIR)/kivu_doa_inner.spef
 
 # Setup counts at SS, hold at SS and FF.
 pair_checks = $(if $(filter SS,$(1)),setup hold,hold)
@@ -147,12 +148,16 @@ define pair_run
 	@PAIR_CORNER=$(1) PAIR_CHECKS="$(call pair_checks,$(1))" PAIR_SKEWS="$(2)" \
 	  PAIR_LEFS="$(VIEWS_LEFS)" PAIR_LIBS="$(call corner_libs,$(1))" \
 	  PAIR_BLOCK_NETLIST=$(VIEWS_DIR)/kivu_doa.v PAIR_NETLIST=$(PAIR_DIR)/kivu_doa_pair.v \
-	  PAIR_SDC=$(PAIR_DIR)/kivu_doa_pair.sdc PAIR_SPEF=$(VIEWS_DIR)/kivu_doa.spef \
+	  PAIR_SDC=$(PAIR_DIR)/kivu_doa_pair.sdc PAIR_INNER_SPEF=$(PAIR_DIR)/kivu_doa_inner.spef \
+	  PAIR_TOP_SPEF=$(PAIR_DIR)/kivu_doa_pair.spef \
 	  PAIR_REPORT=$(PAIR_DIR)/$(3).rpt \
 	  $(VIEWS_RUN) flow/pair_timing.tcl > $(PAIR_DIR)/$(3).log 2>&1 \
 	  || { tail -n 20 $(PAIR_DIR)/$(3).log; echo "laypnr failed on kivu_doa_pair at $(1)"; exit 1; }
 	@grep -q '^PASS pair timing\|^FAIL pair timing' $(PAIR_DIR)/$(3).rpt \
 	  || { echo "no verdict in $(PAIR_DIR)/$(3).rpt"; exit 1; }
+	@if grep -q 'STA-3192\|STA-3387' $(PAIR_DIR)/$(3).log; then grep 'STA-3192\|STA-3387' $(PAIR_DIR)/$(3).log; \
+	  echo "FAIL pair timing $(1): a net across a copy's edge is not read whole from $(PAIR_DIR)/kivu_doa_pair.spef"; \
+	  exit 1; fi
 endef
 
 pair-timing: $(PAIR_DIR)/kivu_doa_pair.v flow/pair_timing.tcl
