@@ -121,7 +121,23 @@ sign-off recorded for the last run.
      - 0 / 0
      - 116,468
      - 148.6 x 208.1
+   * - ``gate-l2``
+     - da4348b (RTL 005dddd)
+     - 2
+     - GDS, sign-off
+     - +17.5
+     - 0
+     - +5.7
+     - 0
+     - 0 / 0
+     - 116,578
+     - 148.6 x 208.1
 
 ``power-1.0`` is no layout run. It records the power of release 1.0 by unit,
 register group and clock gate, from the sign-off run of ``class-l2``, and how
 often each large register group changes on the bench's workload.
+
+``gate-l2`` is release 1.1: the RTL with the clock gated by register group,
+laid out with the flow of release 1.0 at the same outline, 59.5 mW on the
+workload against 76.6 mW. Its record also tells how the pair timing came to
+join the wires of the nets across a copy's edge.
