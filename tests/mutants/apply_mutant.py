@@ -13,6 +13,11 @@ MUTANTS = {
         "      write_at[stage] <= write_at[stage-1];",
         "      write_at[stage] <= write_at[stage == 7 ? 7 : stage-1];",
     ),
+    "32": (
+        "kivu_sequencer.sv",
+        "    if (rebuild_first_slot + 2'd1 >= pending_index) begin",
+        "    if (rebuild_first_slot + 2'd0 >= pending_index) begin",
+    ),
     "90": (
         "kivu_newton.sv",
         "        if (solver_done && n < int'(solve_components)) begin",

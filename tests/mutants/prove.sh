@@ -1,10 +1,11 @@
 #!/usr/bin/env bash
-# Proofs that mutant 92 (lane 0 keeps product_s13[1] on an idle element) changes
-# no sum that the Newton unit takes at two lanes, each with its bad input.
-#   lane_miter prove        lane against its mutant copy under the pass protocol
-#   lane_miter drop         the same with an idle element allowed inside a pass
-#   sequencer_passes lanes2 the sequencer keeps the pass protocol at two lanes
-#   sequencer_passes lanes3 the same at three lanes, where the last group has idle lanes
+# Proofs that mutants 92 and 32 change no output that matters, each with its bad input.
+#   lane_miter prove            lane against its mutant 92 copy under the pass protocol
+#   lane_miter drop             the same with an idle element allowed inside a pass
+#   sequencer_passes lanes2     the sequencer keeps the pass protocol at two lanes
+#   sequencer_passes lanes3     the same at three lanes, where the last group has idle lanes
+#   sequencer_miter prove       sequencer against its mutant 32 copy from reset
+#   sequencer_miter free_start  the same from any common state without reset
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -20,6 +21,12 @@ python3 tests/mutants/cut_lane.py rtl/kivu_lane.sv --name kivu_lane_cut \
 python3 tests/mutants/cut_lane.py "$build/rtl_92/kivu_lane.sv" --name kivu_lane_cut_mutant \
   --out "$build/kivu_lane_cut_mutant.sv" || { echo FAIL; exit 1; }
 
+python3 tests/mutants/apply_mutant.py 32 --out "$build/rtl_32" > /dev/null || { echo FAIL; exit 1; }
+sed 's/^module kivu_sequencer$/module kivu_sequencer_mutant/' "$build/rtl_32/kivu_sequencer.sv" \
+  > "$build/kivu_sequencer_mutant.sv"
+grep -q '^module kivu_sequencer_mutant$' "$build/kivu_sequencer_mutant.sv" || {
+  echo "kivu_sequencer_mutant.sv: module not renamed"; echo FAIL; exit 1; }
+
 failed=0
 
 # An undecided or broken run counts as a failure, whatever was expected.
@@ -31,9 +38,9 @@ run() {
   local status
   status=$(sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' "$dir.log" | tail -n 1)
   if [ "$status" = "$expected" ]; then
-    printf 'ok    %-22s %-7s %s as expected\n' "${file%.sby}" "$task" "$status"
+    printf 'ok    %-18s %-10s %s as expected\n' "${file%.sby}" "$task" "$status"
   else
-    printf 'FAIL  %-22s %-7s %s, expected %s (see %s.log)\n' "${file%.sby}" "$task" \
+    printf 'FAIL  %-18s %-10s %s, expected %s (see %s.log)\n' "${file%.sby}" "$task" \
       "${status:-no result}" "$expected" "$dir"
     failed=$((failed + 1))
   fi
@@ -43,6 +50,8 @@ run lane_miter.sby prove PASS
 run lane_miter.sby drop FAIL
 run sequencer_passes.sby lanes2 PASS
 run sequencer_passes.sby lanes3 FAIL
+run sequencer_miter.sby prove PASS
+run sequencer_miter.sby free_start FAIL
 
 if [ "$failed" -ne 0 ]; then
   echo FAIL
