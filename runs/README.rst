@@ -140,4 +140,5 @@ often each large register group changes on the bench's workload.
 ``gate-l2`` is release 1.1: the RTL with the clock gated by register group,
 laid out with the flow of release 1.0 at the same outline, 59.5 mW on the
 workload against 76.6 mW. Its record also tells how the pair timing came to
-join the wires of the nets across a copy's edge.
+join the wires of the nets across a copy's edge. ``release-1.1.rst`` records the release run of
+commit ``134dd02`` on a fresh clone.
