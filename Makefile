@@ -10,7 +10,7 @@ SYNTH_NETLIST ?= $(BUILD)/synth/kivu_doa.v
 FUNC_SDC ?= constraints/kivu_doa_func.sdc
 LAYOUT_DIR ?= $(BUILD)/layout
 
-.PHONY: all floorplan place cts route final picture check-floorplan check-floorplan-mutants early FORCE
+.PHONY: all floorplan place cts route eco final picture check-floorplan check-floorplan-mutants early FORCE
 all: final
 
 include tools/synthesis.mk
@@ -23,6 +23,7 @@ floorplan: $(LAYOUT_DIR)/floorplan.def
 place: $(LAYOUT_DIR)/place.def
 cts: $(LAYOUT_DIR)/cts.def
 route: $(LAYOUT_DIR)/route.def
+eco: $(LAYOUT_DIR)/eco.def
 final: $(LAYOUT_DIR)/final.def
 
 # content hashes
@@ -31,10 +32,12 @@ final: $(LAYOUT_DIR)/final.def
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(FUNC_SDC) flow/config.mk flow/pins.tcl \
   flow/floorplan.tcl flow/tapcell.tcl flow/pdn.tcl flow/reserve_m7.tcl flow/scan_swap.tcl \
   tools/layout.mk
-PLACE_INPUTS := $(LAYOUT_DIR)/floorplan.sha flow/scan_stitch.tcl flow/place_timing.tcl
+PLACE_INPUTS := $(LAYOUT_DIR)/floorplan.sha flow/port_strips.tcl flow/port_buffers.tcl \
+  flow/scan_stitch.tcl flow/place_timing.tcl
 CTS_INPUTS := $(LAYOUT_DIR)/place.sha flow/clock_trunk.tcl flow/cts_repair.tcl
 ROUTE_INPUTS := $(LAYOUT_DIR)/cts.sha flow/grt_repair.tcl
-FINAL_INPUTS := $(LAYOUT_DIR)/route.sha flow/final_rc.tcl
+ECO_INPUTS := $(LAYOUT_DIR)/route.sha tools/routed_eco.tcl
+FINAL_INPUTS := $(LAYOUT_DIR)/eco.sha flow/final_rc.tcl
 
 define content_hash
 	@mkdir -p $(@D)
@@ -52,6 +55,9 @@ $(LAYOUT_DIR)/cts.sha: $(CTS_INPUTS) FORCE
 	$(content_hash)
 
 $(LAYOUT_DIR)/route.sha: $(ROUTE_INPUTS) FORCE
+	$(content_hash)
+
+$(LAYOUT_DIR)/eco.sha: $(ECO_INPUTS) FORCE
 	$(content_hash)
 
 $(LAYOUT_DIR)/final.sha: $(FINAL_INPUTS) FORCE

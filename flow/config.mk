@@ -29,7 +29,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
 # 24% of the cells in SLVT, and repair that may use them took the routed
 # layout to 27 to 31%, over the 25% limit.
 LAYOUT_DONT_USE ?= *_ASAP7_75t_SL
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* $(LAYOUT_DONT_USE)
+LIBRARY_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*
+override export DONT_USE_CELLS = $(LIBRARY_DONT_USE) $(LAYOUT_DONT_USE)
 
 # floorplan
 # The width is a whole number of 1.728 um units (32 sites, 27 M7 tracks), and
@@ -74,6 +75,24 @@ export MIN_CLK_ROUTING_LAYER = M4
 # doubled for switching, while M2 to M6 routed clean and 6 ps faster.
 export MAX_ROUTING_LAYER = M6
 
+# port registers
+# The flop of each bus bit is placed and fixed before global placement, in
+# a strip along its edge, in pin order (see the specification's floorplan
+# section for the sizes). West flops start 3 um inside the core edge and
+# east flops end 1.5 um inside it, which leaves room for the port buffers
+# and the west inputs' hold buffers between pin and flop. Flops keep
+# 0.4 um apart in a row, room for an upsize in place, and no flop's origin
+# lies more than 10 um from its pin.
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_strips.tcl
+export PORT_STRIP_GAP_WEST = 3.0
+export PORT_STRIP_GAP_EAST = 1.5
+export PORT_STRIP_SPACE = 0.4
+export PORT_STRIP_REACH = 10
+# Each bus output is driven by the cell that the constraints assume drives
+# each bus input, kept from repair.
+export PRE_RESIZE_TCL = $(FLOW_DIR)/port_buffers.tcl
+export PORT_OUTPUT_BUFFER = BUFx4_ASAP7_75t_L
+
 # placement
 export PLACE_DENSITY = 0.66
 export GPL_TIMING_DRIVEN = 1
@@ -109,6 +128,12 @@ export HOLD_SLACK_MARGIN = 12
 # reserved M7 tracks cost up to 18 ps on paths whose clock or data nets cross
 # them, which the block's own extraction, with the tracks empty, can't see.
 export SETUP_SLACK_MARGIN = 20
+
+# repair of the routed layout
+# Repair on the extracted layout reaches the flow's margins only with SLVT
+# cells: without them a trial gained 0.2 ps of setup. It changes about a
+# thousand cells, so the SLVT share stays well inside its 25% limit.
+export ECO_DONT_USE_CELLS = $(LIBRARY_DONT_USE)
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_rc.tcl
