@@ -55,9 +55,19 @@ $(LAYOUT_DIR)/route.def: $(LAYOUT_DIR)/route.sha $(LAYOUT_DIR)/cts.def
 	rm -f $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
 	$(ORFS_MAKE) $(ORFS_LAYOUT_OPTIONS) -o $(ORFS_RESULTS)/4_cts.odb -o $(ORFS_RESULTS)/4_cts.sdc route
 	$(ORFS_MAKE) -o $(ORFS_RESULTS)/5_route.odb 5_route.odb.def
+	cp $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route_routed.odb
 	cp $(ORFS_RESULTS)/5_route.odb.def $@
 
-$(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/final.sha $(LAYOUT_DIR)/route.def
+# Repair on the routed layout, from the routed database kept by the stage
+# before, so that the stage can run again on its own.
+$(LAYOUT_DIR)/eco.def: $(LAYOUT_DIR)/eco.sha $(LAYOUT_DIR)/route.def
+	rm -f $(ORFS_RESULTS)/6_* $(ORFS_RESULTS)/5_route.odb.def
+	$(ORFS_MAKE) run RUN_SCRIPT=$(abspath tools/routed_eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS_MAKE) -o $(ORFS_RESULTS)/5_route.odb 5_route.odb.def
+	cp $(ORFS_RESULTS)/5_route.odb.def $@
+	cp $(ORFS_WORK)/logs/asap7/kivu_doa/base/5_4_eco.log $(LAYOUT_DIR)/eco.log
+
+$(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/final.sha $(LAYOUT_DIR)/eco.def
 	rm -f $(ORFS_RESULTS)/6_*
 	$(ORFS_MAKE) $(ORFS_LAYOUT_OPTIONS) -o $(ORFS_RESULTS)/5_route.odb -o $(ORFS_RESULTS)/5_route.sdc finish
 	cp $(ORFS_RESULTS)/6_final.def $@
