@@ -10,6 +10,7 @@ from collections import defaultdict, deque
 PROJECT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
 ASYNCHRONOUS_PORTS = {"core_rst_n", "cfg_rst_n"}
 WEST_BUSES = ("det_in_", "res_in_")
+BUSES = ("det_in", "res_in", "det_out", "res_out")
 NORTH_PREFIXES = ("cfg_", "scan_", "core_clk", "core_rst_n")
 
 
@@ -782,6 +783,22 @@ class Netlist:
                 pending.append(self.inst_pins[source][pin])
         return False
 
+    def register_behind(self, net):
+        """The flop whose QN drives a net through buffers and inverters, or None."""
+        seen = set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            driver = self.driver.get(net)
+            if driver is None or driver[0] == "PIN":
+                return None
+            inst, pin = driver
+            if self.is_register(inst):
+                return inst if pin == "QN" else None
+            if not self.is_repeater(inst):
+                return None
+            net = self.inst_pins[inst][self.signal_inputs(inst)[0]]
+        return None
+
     def through_repeaters(self, net):
         """Loads reached from a net through buffers and inverters."""
         reached = []
@@ -898,6 +915,117 @@ def check_scan_enable(layout, netlist, flops, bound, report):
                   f"tree of {len(tree)} nets, widest {widest} loads, bound {bound} from the SDC")
 
 
+def read_driving_cell(path):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise CheckError(f"can't read {path}: {error}")
+    cells = re.findall(r"^\s*set_driving_cell\s.*-lib_cell\s+(\S+)", text, re.M)
+    if len(cells) != 1:
+        raise CheckError(f"{path} holds {len(cells)} set_driving_cell lines with -lib_cell, not one")
+    return cells[0]
+
+
+def bit_order(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def bus_ports(layout):
+    ports = defaultdict(list)
+    for name in sorted(layout.pins, key=bit_order):
+        for bus in BUSES:
+            if name.startswith(bus + "_"):
+                ports[bus].append(name)
+    if not ports:
+        raise CheckError("the DEF has no bus pins")
+    return ports
+
+
+def pin_centre(pin):
+    rects = pin["rects"]
+    left = min(rect[1] for rect in rects)
+    bottom = min(rect[2] for rect in rects)
+    right = max(rect[3] for rect in rects)
+    top = max(rect[4] for rect in rects)
+    return (left + right) / 2, (bottom + top) / 2
+
+
+def check_port_registers(layout, netlist, report, limit):
+    dbu = layout.dbu
+    problems = []
+    far = []
+    distances = defaultdict(list)
+    ports = bus_ports(layout)
+    for bus in BUSES:
+        for name in ports.get(bus, []):
+            pin = layout.pins[name]
+            wanted = "INPUT" if bus.endswith("_in") else "OUTPUT"
+            if pin["direction"] != wanted:
+                problems.append(f"{name} is an {pin['direction'] or 'undirected'} pin, not {wanted}")
+                continue
+            if not pin["rects"]:
+                problems.append(f"{name} has no placed shape")
+                continue
+            if wanted == "INPUT":
+                reached, _ = netlist.through_repeaters(pin["net"])
+                registers = sorted({inst for inst, load in reached
+                                    if inst != "PIN" and load == "D" and netlist.is_register(inst)})
+            else:
+                register = netlist.register_behind(pin["net"])
+                registers = [register] if register else []
+            if not registers:
+                problems.append(f"{name} reaches no register")
+                continue
+            if len(registers) > 1:
+                problems.append(f"{name} reaches {len(registers)} registers: {', '.join(registers[:4])}")
+                continue
+            master, status, x, y, orient = layout.components[registers[0]]
+            if x is None:
+                problems.append(f"{name} register {registers[0]} is not placed")
+                continue
+            centre_x, centre_y = pin_centre(pin)
+            distance = (abs(x - centre_x) + abs(y - centre_y)) / dbu
+            distances[bus].append(distance)
+            if distance > limit:
+                far.append((distance, f"{name} register {registers[0]} is {distance:.1f} um from its pin"))
+    problems += [line for distance, line in sorted(far, reverse=True)]
+
+    buses = []
+    for bus in BUSES:
+        values = distances[bus]
+        if values:
+            buses.append(f"{bus} {len(ports[bus])} bits, min {min(values):.1f}, "
+                         f"mean {sum(values) / len(values):.1f}, max {max(values):.1f} um")
+        else:
+            buses.append(f"{bus} {len(ports.get(bus, []))} bits, no register found")
+    report.result("port_registers", problems,
+                  f"{sum(len(names) for names in ports.values())} bus bits, {len(far)} over {limit:g} um "
+                  f"from pin centre to register origin; " + "; ".join(buses))
+
+
+def check_port_buffers(layout, netlist, cell, report):
+    problems = []
+    drivers = defaultdict(int)
+    ports = bus_ports(layout)
+    outputs = ports.get("det_out", []) + ports.get("res_out", [])
+    for name in outputs:
+        driver = netlist.driver.get(layout.pins[name]["net"])
+        if driver is None:
+            master = "nothing"
+        elif driver[0] == "PIN":
+            master = f"port {driver[1]}"
+        else:
+            master = layout.components[driver[0]][0]
+        drivers[master] += 1
+        if master != cell:
+            problems.append(f"{name} is driven by {master}, not {cell}")
+    counts = ", ".join(f"{master} {count}" for master, count in
+                       sorted(drivers.items(), key=lambda item: (-item[1], item[0])))
+    report.result("port_buffers", problems,
+                  f"{len(outputs)} bus outputs by driving cell: {counts or 'none'}; "
+                  f"{cell} required, the driving cell of the SDC")
+
+
 def check_layers(layout, settings, layers, report):
     problems = []
     top = settings["MAX_ROUTING_LAYER"]
@@ -991,15 +1119,19 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--sdc", default=os.path.join(PROJECT, "constraints", "kivu_doa_func.sdc"),
-                        help="SDC whose set_max_fanout bounds the scan_en tree")
+                        help="SDC whose set_max_fanout bounds the scan_en tree and whose "
+                             "set_driving_cell names the bus output buffer")
     parser.add_argument("--max-util", type=float, default=None,
                         help="fail above this utilisation in percent (default: report only)")
     parser.add_argument("--max-slvt", type=float, default=25.0,
                         help="largest SLVT share of the standard cells in percent")
+    parser.add_argument("--max-port-distance", type=float, default=10.0,
+                        help="largest Manhattan distance in um from a bus pin to its register")
     arguments = parser.parse_args()
     try:
         settings = read_config(arguments.config)
         bound = read_fanout_bound(arguments.sdc)
+        port_buffer = read_driving_cell(arguments.sdc)
         masters, layers, vias, sites = read_lefs(arguments.lef)
         layout = read_def(arguments.def_file, vias)
         layout.sites = sites
@@ -1012,6 +1144,8 @@ def main():
         check_macros(layout, masters, report)
         netlist, flops = check_scan(layout, masters, settings, report)
         check_scan_enable(layout, netlist, flops, bound, report)
+        check_port_registers(layout, netlist, report, arguments.max_port_distance)
+        check_port_buffers(layout, netlist, port_buffer, report)
         check_layers(layout, settings, layers, report)
         check_reserved_tracks(layout, settings, layers, report)
     except (CheckError, KeyError, ValueError, IndexError) as error:
