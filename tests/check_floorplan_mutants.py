@@ -97,17 +97,100 @@ def cross_clock_last(text):
     moves = [(entry, nets.net_of[flop, "SI"]),
              ((flop, "SI"), nets.net_of[last, "QN"]),
              (leads, nets.net_of[flop, "QN"])]
+    return rewire(text, nets, moves)
+
+
+def rewire(text, nets, moves):
+    """Connections taken off their nets and put on others (None leaves them off)."""
     edits = []
     for connection, net in moves:
         start, end = nets.span[connection]
         edits.append((start, end, ""))
-        edits.append((nets.header[net], nets.header[net], " ( %s %s )" % connection))
+        if net is not None:
+            edits.append((nets.header[net], nets.header[net], " ( %s %s )" % connection))
     pieces = []
     at = 0
     for start, end, insert in sorted(edits):
         pieces += [text[at:start], insert]
         at = end
     return "".join(pieces) + text[at:]
+
+
+# bus ports
+
+def port_side(nets, port):
+    """Nets from a bus input pin through buffers and inverters, and the flops whose D they reach."""
+    pending = [nets.net_of["PIN", port]]
+    reached = []
+    flops = []
+    while pending:
+        net = pending.pop()
+        reached.append(net)
+        for inst, pin in nets.loads[net]:
+            if pin == "D" and nets.masters.get(inst, "").startswith("SDFH"):
+                flops.append(inst)
+            elif pin == "A" and nets.masters.get(inst, "").startswith(REPEATERS):
+                pending.append(nets.net_of[inst, "Y"])
+    return reached, flops
+
+
+def port_register(nets, port):
+    reached, flops = port_side(nets, port)
+    if len(flops) != 1:
+        raise ValueError(f"{port} reaches {len(flops)} flops, not one")
+    return flops[0]
+
+
+def pin_centre(text, port):
+    name = re.escape(port).replace(r"\[", r"\\?\[").replace(r"\]", r"\\?\]")
+    match = re.search(r"\n    - " + name + r" \+ [^;]*?\+ LAYER \S+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)"
+                      r"[^;]*?\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) N ;", text)
+    if not match:
+        raise ValueError(f"no pin {port} of one shape in orientation N")
+    x1, y1, x2, y2, x, y = (int(value) for value in match.groups())
+    return x + (x1 + x2) / 2, y + (y1 + y2) / 2
+
+
+def move_port_register(text):
+    """The register of det_in_data[7] moved east on its row to 11 um from the pin's centre."""
+    dbu = int(re.search(r"\nUNITS DISTANCE MICRONS (\d+) ;", text).group(1))
+    flop = port_register(ScanNets(text), "det_in_data[7]")
+    centre_x, centre_y = pin_centre(text, "det_in_data[7]")
+    match = re.search(r"\n    - " + re.escape(flop) + r" \w+ [^;]*?\+ (?:PLACED|FIXED) \( (\d+) (\d+) \)", text)
+    across = abs(int(match.group(2)) - centre_y)
+    if across >= 11 * dbu:
+        raise ValueError(f"{flop} is {across / dbu} um off its pin's row already")
+    x = round(centre_x + 11 * dbu - across)
+    return text[:match.start(1)] + str(x) + text[match.end(1):]
+
+
+def port_buffer_to(master, port):
+    def mutate(text):
+        nets = ScanNets(text)
+        driver = next(inst for inst, pin in nets.loads[nets.net_of["PIN", port]] if pin == "Y")
+        match = re.search(r"\n    - " + re.escape(driver) + r" (\w+) \+", text)
+        return text[:match.start(1)] + master + text[match.end(1):]
+
+    mutate.__doc__ = f"The driver of {port} swapped for a {master}."
+    return mutate
+
+
+def second_port_register(text):
+    """A flop's D taken off its own net onto det_in_data[9]'s, behind the port's register."""
+    nets = ScanNets(text)
+    ports = sorted({pin for inst, pin in nets.net_of if inst == "PIN" and pin.startswith(("det_in_", "res_in_"))})
+    port_nets = set()
+    for port in ports:
+        port_nets.update(port_side(nets, port)[0])
+    flop = next(inst for (inst, pin), net in nets.net_of.items()
+                if pin == "D" and nets.masters.get(inst, "").startswith("SDFH") and net not in port_nets)
+    return rewire(text, nets, [((flop, "D"), nets.net_of["PIN", "det_in_data[9]"])])
+
+
+def drop_port_register(text):
+    """The register of det_in_data[11] taken off the port's net."""
+    nets = ScanNets(text)
+    return rewire(text, nets, [((port_register(nets, "det_in_data[11]"), "D"), None)])
 
 
 def truncate(text):
@@ -166,6 +249,16 @@ MUTANTS = [
     ("utilisation over --max-util 50", None, 1, "utilisation", ["--max-util", "50"], None),
     ("LVT cells turned SLVT", lvt_to_slvt, 1, "slvt", [], None),
     ("65 scan flops on the scan_en port net", flat_scan_enable, 1, "scan_enable", [], None),
+    ("port register 11 um from its pin", move_port_register, 1, "port_registers", [],
+     r"det_in_data\[7\] register \S+ is 11\.0 um from its pin"),
+    ("bus input reaching two registers", second_port_register, 1, "port_registers", [],
+     r"det_in_data\[9\] reaches 2 registers: .*"),
+    ("bus input reaching no register", drop_port_register, 1, "port_registers", [],
+     r"det_in_data\[11\] reaches no register"),
+    ("bus output on a BUFx2", port_buffer_to("BUFx2_ASAP7_75t_L", "res_out_valid"), 1, "port_buffers", [],
+     r"res_out_valid is driven by BUFx2_ASAP7_75t_L, not BUFx4_ASAP7_75t_L"),
+    ("bus output on an HB1xp67", port_buffer_to("HB1xp67_ASAP7_75t_L", "det_out_data[3]"), 1, "port_buffers",
+     [], r"det_out_data\[3\] is driven by HB1xp67_ASAP7_75t_L, not BUFx4_ASAP7_75t_L"),
     ("DEF cut short", truncate, 2, None, [], None),
     ("unknown DEF section", unknown_section, 2, None, [], None),
 ]
