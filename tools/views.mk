@@ -110,16 +110,26 @@ $(VIEWS_DIR)/flat_%.txt: $(VIEWS_DIR)/layout.sha256 $(VIEWS_DIR)/kivu_doa_views.
 
 LIBERTY_LIMIT ?= 10
 
-check-liberty: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/kivu_doa_$(corner).lib $(VIEWS_DIR)/flat_$(corner).txt)
+check-liberty: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/kivu_doa_$(corner).lib $(VIEWS_DIR)/flat_$(corner).txt) \
+  $(VIEWS_DIR)/kivu_doa_views.sdc
 	@status=0; for corner in $(VIEWS_CORNERS); do \
 	  $(PYTHON) scripts/compare_liberty.py --liberty $(VIEWS_DIR)/kivu_doa_$$corner.lib \
 	    --flat $(VIEWS_DIR)/flat_$$corner.txt --sdc $(VIEWS_DIR)/kivu_doa_views.sdc --corner $$corner \
 	    --limit $(LIBERTY_LIMIT) --report $(VIEWS_DIR)/liberty_check_$$corner.rpt || status=1; \
 	done; \
-	if [ $$status -ne 0 ]; then echo "FAIL check-liberty, tables in $(VIEWS_DIR)/liberty_check_*.rpt"; exit 1; fi
+	$(PYTHON) scripts/check_bus_capacitance.py $(foreach corner,$(VIEWS_CORNERS),--view $(corner) \
+	  $(VIEWS_DIR)/kivu_doa_$(corner).lib) --sdc $(VIEWS_DIR)/kivu_doa_views.sdc \
+	  --report $(VIEWS_DIR)/bus_capacitance.rpt || status=1; \
+	if [ $$status -ne 0 ]; then \
+	  echo "FAIL check-liberty, tables in $(VIEWS_DIR)/liberty_check_*.rpt and $(VIEWS_DIR)/bus_capacitance.rpt"; \
+	  exit 1; fi
 
-# The fast view against slow flat timing must fail.
-check-liberty-bad: $(VIEWS_DIR)/kivu_doa_FF.lib $(VIEWS_DIR)/flat_SS.txt
+# The fast view against slow flat timing must fail, and so must the SS view
+# with one bus input pin raised to 40 fF, ten times the bus output load.
+LIBERTY_HEAVY_VIEW := $(VIEWS_DIR)/kivu_doa_SS_heavy_pin.lib
+
+check-liberty-bad: $(VIEWS_DIR)/kivu_doa_FF.lib $(VIEWS_DIR)/flat_SS.txt $(VIEWS_DIR)/kivu_doa_SS.lib \
+  $(VIEWS_DIR)/kivu_doa_views.sdc
 	@$(PYTHON) scripts/compare_liberty.py --liberty $(VIEWS_DIR)/kivu_doa_FF.lib \
 	  --flat $(VIEWS_DIR)/flat_SS.txt --sdc $(VIEWS_DIR)/kivu_doa_views.sdc --corner "FF view at SS" \
 	  --limit $(LIBERTY_LIMIT) --report $(VIEWS_DIR)/liberty_check_bad.rpt > $(VIEWS_DIR)/liberty_check_bad.log; \
@@ -127,6 +137,18 @@ check-liberty-bad: $(VIEWS_DIR)/kivu_doa_FF.lib $(VIEWS_DIR)/flat_SS.txt
 	  if [ $$status -eq 1 ] && grep -q '^FAIL liberty check .* arcs off by more than' $(VIEWS_DIR)/liberty_check_bad.log; then \
 	    echo "check-liberty-bad: the check fails on the fast view against slow timing, as it must"; \
 	  else echo "FAIL check-liberty-bad: the check did not fail on the fast view (exit $$status)"; exit 1; fi
+	@sed '/pin("res_in_data\[0\]")/,/ capacitance :/ s/ capacitance : [0-9.]*;/ capacitance : 40.0;/' \
+	  $(VIEWS_DIR)/kivu_doa_SS.lib > $(LIBERTY_HEAVY_VIEW)
+	@test "$$(diff $(VIEWS_DIR)/kivu_doa_SS.lib $(LIBERTY_HEAVY_VIEW) | grep -c '^>')" -eq 1 \
+	  || { echo "FAIL check-liberty-bad: res_in_data[0] was not raised in $(LIBERTY_HEAVY_VIEW)"; exit 1; }
+	@$(PYTHON) scripts/check_bus_capacitance.py --view SS $(LIBERTY_HEAVY_VIEW) \
+	  --sdc $(VIEWS_DIR)/kivu_doa_views.sdc > $(VIEWS_DIR)/bus_capacitance_bad.log; \
+	  status=$$?; grep '^  res_in_data\[0\] \|^FAIL\|^PASS' $(VIEWS_DIR)/bus_capacitance_bad.log; \
+	  if [ $$status -eq 1 ] && grep -q '^  res_in_data\[0\] at SS: 40.000 fF' $(VIEWS_DIR)/bus_capacitance_bad.log \
+	    && grep -q '^FAIL bus capacitance: .* over' $(VIEWS_DIR)/bus_capacitance_bad.log; then \
+	    echo "check-liberty-bad: the bus capacitance check fails on res_in_data[0] at 40 fF, as it must"; \
+	  else echo "FAIL check-liberty-bad: the bus capacitance check did not fail on res_in_data[0] (exit $$status)"; \
+	    exit 1; fi
 
 # two abutted copies
 # The skew between the copies' core_clk pins that the integration notes allow, in ps.
