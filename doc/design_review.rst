@@ -350,3 +350,49 @@ could have broken the function, the timing or the power target.
        tree); ``make test-scan`` through all 16 chains and
        ``make test-scan-gate-bad`` with a queue word gate's test enable tied
        low
+
+Port registers at their pins
+----------------------------
+
+The strips of release 1.2 (see Floorplan in the specification) were reviewed
+from the routed layout of release 1.1, its flow, constraints and views, before
+the flow was changed. No timing or layout run was made for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - with every port register within 10 um of its pin, port buffering
+       keeps HB1xp67 on all 201 bus outputs (it upsizes only on long pin
+       nets). That cell drives the neighbour's 4 fF and its own pin net in
+       about 77 ps with a 127 ps transition at SS, while the neighbour's
+       constraints assume a ``BUFx4_ASAP7_75t_L`` driver (about 25 ps)
+     - medium
+     - every bus output's port buffer becomes a ``BUFx4_ASAP7_75t_L``,
+       kept from repair (``flow/port_buffers.tcl``)
+     - ``make check-floorplan`` and ``make check-layout``
+       (``port_buffers``, seen failing on release 1.1 and on its mutants);
+       ``make pair-timing``
+   * - B2
+     - every ASAP7 flop drives only QN, and all 201 bus outputs sit behind
+       an inverter in the synthesized netlist, so a walk from the port that
+       passes only buffers finds none of the east registers and the east
+       strip stays empty
+     - medium
+     - the walk passes single-input buffers and inverters and stops with an
+       error where a bit finds no register or more than one
+       (``flow/port_strips.tcl``)
+     - the flow's error (FLW 952); ``make check-floorplan`` and
+       ``make check-layout`` (``port_registers`` on all 402 bits, seen
+       failing on release 1.1 and on its mutants)
+
+No failing case was found in the crossings that the strips lengthen (about
+250 to 400 ps at SS against about 620 ps), in the routing over the detection
+buffer (about 267 nets on M6 against about 990 free tracks), in utilisation or
+in the boundary hold of two abutted copies.

@@ -724,6 +724,50 @@ branches behind the inner gates carry a second gate and its buffer. SLVT
 cells are barred from every layout step, so the SLVT share stays at what
 synthesis gives (14.8% of the routed cells in run gate-l2, against 25%).
 
+
+Port registers
+~~~~~~~~~~~~~~
+
+Every bus bit is registered next to its pin. The flow finds each bit's flop
+from its port net, through buffers and inverters (an ASAP7 flop drives only
+QN, so every east output leaves its flop through an inverter), and fixes it
+before global placement in a strip along its edge, in pin order
+(``flow/port_strips.tcl``). The strip's size follows from the pins and the
+flops:
+
+* The 201 pins of a side stand four M4 tracks (0.192 um) apart in the band
+  y = 84.8 to 123.2 um, which spans 142 rows of 0.27 um. A row takes 1.4
+  bits on average, so each strip holds two columns, 143 flops next to the
+  edge and 58 beside them.
+* A scan flop is 1.35 um wide (``SDFHx1``) and 1.674 um at x4. Flops in a
+  row keep 0.4 um apart, so repair can upsize one in place.
+* West flops start 3.0 um inside the core edge, at x = 5.16 um. The 2.9 um of
+  each row between the end cap and the flops hold about 13 ``HB1xp67``
+  widths, for the input buffers and hold buffers of 1.4 bits, which stand
+  between pin and flop. The rows west of the detection buffer's halo are
+  14.85 um wide, so the strip leaves them mostly to the logic.
+* East flops end 1.5 um inside the core edge, room for the inverter and the
+  port buffer of 1.4 bits (about 0.8 um).
+* Pin centres lie at x = 0.096 and 148.512 um. The column next to the edge
+  then has its origins 5.1 um (west) and 4.9 um (east) from the pins, and
+  the other column 6.9 and 6.7 um, plus at most a row in y. The rule is
+  10 um from pin centre to flop origin.
+
+Every bus output is driven by a ``BUFx4_ASAP7_75t_L`` port buffer, which
+repair leaves alone (``flow/port_buffers.tcl``). That is the cell the block's
+constraints assume drives each bus input, so an abutted neighbour's inputs
+see the driver they were closed against. Each bus input pin, in turn, loads
+at most the 4 fF that the constraints put on each bus output, because its
+input buffer stands within a few microns of the pin.
+
+The strips lengthen two kinds of path. The detection feed-through (west flop
+to east flop in one cycle) now crosses the whole 148.6 um width, over the
+detection buffer on M6, and the result chain's passing word runs from the
+west strip to the east flop's multiplexer beside the result queue. A
+buffered 150 um wire costs about 60 to 80 ps at SS, well inside the 694 ps
+period less clock to output and setup, so the RTL and both buses' latency of
+2 cycles stay as they were.
+
 Power
 -----
 

@@ -132,6 +132,17 @@ sign-off recorded for the last run.
      - 0 / 0
      - 116,578
      - 148.6 x 208.1
+   * - ``strip-l2``
+     - b6c749a (RTL 005dddd)
+     - 2
+     - GDS, sign-off
+     - +21.3
+     - 0
+     - +11.0
+     - 0
+     - 0 / 0
+     - 117,244
+     - 148.6 x 208.1
 
 ``power-1.0`` is no layout run. It records the power of release 1.0 by unit,
 register group and clock gate, from the sign-off run of ``class-l2``, and how
@@ -142,3 +153,7 @@ laid out with the flow of release 1.0 at the same outline, 59.5 mW on the
 workload against 76.6 mW. Its record also tells how the pair timing came to
 join the wires of the nets across a copy's edge. ``release-1.1.rst`` records the release run of
 commit ``134dd02`` on a fresh clone.
+
+``strip-l2`` is the layout of release 1.2: the RTL and constraints of release
+1.1, with every bus port register fixed within 10 um of its pin, every bus
+output on a ``BUFx4`` port buffer, and a repair stage on the routed layout.
