@@ -751,7 +751,8 @@ flops:
 * Pin centres lie at x = 0.096 and 148.512 um. The column next to the edge
   then has its origins 5.1 um (west) and 4.9 um (east) from the pins, and
   the other column 6.9 and 6.7 um, plus at most a row in y. The rule is
-  10 um from pin centre to flop origin.
+  10 um from pin centre to flop origin, and the routed layout of run
+  ``strip-l2`` has 4.9 to 7.1 um (``make check-layout``).
 
 Every bus output is driven by a ``BUFx4_ASAP7_75t_L`` port buffer, which
 repair leaves alone (``flow/port_buffers.tcl``). That is the cell the block's
@@ -766,7 +767,10 @@ detection buffer on M6, and the result chain's passing word runs from the
 west strip to the east flop's multiplexer beside the result queue. A
 buffered 150 um wire costs about 60 to 80 ps at SS, well inside the 694 ps
 period less clock to output and setup, so the RTL and both buses' latency of
-2 cycles stay as they were.
+2 cycles stay as they were. On run ``strip-l2`` the worst path at SS that
+starts or ends in a strip is a west input with 21.3 ps of setup left (its
+hold buffers share the input's 347 ps budget), and two abutted copies keep
+218 ps of boundary setup at the 15 ps skew limit.
 
 Power
 -----
