@@ -5,6 +5,7 @@ PYTHON ?= python3
 FOURSTATE_DIR := build/fourstate
 FOURSTATE_TB := tests/fourstate/tb_fourstate.sv
 FOURSTATE_SEED ?= 1
+FOURSTATE_THREADS ?= 2
 FOURSTATE_SOURCES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FOURSTATE_MODELS := $(sort $(wildcard tb/models/*.sv))
 
@@ -22,7 +23,8 @@ test-fourstate:
 	  echo $$file; done; } > $(FOURSTATE_DIR)/files.f
 	@echo "poppy: four-state run, log in $(FOURSTATE_DIR)/sim.log"
 	@timeout 1800 poppy sim -f $(FOURSTATE_DIR)/files.f --top tb_fourstate --seed $(FOURSTATE_SEED) \
-	  --timescale 1ns/1ps > $(FOURSTATE_DIR)/sim.log 2>&1; \
+	  --threads $(FOURSTATE_THREADS) --build-threads $(FOURSTATE_THREADS) --timescale 1ns/1ps \
+	  > $(FOURSTATE_DIR)/sim.log 2>&1; \
 	status=$$?; \
 	last=$$(grep -v '^\s*$$' $(FOURSTATE_DIR)/sim.log | grep -v '^\$$finish\|^- ' | tail -n 1); \
 	grep -m 10 'FOURSTATE FAIL\|rror' $(FOURSTATE_DIR)/sim.log; \
