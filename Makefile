@@ -10,6 +10,12 @@ SYNTH_NETLIST ?= $(BUILD)/synth/kivu_doa.v
 FUNC_SDC ?= constraints/kivu_doa_func.sdc
 LAYOUT_DIR ?= $(BUILD)/layout
 
+# cores of the early and bench sign-off runs
+# The sign-off command starts a run of up to four cores while one core is
+# free, so -j N can keep N - 1 + min(N, 4) threads busy, which is 3 at -j 2.
+# The whole run of make signoff takes every core.
+SIGNOFF_CORES ?= 2
+
 .PHONY: all floorplan place cts route final picture check-floorplan check-floorplan-mutants early FORCE
 all: final
 
@@ -94,7 +100,7 @@ check-floorplan-mutants: $(LAYOUT_DIR)/place.def
 
 # constraints and taps ahead of routing
 early: $(LAYOUT_DIR)/place.def
-	signoff run signoff/kivu_doa.toml --early $< --out $(BUILD)/signoff_early
+	signoff run signoff/kivu_doa.toml --early $< -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_early
 
 # routed layout
 ROUTE_CHECK_ARGS = --report $(LAYOUT_DIR)/route_checks.rpt --log $(LAYOUT_DIR)/route_checks.log \
@@ -131,7 +137,7 @@ ci: test-model test-units test-bench test-proofs test-pair test-fourstate signof
   check-liberty-bad pair-timing pair-timing-bad m7-fill-timing test-pins test-power test-scan
 
 test-model:
-	$(PYTHON) -m pytest -q tests/model
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/model
 
 test-units:
 	bash tests/lane/run.sh
@@ -161,7 +167,7 @@ pin-table:
 	$(PYTHON) scripts/pin_table.py $(BUILD)/views/kivu_doa.lef --out doc/pins.rst
 
 test-pins:
-	$(PYTHON) -m pytest -q tests/pins
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/pins
 
 # power record of a signed-off layout: load share on the workload run, then the power tables
 POWER_SIGNOFF ?= $(BUILD)/signoff/kivu_doa
@@ -175,10 +181,11 @@ power-tables: load-share
 	  --groups 40 --load-share $(BUILD)/load_share/load_share.tsv --rst $(POWER_RECORD)-power.rst
 
 test-power:
-	$(PYTHON) -m pytest -q tests/power
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/power
 
 signoff-bench:
-	signoff run signoff/kivu_doa.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
+	signoff run signoff/kivu_doa.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	  --out $(BUILD)/signoff_bench
 
 FORCE:
 
