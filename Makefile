@@ -24,6 +24,7 @@ include tools/layout.mk
 include tools/fourstate.mk
 include tools/views.mk
 include scripts/checks.mk
+include scripts/ci.mk
 
 floorplan: $(LAYOUT_DIR)/floorplan.def
 place: $(LAYOUT_DIR)/place.def
@@ -128,13 +129,8 @@ equiv-placed: $(PLACED_NETLIST)
 equiv-routed: $(LAYOUT_DIR)/final.def
 	$(MAKE) equiv NETLIST=$(LAYOUT_DIR)/final.v EQUIV_HINTS=$(BUILD)/synth/stages
 
-# continuous integration
-# Checks that need no layout come first, so that a fault there ends the run early.
-.PHONY: ci test-model test-units test-bench test-pair signoff-bench
-ci: test-model test-units test-bench test-proofs test-pair test-fourstate signoff-bench synth place check-floorplan \
-  check-floorplan-mutants early equiv equiv-placed final check-route check-route-mutants check-layout \
-  check-layout-mutants check-clock check-clock-bad check-gates check-gates-bad equiv-routed views check-liberty \
-  check-liberty-bad pair-timing pair-timing-bad m7-fill-timing test-pins test-power test-scan
+# tests without layout
+.PHONY: test-model test-units test-bench test-pair signoff-bench
 
 test-model:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/model
