@@ -10,6 +10,12 @@ SYNTH_NETLIST ?= $(BUILD)/synth/kivu_doa.v
 FUNC_SDC ?= constraints/kivu_doa_func.sdc
 LAYOUT_DIR ?= $(BUILD)/layout
 
+# cores of the early and bench sign-off runs
+# The sign-off command starts a run of up to four cores while one core is
+# free, so -j N can keep N - 1 + min(N, 4) threads busy, which is 3 at -j 2.
+# The whole run of make signoff takes every core.
+SIGNOFF_CORES ?= 2
+
 .PHONY: all floorplan place cts route eco final picture check-floorplan check-floorplan-mutants early FORCE
 all: final
 
@@ -18,6 +24,7 @@ include tools/layout.mk
 include tools/fourstate.mk
 include tools/views.mk
 include scripts/checks.mk
+include scripts/ci.mk
 
 floorplan: $(LAYOUT_DIR)/floorplan.def
 place: $(LAYOUT_DIR)/place.def
@@ -100,7 +107,7 @@ check-floorplan-mutants: $(LAYOUT_DIR)/place.def
 
 # constraints and taps ahead of routing
 early: $(LAYOUT_DIR)/place.def
-	signoff run signoff/kivu_doa.toml --early $< --out $(BUILD)/signoff_early
+	signoff run signoff/kivu_doa.toml --early $< -j $(SIGNOFF_CORES) --out $(BUILD)/signoff_early
 
 # routed layout
 ROUTE_CHECK_ARGS = --report $(LAYOUT_DIR)/route_checks.rpt --log $(LAYOUT_DIR)/route_checks.log \
@@ -128,16 +135,11 @@ equiv-placed: $(PLACED_NETLIST)
 equiv-routed: $(LAYOUT_DIR)/final.def
 	$(MAKE) equiv NETLIST=$(LAYOUT_DIR)/final.v EQUIV_HINTS=$(BUILD)/synth/stages
 
-# continuous integration
-# Checks that need no layout come first, so that a fault there ends the run early.
-.PHONY: ci test-model test-units test-bench test-pair signoff-bench
-ci: test-model test-units test-bench test-proofs test-pair test-fourstate signoff-bench synth place check-floorplan \
-  check-floorplan-mutants early equiv equiv-placed final check-route check-route-mutants check-layout \
-  check-layout-mutants check-clock check-clock-bad check-gates check-gates-bad equiv-routed views check-liberty \
-  check-liberty-bad pair-timing pair-timing-bad m7-fill-timing test-pins test-power test-scan
+# tests without layout
+.PHONY: test-model test-units test-bench test-pair signoff-bench
 
 test-model:
-	$(PYTHON) -m pytest -q tests/model
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/model
 
 test-units:
 	bash tests/lane/run.sh
@@ -154,12 +156,14 @@ test-pair:
 # The whole sign-off: the layout and the hand-off views from a clean checkout,
 # the sign-off command, which compares the committed views with the built
 # ones, then the project's own checks, which run even when sign-off fails.
+# The scan shift's two bad inputs take about 20 minutes, so they run here, once
+# a release, and not in CI.
 .PHONY: signoff
 signoff: final
 	status=0; $(MAKE) views || status=1; \
 	signoff run signoff/kivu_doa.toml --out $(BUILD)/signoff/kivu_doa || status=1; \
-	$(MAKE) check-route check-layout check-clock check-gates test-scan check-liberty pair-timing \
-	  m7-fill-timing || status=1; exit $$status
+	$(MAKE) --keep-going check-route check-layout check-clock check-gates test-scan test-scan-bad \
+	  test-scan-gate-bad check-liberty pair-timing m7-fill-timing || status=1; exit $$status
 
 # pin table of the abstract, committed as doc/pins.rst
 .PHONY: pin-table test-pins
@@ -167,7 +171,7 @@ pin-table:
 	$(PYTHON) scripts/pin_table.py $(BUILD)/views/kivu_doa.lef --out doc/pins.rst
 
 test-pins:
-	$(PYTHON) -m pytest -q tests/pins
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/pins
 
 # power record of a signed-off layout: load share on the workload run, then the power tables
 POWER_SIGNOFF ?= $(BUILD)/signoff/kivu_doa
@@ -181,10 +185,11 @@ power-tables: load-share
 	  --groups 40 --load-share $(BUILD)/load_share/load_share.tsv --rst $(POWER_RECORD)-power.rst
 
 test-power:
-	$(PYTHON) -m pytest -q tests/power
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/power
 
 signoff-bench:
-	signoff run signoff/kivu_doa.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_bench
+	signoff run signoff/kivu_doa.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	  --out $(BUILD)/signoff_bench
 
 FORCE:
 

@@ -86,8 +86,8 @@ def test_missing(tmp_path):
     assert "cannot read" in result.stderr
 
 
-@pytest.mark.skipif(not os.path.exists(BUILT_LEF), reason="no abstract in build/views")
 def test_built_abstract(tmp_path):
+    assert os.path.exists(BUILT_LEF), f"{BUILT_LEF} is missing: make views builds it"
     assert run(BUILT_LEF).returncode == 0
     text = open(BUILT_LEF).read()
     match = re.search(r"PIN det_in_data\[5\]\s.*?RECT\s+(\S+) (\S+) (\S+) (\S+)", text, re.S)
