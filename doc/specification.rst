@@ -716,13 +716,15 @@ carry power only, and the supply pins are the M9 straps.
 at the centre of the core, from which the tree spreads to the lanes, the
 Newton unit and the gates of the SRAM clocks, which sit on the register tree
 like any other gate. The tree is built of LVT buffers only. On the routed layout of
-release 1.1 (run gate-l2, ``make check-clock``) the insertion delay at SS is
-306 to 329 ps at the 15,854 ``core_clk`` sinks and the skew 22.5 ps, across
-gated and free branches, against 380 ps and 60 ps. Release 1.0 (run
-class-l2), with five gates on its flops, had 270 to 284 ps and 14.7 ps; the
+release 1.2 (run strip-l2, ``make check-clock``) the insertion delay at SS is
+304 to 339 ps at the 15,854 ``core_clk`` sinks and the skew 34.2 ps, across
+gated and free branches and out to the port strips, against 380 ps and 60 ps.
+Release 1.1 (run gate-l2) had 306 to 329 ps and 22.5 ps, and release 1.0
+(run class-l2), with five gates on its flops, 270 to 284 ps and 14.7 ps; the
 branches behind the inner gates carry a second gate and its buffer. SLVT
-cells are barred from every layout step, so the SLVT share stays at what
-synthesis gives (14.8% of the routed cells in run gate-l2, against 25%).
+cells are barred from every layout step but the repair of the routed layout,
+so the SLVT share stays near what synthesis gives (15.6% of the routed cells
+in run strip-l2, against 25%).
 
 
 Port registers
@@ -778,9 +780,10 @@ Power
 The grid has M1 and M2 rails, M5 and M6 straps every 2.7 um, the M7 straps
 on every track that the macro owns, and M8 and M9 straps every 12.1 um. Each
 SRAM also has M5 straps every 1.08 um over its M4 rails, because a
-``fakeram_32x46`` is only 6.08 um wide. On the routed layout of release 1.1
-(run gate-l2) sign-off reads a static drop of 0.40% on VDD and 0.52% on VSS
-(release 1.0, run class-l2: 0.40% and 0.43%). The static IR drop limit is 2%
+``fakeram_32x46`` is only 6.08 um wide. On the routed layout of release 1.2
+(run strip-l2) sign-off reads a static drop of 0.46% on VDD and 0.35% on VSS
+(release 1.1, run gate-l2: 0.40% and 0.52%; release 1.0, run class-l2: 0.40%
+and 0.43%). The static IR drop limit is 2%
 per rail, shared with the SoC: the macro takes 1% from its M9 pins.
 The SRAM views are typical-only, so the sign-off power adds 2.0 mW per
 ``fakeram_256x64`` and 0.5 mW per ``fakeram_32x46`` to what their Liberty
@@ -795,5 +798,7 @@ sign-off's power check measures it, with the SRAMs' assumed power included.
 Release 1.0 drew 76.6 mW there. The clock gates of release 1.1 (see Clock
 gates) bring the routed layout of run gate-l2 to 59.5 mW: flops 18.0 mW
 (30.5 in release 1.0), clock tree and gates 6.2 mW (10.7), other logic
-18.6 mW, SRAMs 16.7 mW and leakage 1.5 mW. The project's sign-off
-configuration holds the target as a goal on ``power_mw``.
+18.6 mW, SRAMs 16.7 mW and leakage 1.5 mW. Release 1.2 (run strip-l2), with
+its port buffers and the repair of the routed layout, draws 60.3 mW. The
+project's sign-off configuration holds the target as a goal on
+``power_mw``.

@@ -214,6 +214,7 @@ Project checks
    PASS pair timing SS: no negative setup hold slack at skews 0 15 -15
    PASS pair timing FF: no negative hold slack at skews 0 15 -15
    PASS m7 fill timing: setup at SS and hold at SS and FF meet with the tracks empty, filled and switching
+   PASS scan shift of build/layout/final.v
 
 The bad-input runs of the new rules: the floorplan mutants (a register 11 um
 from its pin, an input reaching two registers or none, outputs on a
