@@ -157,13 +157,15 @@ test-pair:
 # the sign-off command, which compares the committed views with the built
 # ones, then the project's own checks, which run even when sign-off fails.
 # The scan shift's two bad inputs take about 20 minutes, so they run here, once
-# a release, and not in CI.
+# a release, and not in CI. The three scan runs write their own folders and
+# take four threads each, so they run side by side.
 .PHONY: signoff
 signoff: final
 	status=0; $(MAKE) views || status=1; \
 	signoff run signoff/kivu_doa.toml --out $(BUILD)/signoff/kivu_doa || status=1; \
-	$(MAKE) --keep-going check-route check-layout check-clock check-gates test-scan test-scan-bad \
-	  test-scan-gate-bad check-liberty pair-timing m7-fill-timing || status=1; exit $$status
+	$(MAKE) --keep-going -j3 test-scan test-scan-bad test-scan-gate-bad || status=1; \
+	$(MAKE) --keep-going check-route check-layout check-clock check-gates check-liberty pair-timing \
+	  m7-fill-timing || status=1; exit $$status
 
 # pin table of the abstract, committed as doc/pins.rst
 .PHONY: pin-table test-pins
