@@ -199,8 +199,8 @@ B's input buffer loads the pin with under 1.2 fF. On the worst boundary hold
 path at FF (``feedthrough.out_data[14]`` of copy A to ``beat_data[14]`` of
 copy B, +15 ps skew) the clock to output of copy A is 54.2 ps from the
 flop's clock pin to the pin (30.4 ps clock to QN, 8.6 ps inverter, 15.1 ps
-port buffer), and hold rests on copy B's input buffer and three hold buffers
-(74 ps), for 83.0 ps of slack.
+port buffer), and hold rests on copy B's input buffer and four hold buffers
+(87.9 ps together), for 83.0 ps of slack.
 
 Project checks
 --------------
