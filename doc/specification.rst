@@ -743,7 +743,7 @@ flops:
   edge and 58 beside them.
 * A scan flop is 1.35 um wide (``SDFHx1``) and 1.674 um at x4. Flops in a
   row keep 0.4 um apart, so repair can upsize one in place.
-* West flops start 3.0 um inside the core edge, at x = 5.16 um. The 2.9 um of
+* West flops start 3.0 um inside the core edge, at x = 5.18 um on the site grid. The 2.9 um of
   each row between the end cap and the flops hold about 13 ``HB1xp67``
   widths, for the input buffers and hold buffers of 1.4 bits, which stand
   between pin and flop. The rows west of the detection buffer's halo are

@@ -130,7 +130,7 @@ of ``make check-liberty``. The TT and FF views give each figure within
 The west inputs pass 1,108 buffers between pin and register (the input
 buffer and four to six hold buffers a bit), all of them within 11.2 um of the
 west edge (mean x = 5.0 um). 717 stand between the core edge and the flops'
-column at x = 5.16 um, and the legaliser put the other 391 beside or just
+column at x = 5.18 um, and the legaliser put the other 391 beside or just
 east of the flops, still in the rows west of the detection buffer.
 
 Two abutted copies
