@@ -157,3 +157,5 @@ commit ``134dd02`` on a fresh clone.
 ``strip-l2`` is the layout of release 1.2: the RTL and constraints of release
 1.1, with every bus port register fixed within 10 um of its pin, every bus
 output on a ``BUFx4`` port buffer, and a repair stage on the routed layout.
+``release-1.2.rst`` records the release run of commit ``0031715`` on a fresh
+clone, and the CI run alone with the lanes.
