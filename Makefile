@@ -25,6 +25,7 @@ include tools/fourstate.mk
 include tools/views.mk
 include scripts/checks.mk
 include scripts/ci.mk
+include eco/eco.mk
 
 floorplan: $(LAYOUT_DIR)/floorplan.def
 place: $(LAYOUT_DIR)/place.def

@@ -306,7 +306,7 @@ Registers in the core domain are reached over a four-phase bridge into
      - ``ID``
      - R
      - cfg
-     - bits 7:0 ``LANES``, bits 31:16 version 0x0001
+     - bits 7:0 ``LANES``, bits 31:16 version 0x0002
    * - 0x0004
      - ``SCRATCH``
      - RW
@@ -343,15 +343,17 @@ Registers in the core domain are reached over a four-phase bridge into
      - detections finished since reset, wraps
    * - 0x0110
      - ``DROP_COUNT``
-     - R
+     - RC
      - core
-     - detections dropped since reset, wraps
+     - detections dropped since the last read or reset, wraps; a read
+       clears it
    * - 0x0114
      - ``NEWTON_MAX``
-     - R
+     - RC
      - core
-     - longest Newton update since reset, in ``core_clk`` cycles, from
-       the first residual read to the new angle in place
+     - longest Newton update since the last read or reset, in ``core_clk``
+       cycles, from the first residual read to the new angle in place;
+       bits 31:16 read 0; a read clears it
    * - 0x0118
      - ``DET_CYCLES``
      - R
@@ -389,6 +391,46 @@ samples, so a ``DET_CYCLES`` read after ``DET_COUNT`` may already belong to a
 later detection. ``STATUS.busy`` stays set until the last result word of a
 detection is queued, so once a read shows it clear, every later read of
 ``DET_COUNT``, ``DET_CYCLES`` and ``NEWTON_MAX`` includes that detection.
+
+Clear on read
+~~~~~~~~~~~~~
+
+``DROP_COUNT`` and ``NEWTON_MAX`` (access RC) are cleared by their own read,
+so that software can take one figure per radar frame without a reset. The
+core half samples the answer of a core register read in one ``core_clk``
+cycle, and in that same cycle it sets the register to zero. The value
+returned is the register's value before that cycle. Both registers stay
+read-only. A write to either completes with ``cfg_err`` and changes nothing,
+and clears nothing.
+
+An event that comes in the sampling cycle is never lost:
+
+* A drop in the sampling cycle is not in the value returned. It is counted
+  after the clear, so the register then reads 1. A drop one cycle earlier is
+  in the value returned, and a drop one cycle later is counted after the
+  clear.
+* A Newton update that ends in the sampling cycle leaves its own length in
+  ``NEWTON_MAX``, whatever the value returned was. One that ends a cycle
+  earlier is in the value returned (as the larger of the two) and one that
+  ends a cycle later is the first length after the clear.
+* A read that completes with ``cfg_err`` clears nothing. That is a read while
+  the core is in reset or not ready, and one that the core reset overtakes
+  before the core half has answered it.
+* ``cfg_rst_n`` can abandon a read after the core half has answered it. The
+  register has then been cleared and the value is lost. Firmware that resets
+  the cfg domain should treat the next read as the start of a new interval.
+* ``core_rst_n`` clears both registers as before. A read in the first cycles
+  after the core reset completes with ``cfg_err`` until ``PORT_STATUS`` bit 0
+  is set, and clears nothing.
+
+``DET_COUNT`` is not cleared by its read, since its low 16 bits number the
+result headers, and ``STATUS``, ``DET_CYCLES`` and every other register
+behave as before.
+
+Version 0x0001 (release 1.2 and earlier) had no clear on read. Its
+``DROP_COUNT`` and ``NEWTON_MAX`` counted from the last core reset, and reads
+left them unchanged. Software tells the two apart from the version field of
+``ID``. Nothing else in the register map, the buses or the resets differs.
 
 ``THRESH`` and the target limit are taken when a detection starts to load, so
 a write during a detection applies from the next one to load, including one
@@ -499,6 +541,18 @@ buffer or bus, with the outcome stated in the sections above.
      - the solver waits with ``busy`` set, and nothing is lost
    * - ``STATUS`` read as a detection finishes
      - once ``busy`` reads clear, later counter reads include the detection
+   * - drop in the ``core_clk`` cycle in which a ``DROP_COUNT`` read is
+       sampled
+     - not in the value returned, and counted after the clear (the register
+       reads 1)
+   * - Newton update ending in the cycle in which a ``NEWTON_MAX`` read is
+       sampled
+     - its length is left in ``NEWTON_MAX`` after the clear
+   * - ``DROP_COUNT`` or ``NEWTON_MAX`` read that completes with ``cfg_err``
+     - clears nothing
+   * - ``DROP_COUNT`` or ``NEWTON_MAX`` read abandoned by ``cfg_rst_n`` after
+       the core half answered it
+     - the register is cleared and the value is lost
    * - beat or slot while ``core_rst_n`` is low
      - nothing is captured, and nothing leaves east while the valid outputs
        are held low (see ``integration.rst`` for a reset of one copy alone)

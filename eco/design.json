@@ -1,0 +1,103 @@
+{
+  "top": "kivu_doa",
+  "files": [
+    "build/eco/rtl/kivu_pkg.sv",
+    "build/eco/rtl/kivu_sync.sv",
+    "build/eco/rtl/kivu_reset_sync.sv",
+    "build/eco/rtl/kivu_clock_gate.sv",
+    "build/eco/rtl/kivu_sram_256x64.sv",
+    "build/eco/rtl/kivu_sram_32x46.sv",
+    "build/eco/rtl/kivu_sincos.sv",
+    "build/eco/rtl/kivu_position_table.sv",
+    "build/eco/rtl/kivu_complex_multiply.sv",
+    "build/eco/rtl/kivu_steer.sv",
+    "build/eco/rtl/kivu_lane.sv",
+    "build/eco/rtl/kivu_reciprocal.sv",
+    "build/eco/rtl/kivu_step_divider.sv",
+    "build/eco/rtl/kivu_gram_solver.sv",
+    "build/eco/rtl/kivu_peak.sv",
+    "build/eco/rtl/kivu_newton.sv",
+    "build/eco/rtl/kivu_residual_store.sv",
+    "build/eco/rtl/kivu_sequencer.sv",
+    "build/eco/rtl/kivu_engine.sv",
+    "build/eco/rtl/kivu_det_buffer.sv",
+    "build/eco/rtl/kivu_feedthrough.sv",
+    "build/eco/rtl/kivu_result_chain.sv",
+    "build/eco/rtl/kivu_reg_port.sv",
+    "build/eco/rtl/kivu_bridge_core.sv",
+    "build/eco/rtl/kivu_doa.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.694444,
+      "target_ns": 0.694444
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "kivu_doa_tb",
+    "files": [
+      "build/eco/tb/kivu_doa_tb.sv"
+    ],
+    "inc": [
+      "tests/cases"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 5,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=detect",
+      "+test=workload",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=both_reset",
+      "+test=first_access",
+      "+test=bridge_reset",
+      "+test=overflow",
+      "+test=chain",
+      "+test=copies"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/kivu_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_32x46"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/kivu_doa_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_detection_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
