@@ -6,10 +6,13 @@ FLOW_HOME ?= /opt/orfs/flow
 
 SYNTH_TOP := kivu_doa
 SYNTH_THREADS := 4
-SYNTH_DIR := build/synth
+# SYNTH_DESIGN and SYNTH_DIR select another design description, such as the
+# patched copy of release 1.3 (eco/design.json in build/eco/synth).
+SYNTH_DESIGN ?= design.json
+SYNTH_DIR ?= build/synth
 SYNTH_NETLIST ?= $(SYNTH_DIR)/kivu_doa.v
 SYNTH_SDC := constraints/kivu_doa_func.sdc
-SYNTH_SOURCES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_SOURCES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(SYNTH_DESIGN)"))["files"]))')
 
 # slow corner, LVT first, SRAM views last
 ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
