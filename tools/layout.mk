@@ -60,14 +60,14 @@ $(LAYOUT_DIR)/route.def: $(LAYOUT_DIR)/route.sha $(LAYOUT_DIR)/cts.def
 
 # Repair on the routed layout, from the routed database kept by the stage
 # before, so that the stage can run again on its own.
-$(LAYOUT_DIR)/eco.def: $(LAYOUT_DIR)/eco.sha $(LAYOUT_DIR)/route.def
+$(LAYOUT_DIR)/repair.def: $(LAYOUT_DIR)/repair.sha $(LAYOUT_DIR)/route.def
 	rm -f $(ORFS_RESULTS)/6_* $(ORFS_RESULTS)/5_route.odb.def
-	$(ORFS_MAKE) run RUN_SCRIPT=$(abspath tools/routed_eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS_MAKE) run RUN_SCRIPT=$(abspath tools/routed_repair.tcl) RUN_LOG_NAME_STEM=5_4_repair
 	$(ORFS_MAKE) -o $(ORFS_RESULTS)/5_route.odb 5_route.odb.def
 	cp $(ORFS_RESULTS)/5_route.odb.def $@
-	cp $(ORFS_WORK)/logs/asap7/kivu_doa/base/5_4_eco.log $(LAYOUT_DIR)/eco.log
+	cp $(ORFS_WORK)/logs/asap7/kivu_doa/base/5_4_repair.log $(LAYOUT_DIR)/repair.log
 
-$(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/final.sha $(LAYOUT_DIR)/eco.def
+$(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/final.sha $(LAYOUT_DIR)/repair.def
 	rm -f $(ORFS_RESULTS)/6_*
 	$(ORFS_MAKE) $(ORFS_LAYOUT_OPTIONS) -o $(ORFS_RESULTS)/5_route.odb -o $(ORFS_RESULTS)/5_route.sdc finish
 	cp $(ORFS_RESULTS)/6_final.def $@
