@@ -16,7 +16,7 @@ LAYOUT_DIR ?= $(BUILD)/layout
 # The whole run of make signoff takes every core.
 SIGNOFF_CORES ?= 2
 
-.PHONY: all floorplan place cts route eco final picture check-floorplan check-floorplan-mutants early FORCE
+.PHONY: all floorplan place cts route routed-repair final picture check-floorplan check-floorplan-mutants early FORCE
 all: final
 
 include tools/synthesis.mk
@@ -32,7 +32,7 @@ floorplan: $(LAYOUT_DIR)/floorplan.def
 place: $(LAYOUT_DIR)/place.def
 cts: $(LAYOUT_DIR)/cts.def
 route: $(LAYOUT_DIR)/route.def
-eco: $(LAYOUT_DIR)/eco.def
+routed-repair: $(LAYOUT_DIR)/repair.def
 final: $(LAYOUT_DIR)/final.def
 
 # content hashes
@@ -45,8 +45,8 @@ PLACE_INPUTS := $(LAYOUT_DIR)/floorplan.sha flow/port_strips.tcl flow/port_buffe
   flow/scan_stitch.tcl flow/place_timing.tcl
 CTS_INPUTS := $(LAYOUT_DIR)/place.sha flow/clock_trunk.tcl flow/cts_repair.tcl
 ROUTE_INPUTS := $(LAYOUT_DIR)/cts.sha flow/grt_repair.tcl
-ECO_INPUTS := $(LAYOUT_DIR)/route.sha tools/routed_eco.tcl
-FINAL_INPUTS := $(LAYOUT_DIR)/eco.sha flow/final_rc.tcl
+REPAIR_INPUTS := $(LAYOUT_DIR)/route.sha tools/routed_repair.tcl
+FINAL_INPUTS := $(LAYOUT_DIR)/repair.sha flow/final_rc.tcl
 
 define content_hash
 	@mkdir -p $(@D)
@@ -66,7 +66,7 @@ $(LAYOUT_DIR)/cts.sha: $(CTS_INPUTS) FORCE
 $(LAYOUT_DIR)/route.sha: $(ROUTE_INPUTS) FORCE
 	$(content_hash)
 
-$(LAYOUT_DIR)/eco.sha: $(ECO_INPUTS) FORCE
+$(LAYOUT_DIR)/repair.sha: $(REPAIR_INPUTS) FORCE
 	$(content_hash)
 
 $(LAYOUT_DIR)/final.sha: $(FINAL_INPUTS) FORCE

@@ -15,7 +15,7 @@ CI_LOGS := $(BUILD)/ci
 # writes the copy of the routed layout in build/views, and the steps that read
 # that copy run one after another in the lane after it, since each of their
 # makes rehashes the copy.
-CI_DONE := $(foreach stage,floorplan place cts route eco final,-o $(LAYOUT_DIR)/$(stage).sha)
+CI_DONE := $(foreach stage,floorplan place cts route repair final,-o $(LAYOUT_DIR)/$(stage).sha)
 
 # first column, 8 threads: layout
 ci-layout-place += synth
@@ -24,7 +24,7 @@ ci-layout-place += place
 
 ci-layout-final += cts
 ci-layout-final += route
-ci-layout-final += eco
+ci-layout-final += routed-repair
 ci-layout-final += final
 
 # first column, 8 threads: route check
