@@ -155,19 +155,31 @@ test-bench:
 test-pair:
 	bash tests/pair/run.sh
 
-# The whole sign-off: the layout and the hand-off views from a clean checkout,
-# the sign-off command, which compares the committed views with the built
-# ones, then the project's own checks, which run even when sign-off fails.
-# The scan shift's two bad inputs take about 20 minutes, so they run here, once
-# a release, and not in CI. The three scan runs write their own folders and
-# take four threads each, so they run side by side.
-.PHONY: signoff
+# The whole sign-off: release 1.2's layout and views from a clean checkout,
+# then the release 1.3 patch on that layout and its views. Both sign-off
+# configurations run side by side, seven cores each, and compare the
+# committed views with the built ones. The project's own checks then run on
+# both layouts, even when sign-off fails. The scan shift's two bad inputs take
+# about 20 minutes, so they run here, once a release, and not in CI. The
+# scan runs write their own folders and take four threads each, so three go
+# side by side.
+SIGNOFF_RUN_CORES ?= 7
+
+.PHONY: signoff signoff-released signoff-eco
 signoff: final
 	status=0; $(MAKE) views || status=1; \
-	signoff run signoff/kivu_doa.toml --out $(BUILD)/signoff/kivu_doa || status=1; \
+	$(MAKE) eco-layout eco-synth eco-views || status=1; \
+	$(MAKE) --keep-going -j2 signoff-released signoff-eco || status=1; \
 	$(MAKE) --keep-going -j3 test-scan test-scan-bad test-scan-gate-bad || status=1; \
 	$(MAKE) --keep-going check-route check-layout check-clock check-gates check-liberty pair-timing \
-	  m7-fill-timing || status=1; exit $$status
+	  m7-fill-timing || status=1; \
+	$(MAKE) --keep-going eco-checks eco-equiv test-eco-units || status=1; exit $$status
+
+signoff-released:
+	signoff run signoff/kivu_doa.toml -j $(SIGNOFF_RUN_CORES) --out $(BUILD)/signoff/kivu_doa
+
+signoff-eco:
+	signoff run signoff/kivu_doa_eco.toml -j $(SIGNOFF_RUN_CORES) --out $(BUILD)/signoff/kivu_doa-eco
 
 # pin table of the abstract, committed as doc/pins.rst
 .PHONY: pin-table test-pins

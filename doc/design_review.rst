@@ -396,3 +396,80 @@ No failing case was found in the crossings that the strips lengthen (about
 250 to 400 ps at SS against about 620 ps), in the routing over the detection
 buffer (about 267 nets on M6 against about 990 free tracks), in utilisation or
 in the boundary hold of two abutted copies.
+
+Release 1.3: statistics cleared by their read
+---------------------------------------------
+
+The change was first planned as a clearing write. The plan's last section,
+the released register port, bridge and sequencer, the interface, the flow
+and its repair stage, the release 1.2 run records and the sign-off command's
+notes on ``[frozen]``, equivalence and ECOs were read against the request.
+No flow, synthesis or simulation was run for this reading. Case E1 turned the
+change into a clear on read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - firmware reads ``DROP_COUNT`` and then writes it to clear it. The
+       write's ``EXECUTE`` comes about 10 ``cfg_clk`` cycles (58 ``core_clk``
+       cycles) after the read's, and a drop can come every 32 cycles and a
+       Newton update end every 86, so an event can fall in neither frame's
+       figure
+     - high
+     - the read itself clears the register in the cycle that samples its
+       answer; writes stay refused, so the cfg half's decode is unchanged
+     - ``make test-eco-units`` (a drop in the sampling cycle and the cycles
+       either side); the patched bench's ``clear_read`` run (mid-traffic
+       reads whose sum equals the drops caused)
+   * - E2
+     - gate and net names differ between the released and a resynthesised
+       netlist, so copying the changed registers' fan-in cones brings the
+       32-bit incrementer, the compare and select, and the answer select:
+       about 280 cells added and as many removed
+     - high
+     - the layout patch is the difference on the released nets, found from
+       register names (``eco/patch.tcl``), and equivalence proves it; the
+       ``[frozen]`` bounds come from the patch's counted cells
+     - ``make eco-equiv`` (the patched layout's netlist against the patched
+       RTL) and ``make eco-equiv-bad`` (release 1.2's netlist must fail);
+       sign-off's ``equiv`` and ``frozen`` in ``signoff/kivu_doa_eco.toml``
+   * - E3
+     - the released repair of the routed layout works on the whole design;
+       release 1.2 ends at 11.0 ps of hold against a 12 ps margin, and the
+       repair moved about 1,200 cells on its first use, so running it after
+       the patch breaks the placement keep and mixes other changes into the
+       ECO's figures
+     - high
+     - the released repair is not run; repair, where needed, may change
+       only the patch's own cells and nets, and hold is mended with inserted
+       buffers; slacks are judged against release 1.2's
+     - sign-off's ``frozen`` (placement, clock tree) and ``slack`` on the
+       patched layout
+   * - E4
+     - the bridge takes about six ``cfg_clk`` cycles across asynchronous
+       clocks, so a port-level sweep of a drop against the clearing read
+       shows the same result whether the drop or the clear wins; mutants
+       drawn over the whole design seldom land on the new lines
+     - medium
+     - cycle-exact cases in the bridge's and the sequencer's unit tests, and
+       a planted fault that lets the clear win
+     - ``make test-eco-units``; sign-off's ``faults`` check in
+       ``signoff/kivu_doa_eco.toml`` (``tests/faults/eco_clear_wins.patch``)
+   * - E5
+     - sign-off takes DEF, and OpenROAD cannot read the place and route
+       tool's database, so a ``[frozen]`` start named as the database
+       cannot be read; the flow's lowest routing layer is M2, so rerouting
+       on M1 breaks the flow's own rule
+     - medium
+     - the start is the rebuilt release 1.2 DEF, whose SHA-256 must equal
+       release 1.2's; the patch routes on M2 to M6
+     - ``make eco-start`` (seen failing on a changed DEF by
+       ``make eco-start-bad``); ``make eco-check-route`` and sign-off's
+       ``routing`` and ``frozen`` (layers M7 to M9)

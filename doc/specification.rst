@@ -802,3 +802,106 @@ gates) bring the routed layout of run gate-l2 to 59.5 mW: flops 18.0 mW
 its port buffers and the repair of the routed layout, draws 60.3 mW. The
 project's sign-off configuration holds the target as a goal on
 ``power_mw``.
+
+Release 1.3: statistics cleared by their read
+---------------------------------------------
+
+Release 1.3 clears ``DROP_COUNT`` and ``NEWTON_MAX`` when they are read, so
+that firmware can take one figure per radar frame without resetting the core.
+``interface.rst`` gives the register behaviour and every outcome where a read
+meets a drop or the end of a Newton update. ID's version field becomes
+0x0002. Nothing else changes, and no flop is added, so the scan chains, the
+clock gates and the clock tree stay as they were.
+
+RTL change
+~~~~~~~~~~
+
+The core half of the bridge decodes two read strobes from its access
+registers: state ``EXECUTE``, no write, and index 0x44 (``DROP_COUNT``) or
+0x45 (``NEWTON_MAX``). ``EXECUTE`` is the cycle in which the answer register
+samples the value, so the clear falls in that same cycle.
+
+* ``drop_count`` sits on the bridge's gated clock, whose enable is already
+  high in every state but ``IDLE``. On its strobe it loads the drop of that
+  cycle (0 or 1) instead of counting.
+* ``newton_max`` sits in the sequencer on ``core_clk``. The strobe
+  (``newton_max_clear``) is a new port of the bridge, the engine and the
+  sequencer. On the strobe the register loads ``newton_cycles`` if an update
+  ends in that cycle and zero otherwise.
+* The register port's ``VERSION`` constant becomes 0x0002, which changes
+  bits 17 and 16 of its answer register when ``ID`` is read.
+
+The change is a patch, ``eco/rtl.patch``, that ``make eco-rtl`` applies to a
+copy of the released RTL in ``build/eco/rtl``. The released RTL, constraints,
+testbench and flow stay as they are, so ``make final`` still rebuilds release
+1.2's routed DEF byte for byte.
+
+Layout patch
+~~~~~~~~~~~~
+
+Release 1.3 is an ECO on release 1.2's routed layout. Its start is the
+rebuilt DEF, and ``make eco-start`` stops unless its SHA-256 equals
+``eco/start.sha256`` (64e6b1dfd4f95063...). ``eco/patch.tcl`` then adds the
+difference between the two RTL versions as gates on the released nets. It
+finds every object from a released register name, and stops where a name
+matches no instance or more than one. Synthesis of the patched RTL gives
+other gate and net names, so copying the changed registers' fan-in cones
+from it would bring in the 32-bit incrementer, the compare and the answer
+select (some 280 cells added and as many removed). The patch avoids that.
+
+.. list-table:: Cells of the layout patch (run eco-l1)
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - group
+     - cells
+     - function
+   * - read strobes
+     - 9
+     - decode of ``EXECUTE``, no write and index 0x44 or 0x45 from the QN
+       pins of ``state``, ``access_we`` and ``access_index``; the
+       ``DROP_COUNT`` clear and its complement beside ``drop_count``; the
+       ``NEWTON_MAX`` clear and a buffer beside the sequencer's loads
+   * - ``DROP_COUNT``
+     - 33
+     - an AND2 with the clear's complement on the D net of each of bits 31
+       to 1, and on bit 0 an AO22 that loads the drop of the cycle (a NOR2
+       of the drop register and the core reset)
+   * - ``NEWTON_MAX``
+     - 3
+     - a NOR3 for an update ending in the clearing cycle, out of reset; an
+       AO21 on the released select net and an AND2 on its complement
+   * - ``ID``
+     - 10
+     - decode of an ``ID`` read loaded in ``IDLE`` (word address 0, request
+       armed, no write, out of cfg reset); an AND2 on the D net of answer
+       bit 16 and an OR2 on bit 17
+   * - source buffers
+     - 6
+     - a BUFx2 beside a register whose output is more than 25 um from its
+       new load
+
+The first form of the patch put one gate on the D net of each ``newton_max``
+bit, as for ``drop_count``. The released D driver of each bit is an AO32
+that selects ``newton_cycles`` or the register's own value, and the select
+comes from the compare, which is the latest path into the sequencer. A
+further gate behind it left 7.4 ps of the flow's setup slack in LVT and
+13.1 ps in SLVT, against 22.2 ps released. All 16 drivers share the select
+and its complement, so the patch gates those two nets instead. On a clearing
+read the select is forced to the update that ends in that cycle and the
+complement low, so each bit loads ``newton_cycles`` or zero. The two gates
+now drive the 16 loads that the compare's own gates drove, and the path keeps
+its released slack. The patch tells the select from its complement by
+structure: the shared net that pairs with the register's own value (its QN
+through an inverter) is the complement.
+
+The new cells are placed at the centre of the registers they serve and
+legalised with every start cell locked, after the fillers are taken out.
+Fill is then laid again around them. The touched nets are the new ones and
+the released nets that gain or lose a pin. Nets that lost a pin (the D nets
+and the two select nets) lose their old wires, and the rest keep theirs. The
+router loads every sound wire of the start and routes the touched nets on
+M2 to M6, the flow's own layers. It moves a neighbour only where one must
+make way. The released repair of the routed layout is not run, since it
+works on the whole design and moved about 1,200 cells on its first use.
+Where repair is needed it may change only the patch's own cells and nets.

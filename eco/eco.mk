@@ -63,23 +63,26 @@ eco-route: $(ECO_LAYOUT_DIR)/route.done
 eco-layout: $(ECO_LAYOUT_DIR)/final.def
 
 # equivalence of the patched layout with the patched RTL
-# The routed netlists keep the released register names, so the released
-# synthesis stages serve as hints. The released routed netlist must fail.
+# The stages of the patched RTL's own synthesis lead the proof. With the
+# released synthesis's stages it had not ended after 19 minutes, and with
+# none it found no relation between the registers. The released routed
+# netlist must fail.
 .PHONY: eco-equiv eco-equiv-bad
-eco-equiv: eco-rtl
+eco-equiv: eco-synth
 	@test -f $(ECO_LAYOUT_DIR)/eco_final.v || { echo "eco-equiv: no $(ECO_LAYOUT_DIR)/eco_final.v"; exit 1; }
-	$(ECO_SUBMAKE) equiv NETLIST=$(ECO_LAYOUT_DIR)/eco_final.v EQUIV_HINTS=$(BUILD)/synth/stages
+	$(ECO_SUBMAKE) equiv NETLIST=$(ECO_LAYOUT_DIR)/eco_final.v EQUIV_HINTS=$(ECO_SYNTH_DIR)/stages
 
-eco-equiv-bad: eco-rtl
+eco-equiv-bad: eco-synth
 	@test -f $(LAYOUT_DIR)/final.v || { echo "eco-equiv-bad: no $(LAYOUT_DIR)/final.v"; exit 1; }
 	@mkdir -p $(ECO_DIR)/released
 	@cp $(LAYOUT_DIR)/final.v $(ECO_DIR)/released/released_final.v
-	@if $(ECO_SUBMAKE) equiv NETLIST=$(ECO_DIR)/released/released_final.v EQUIV_HINTS=$(BUILD)/synth/stages \
+	@if $(ECO_SUBMAKE) equiv NETLIST=$(ECO_DIR)/released/released_final.v EQUIV_HINTS=$(ECO_SYNTH_DIR)/stages \
 	  > $(ECO_DIR)/released/equiv.log 2>&1; then \
 	  tail -n 5 $(ECO_DIR)/released/equiv.log; \
 	  echo "eco-equiv-bad: the released netlist passed against the patched RTL"; exit 1; \
-	else grep -h "Verdict" $(BUILD)/eqcheck/released_final/eqcheck.out \
-	  || { tail -n 20 $(ECO_DIR)/released/equiv.log; echo "eco-equiv-bad: no verdict"; exit 1; }; \
+	else grep -h "Verdict: NOT-EQUIVALENT" $(BUILD)/eqcheck/released_final/eqcheck.out \
+	  || { tail -n 20 $(ECO_DIR)/released/equiv.log; echo "eco-equiv-bad: no difference was found"; exit 1; }; \
+	  grep -h -m 1 "Found difference" $(BUILD)/eqcheck/released_final/eqcheck.out; \
 	  echo "eco-equiv-bad: the released netlist failed, as it must"; fi
 
 # views and checks of the patched layout
@@ -125,3 +128,9 @@ eco-test-scan:
 
 eco-checks: eco-check-route eco-check-layout eco-check-clock eco-check-gates eco-check-liberty \
   eco-pair-timing eco-m7-fill-timing eco-test-scan eco-lef
+
+# lock, design and bench checks of release 1.3's configuration
+.PHONY: eco-signoff-bench
+eco-signoff-bench: eco-rtl
+	signoff run signoff/kivu_doa_eco.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
+	  --out $(BUILD)/signoff_eco_bench

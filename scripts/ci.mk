@@ -26,13 +26,19 @@ ci-layout-final += cts
 ci-layout-final += route
 ci-layout-final += routed-repair
 ci-layout-final += final
+ci-layout-final += eco-start
+ci-layout-final += eco-layout
 
 # first column, 8 threads: route check
 ci-route-checks += check-route
 ci-route-checks += check-route-mutants
 
-# first column, 4 threads: scan shift
+# first column, 4 threads: scan shift, release 1.3's synthesis and equivalence
 ci-scan += test-scan
+ci-scan += eco-start-bad
+ci-scan += eco-synth
+ci-scan += eco-equiv
+ci-scan += eco-equiv-bad
 
 # first column, the other 4 threads: views and their checks, equivalence, clock tree
 ci-views += views
@@ -53,6 +59,7 @@ ci-free-3 += test-units
 ci-free-3 += test-pair
 ci-free-3 += test-fourstate
 ci-free-3 += signoff-bench
+ci-free-3 += test-eco-units
 
 # second column, the other thread: single-thread tests and checks
 ci-free-1 += test-model
@@ -68,8 +75,10 @@ ci-routed-1 += check-layout-mutants
 ci-routed-1 += check-gates
 ci-routed-1 += check-gates-bad
 
-# third column, 3 threads: bench, early sign-off
-ci-bench += test-bench
+# third column, 3 threads: release 1.3's bench, early sign-off
+# The released bench runs in signoff-bench, so the project's own runner of it
+# (make test-bench) is left to the release runs.
+ci-bench += eco-signoff-bench
 
 ci-early += early
 
