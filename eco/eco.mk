@@ -134,3 +134,8 @@ eco-checks: eco-check-route eco-check-layout eco-check-clock eco-check-gates eco
 eco-signoff-bench: eco-rtl
 	signoff run signoff/kivu_doa_eco.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
 	  --out $(BUILD)/signoff_eco_bench
+
+# picture of the patched layout, the patch's cells in red
+.PHONY: eco-picture
+eco-picture:
+	$(PYTHON) eco/picture.py --def $(ECO_LAYOUT_DIR)/final.def --out $(ECO_LAYOUT_DIR)/final.png
