@@ -1,24 +1,29 @@
 #!/usr/bin/env bash
-# Build the testbench with Verilator and run every run that design.json lists.
+# Build the testbench with Verilator and run every run that the design description lists.
 #   tests/tb/run.sh                 all runs
 #   tests/tb/run.sh workload chain  some runs, by test name
-# SEED moves the random start state of every run (default 1); SEED=0 starts from zeros.
+# DESIGN names the description (default design.json) and BUILD the build folder (default
+# build/tb). SEED moves the random start state of every run (default 1); SEED=0 starts from zeros.
 set -u
 cd "$(dirname "$0")/../.."
 
+design=${DESIGN:-design.json}
 build=${BUILD:-build/tb}
 seed=${SEED:-1}
 mkdir -p "$build"
 
-# files and runs, from design.json
-python3 - "$build" <<'EOF' || exit 1
-import glob, json, sys
-build = sys.argv[1]
-design = json.load(open("design.json"))
+# files and runs, from the design description
+python3 - "$design" "$build" <<'EOF' || exit 1
+import glob, json, os, sys
+build = sys.argv[2]
+design = json.load(open(sys.argv[1]))
 bench = design["bench"]
-missing = sorted(set(glob.glob("rtl/*.sv")) - set(design["files"]))
+folders = sorted(set(os.path.dirname(name) for name in design["files"]))
+if len(folders) != 1:
+    sys.exit("rtl files of %s are not in one folder: %s" % (sys.argv[1], " ".join(folders)))
+missing = sorted(set(glob.glob(folders[0] + "/*.sv")) - set(design["files"]))
 if missing:
-    sys.exit("rtl files missing from design.json: " + " ".join(missing))
+    sys.exit("rtl files missing from " + sys.argv[1] + ": " + " ".join(missing))
 with open(build + "/files.f", "w") as out:
     for folder in bench["inc"]:
         out.write("-I" + folder + "\n")
