@@ -26,6 +26,7 @@ include tools/views.mk
 include scripts/checks.mk
 include scripts/ci.mk
 include eco/eco.mk
+include tests/eco/tests.mk
 
 floorplan: $(LAYOUT_DIR)/floorplan.def
 place: $(LAYOUT_DIR)/place.def
