@@ -76,7 +76,11 @@
       "+test=bridge_reset",
       "+test=overflow",
       "+test=chain",
-      "+test=copies"
+      "+test=copies",
+      "+test=clear_read",
+      "+test=clear_refused",
+      "+test=clear_reset +watchdog_ns=4000000",
+      "+test=clear_abandon"
     ]
   },
   "spec": "doc/specification.rst",
