@@ -2,8 +2,9 @@
 # Build the testbench with Verilator and run every run that the design description lists.
 #   tests/tb/run.sh                 all runs
 #   tests/tb/run.sh workload chain  some runs, by test name
-# DESIGN names the description (default design.json) and BUILD the build folder (default
-# build/tb). SEED moves the random start state of every run (default 1); SEED=0 starts from zeros.
+# DESIGN names the description (default design.json), BUILD the build folder (default
+# build/tb) and JOBS the build threads (default 3).
+# SEED moves the random start state of every run (default 1); SEED=0 starts from zeros.
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -39,7 +40,7 @@ EOF
 # build
 verilator --binary --timing --x-initial unique --timescale 1ns/1ps \
   -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-  --top-module kivu_doa_tb --Mdir "$build/obj" -o kivu_doa_tb --build-jobs 3 \
+  --top-module kivu_doa_tb --Mdir "$build/obj" -o kivu_doa_tb --build-jobs "${JOBS:-3}" \
   -f "$build/files.f" > "$build/build.log" 2>&1
 if [ $? -ne 0 ] || [ ! -x "$build/obj/kivu_doa_tb" ]; then
   grep -m 20 '%Error' "$build/build.log"
