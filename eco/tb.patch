@@ -138,7 +138,7 @@
      dropped = dropped - 32'd1;
      $display("after 12 detections: STATUS %h, %0d more dropped", status, dropped);
      if (status[3:0] < 4'd7 || status[3:0] > 4'd8 || !status[4]) fail($sformatf("STATUS %h with a full buffer", status));
-@@ -1507,6 +1526,287 @@
+@@ -1507,6 +1526,285 @@
      reg_check(ADDR_STATUS, 32'd0, "STATUS at the end");
    endtask
  
@@ -147,10 +147,8 @@
 +  // A cut detection is one that another first beat of our tag ends early, so the bench knows
 +  // every drop it causes. The sampling cycle of a core read is the EXECUTE state of the core
 +  // half, which the reset sweeps probe in the design to tell a sampled read from one that was not.
-+  localparam int NEWTON_BOUND_GROUPS = 24;
-+
 +  function automatic int newton_bound();
-+    return (128 + lanes - 1) / lanes + NEWTON_BOUND_GROUPS;
++    return (128 + lanes - 1) / lanes + 24;
 +  endfunction
 +
 +  int drops_caused = 0;
@@ -426,7 +424,7 @@
    // result chain with few free slots, then none for a while
    task automatic run_chain();
      logic [31:0] status;
-@@ -1734,6 +2034,10 @@
+@@ -1734,6 +2032,10 @@
        "overflow": run_overflow();
        "chain": run_chain();
        "copies": run_copies();
