@@ -27,6 +27,7 @@ include scripts/checks.mk
 include scripts/ci.mk
 include eco/eco.mk
 include tools/eco.mk
+include tests/eco/tests.mk
 
 floorplan: $(LAYOUT_DIR)/floorplan.def
 place: $(LAYOUT_DIR)/place.def

@@ -1,24 +1,30 @@
 #!/usr/bin/env bash
-# Build the testbench with Verilator and run every run that design.json lists.
+# Build the testbench with Verilator and run every run that the design description lists.
 #   tests/tb/run.sh                 all runs
 #   tests/tb/run.sh workload chain  some runs, by test name
+# DESIGN names the description (default design.json), BUILD the build folder (default
+# build/tb) and JOBS the build threads (default 3).
 # SEED moves the random start state of every run (default 1); SEED=0 starts from zeros.
 set -u
 cd "$(dirname "$0")/../.."
 
+design=${DESIGN:-design.json}
 build=${BUILD:-build/tb}
 seed=${SEED:-1}
 mkdir -p "$build"
 
-# files and runs, from design.json
-python3 - "$build" <<'EOF' || exit 1
-import glob, json, sys
-build = sys.argv[1]
-design = json.load(open("design.json"))
+# files and runs, from the design description
+python3 - "$design" "$build" <<'EOF' || exit 1
+import glob, json, os, sys
+build = sys.argv[2]
+design = json.load(open(sys.argv[1]))
 bench = design["bench"]
-missing = sorted(set(glob.glob("rtl/*.sv")) - set(design["files"]))
+folders = sorted(set(os.path.dirname(name) for name in design["files"]))
+if len(folders) != 1:
+    sys.exit("rtl files of %s are not in one folder: %s" % (sys.argv[1], " ".join(folders)))
+missing = sorted(set(glob.glob(folders[0] + "/*.sv")) - set(design["files"]))
 if missing:
-    sys.exit("rtl files missing from design.json: " + " ".join(missing))
+    sys.exit("rtl files missing from " + sys.argv[1] + ": " + " ".join(missing))
 with open(build + "/files.f", "w") as out:
     for folder in bench["inc"]:
         out.write("-I" + folder + "\n")
@@ -34,7 +40,7 @@ EOF
 # build
 verilator --binary --timing --x-initial unique --timescale 1ns/1ps \
   -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-  --top-module kivu_doa_tb --Mdir "$build/obj" -o kivu_doa_tb --build-jobs 3 \
+  --top-module kivu_doa_tb --Mdir "$build/obj" -o kivu_doa_tb --build-jobs "${JOBS:-3}" \
   -f "$build/files.f" > "$build/build.log" 2>&1
 if [ $? -ne 0 ] || [ ! -x "$build/obj/kivu_doa_tb" ]; then
   grep -m 20 '%Error' "$build/build.log"
