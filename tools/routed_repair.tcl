@@ -14,7 +14,7 @@ remove_fillers
 # out below the margins on the extracted layout.
 repair_routed_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-  -route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+  -route_args [list -output_drc $::env(REPORTS_DIR)/5_4_repair_drc.rpt -verbose 1]
 
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
