@@ -77,10 +77,7 @@
       "+test=overflow",
       "+test=chain",
       "+test=copies",
-      "+test=clear_read",
-      "+test=clear_refused",
-      "+test=clear_reset +watchdog_ns=4000000",
-      "+test=clear_abandon"
+      "+test=clear +watchdog_ns=4000000"
     ]
   },
   "spec": "doc/specification.rst",

@@ -424,7 +424,7 @@
    // result chain with few free slots, then none for a while
    task automatic run_chain();
      logic [31:0] status;
-@@ -1734,6 +2032,10 @@
+@@ -1734,6 +2032,17 @@
        "overflow": run_overflow();
        "chain": run_chain();
        "copies": run_copies();
@@ -432,6 +432,13 @@
 +      "clear_refused": run_clear_refused();
 +      "clear_reset": run_clear_reset();
 +      "clear_abandon": run_clear_abandon();
++      // The sign-off bench takes twelve runs at most, so one run holds all four.
++      "clear": begin
++        run_clear_read();
++        run_clear_refused();
++        run_clear_reset();
++        run_clear_abandon();
++      end
        default: fail($sformatf("unknown test %s", test));
      endcase
      finish_run();

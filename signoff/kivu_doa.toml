@@ -25,21 +25,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the 16 chains stitched after placement"
 
-# hand-off views, committed from make views on the released layout
+# Release 1.2's views, committed from make views on its layout. The
+# abstract is the same for release 1.3.
 [[rebuilt]]
 committed = "views/kivu_doa.lef"
 built = "build/views/kivu_doa.lef"
 
 [[rebuilt]]
-committed = "views/kivu_doa_SS.lib"
+committed = "views/release-1.2/kivu_doa_SS.lib"
 built = "build/views/kivu_doa_SS.lib"
 
 [[rebuilt]]
-committed = "views/kivu_doa_TT.lib"
+committed = "views/release-1.2/kivu_doa_TT.lib"
 built = "build/views/kivu_doa_TT.lib"
 
 [[rebuilt]]
-committed = "views/kivu_doa_FF.lib"
+committed = "views/release-1.2/kivu_doa_FF.lib"
 built = "build/views/kivu_doa_FF.lib"
 
 # Power of the sustained workload at TT, with the clock gated by register

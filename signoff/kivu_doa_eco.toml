@@ -94,7 +94,7 @@ name = "clear_wins_over_drop"
 patch = "tests/faults/eco_clear_wins.patch"
 build = "make eco-rtl"
 command = "make test-eco-units"
-says = "FAIL"
+says = "FAIL bridge seed 1: drop in the sampling cycle"
 
 [[mode]]
 name = "func"
