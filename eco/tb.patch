@@ -138,7 +138,7 @@
      dropped = dropped - 32'd1;
      $display("after 12 detections: STATUS %h, %0d more dropped", status, dropped);
      if (status[3:0] < 4'd7 || status[3:0] > 4'd8 || !status[4]) fail($sformatf("STATUS %h with a full buffer", status));
-@@ -1507,6 +1526,285 @@
+@@ -1507,6 +1526,284 @@
      reg_check(ADDR_STATUS, 32'd0, "STATUS at the end");
    endtask
  
@@ -158,15 +158,6 @@
 +    send_case(number);
 +    drops_caused += cuts;
 +  endtask
-+
-+  int core_reads_sampled = 0;
-+
-+  always @(posedge core_clk) begin
-+    if (dut.bridge_core.execute === 1'b1 && dut.bridge_core.access_we === 1'b0
-+        && (dut.bridge_core.access_index == ADDR_DROP_COUNT[9:2]
-+            || dut.bridge_core.access_index == ADDR_NEWTON_MAX[9:2]))
-+      core_reads_sampled <= core_reads_sampled + 1;
-+  end
 +
 +  // DROP_COUNT and NEWTON_MAX read while detections are cut and solved, with register traffic
 +  task automatic run_clear_read();
@@ -279,12 +270,15 @@
 +  // A read in flight as each reset falls, at every cfg_clk cycle of the transfer, and a read
 +  // in the first and second cycle after each reset. After a core reset both
 +  // read zero. After a cfg reset alone a register holds its value unless the core half sampled
-+  // the read, and then it is cleared and the value is lost.
++  // the read, and then it is cleared and the value is lost. The ports can't show whether an
++  // abandoned read was sampled, so either value passes there, and the unit tests check the cycle.
 +  int reset_outcomes [3][3] = '{'{0, 0, 0}, '{0, 0, 0}, '{0, 0, 0}};
++  int abandoned_cleared = 0;
 +
 +  task automatic clear_after_reset(input int kind, input logic [15:0] address, input logic [31:0] known,
 +                                   input bit answered, input bit error, input logic [31:0] data,
-+                                   input bit refusal_allowed, input bit sampled, input string where);
++                                   input bit refusal_allowed, input bit abandoned, input string where);
++    logic [31:0] after;
 +    if (answered && !error && data !== known)
 +      fail($sformatf("%s: read of %h returns %h, held %h", where, address, data, known));
 +    if (answered && error && (!refusal_allowed || data !== '0))
@@ -292,10 +286,15 @@
 +    wait_ready();
 +    if (kind != RESET_CFG)
 +      reg_check(address, 32'd0, $sformatf("%s: register after a core reset", where));
-+    else if (sampled)
-+      reg_check(address, 32'd0, $sformatf("%s: register after a sampled read", where));
-+    else
-+      reg_check(address, known, $sformatf("%s: register after a read not sampled", where));
++    else if (answered && !error)
++      reg_check(address, 32'd0, $sformatf("%s: register after an answered read", where));
++    else if (abandoned) begin
++      reg_read(address, after);
++      if (after !== 32'd0 && after !== known)
++        fail($sformatf("%s: register after an abandoned read reads %h, held %h", where, after, known));
++      if (after === 32'd0 && known !== 32'd0) abandoned_cleared++;
++    end else
++      reg_check(address, known, $sformatf("%s: register after a refused read", where));
 +  endtask
 +
 +  task automatic run_clear_reset();
@@ -304,7 +303,6 @@
 +    logic [15:0] address;
 +    bit error;
 +    bit aborted;
-+    int sampled_before;
 +    int span;
 +    startup(1);
 +    apply_settings(CASE_SINGLE_0);
@@ -322,7 +320,6 @@
 +        for (int offset = 0; offset <= span && (target == 0 || kind == RESET_CFG); offset++) begin
 +          load_known();
 +          known = target == 0 ? 32'd3 : newton_known;
-+          sampled_before = core_reads_sampled;
 +          fork
 +            access(1'b0, address, '0, data, error, aborted);
 +            begin
@@ -338,8 +335,7 @@
 +            end
 +          join
 +          reset_outcomes[kind][aborted ? 2 : error ? 1 : 0]++;
-+          clear_after_reset(kind, address, known, !aborted, error, data, kind != RESET_CFG,
-+                            core_reads_sampled != sampled_before,
++          clear_after_reset(kind, address, known, !aborted, error, data, kind != RESET_CFG, aborted,
 +                            $sformatf("%s %0d cycles into the read", reset_name(kind), offset));
 +        end
 +
@@ -357,11 +353,9 @@
 +          if (kind != RESET_CFG) core_reset_release();
 +          if (kind != RESET_CORE) cfg_reset_release();
 +          if (offset != 0) @(negedge cfg_clk);
-+          sampled_before = core_reads_sampled;
 +          access(1'b0, address, '0, data, error, aborted, 1'b1);
 +          if (aborted) fail("first read after a reset aborted");
-+          clear_after_reset(kind, address, known, 1'b1, error, data, 1'b1,
-+                            core_reads_sampled != sampled_before,
++          clear_after_reset(kind, address, known, 1'b1, error, data, 1'b1, 1'b0,
 +                            $sformatf("read %0d cycles after %s", offset + 1, reset_name(kind)));
 +        end
 +      end
@@ -385,10 +379,12 @@
 +    reg_check(ADDR_NEWTON_MAX, 32'd0, "NEWTON_MAX after a core reset");
 +  endtask
 +
-+  // A read abandoned by cfg_rst_n once the core half has answered it: cfg_rst_n falls as the
-+  // core half raises its acknowledge, before the cfg half can see it.
++  // A read abandoned by cfg_rst_n once the core half has answered it. cfg_rst_n falls a
++  // number of core_clk cycles after the port takes the read, swept across the core half's
++  // answer, and at least one abandoned read must have cleared its register.
 +  task automatic run_clear_abandon();
 +    logic [31:0] data;
++    logic [31:0] known;
 +    logic [15:0] address;
 +    bit error;
 +    bit aborted;
@@ -399,32 +395,35 @@
 +    reg_read(ADDR_NEWTON_MAX, newton_known);
 +    for (int target = 0; target < 2; target++) begin
 +      address = target == 0 ? ADDR_DROP_COUNT : ADDR_NEWTON_MAX;
-+      for (int round = 0; round < 3; round++) begin
++      abandoned_cleared = 0;
++      for (int delay = 0; delay < 48; delay += 2) begin
 +        load_known();
++        known = target == 0 ? 32'd3 : newton_known;
 +        fork
 +          access(1'b0, address, '0, data, error, aborted);
 +          begin
 +            wait (port_locked);
-+            @(posedge dut.bridge_core.bridge_ack);
++            repeat (delay) @(posedge core_clk);
 +            cfg_reset_assert();
 +            hold_low(8, 4);
 +            @(negedge cfg_clk);
 +            cfg_reset_release();
 +          end
 +        join
-+        if (!aborted) fail($sformatf("read of %h answered after cfg_rst_n fell", address));
-+        wait_ready();
-+        reg_check(address, 32'd0, "register after a read abandoned once the core half answered");
++        clear_after_reset(RESET_CFG, address, known, !aborted, error, data, 1'b0, aborted,
++                          $sformatf("cfg reset %0d core cycles into the read", delay));
 +        reg_check(target == 0 ? ADDR_NEWTON_MAX : ADDR_DROP_COUNT, target == 0 ? newton_known : 32'd3,
 +                  "other register after an abandoned read");
 +      end
++      if (abandoned_cleared == 0)
++        fail($sformatf("no read of %h abandoned by cfg_rst_n had cleared the register", address));
 +    end
 +  endtask
 +
    // result chain with few free slots, then none for a while
    task automatic run_chain();
      logic [31:0] status;
-@@ -1734,6 +2032,17 @@
+@@ -1734,6 +2031,17 @@
        "overflow": run_overflow();
        "chain": run_chain();
        "copies": run_copies();
