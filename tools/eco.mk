@@ -13,6 +13,11 @@ ECO_ORFS_MAKE = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(
   SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
   SDC_FILE=$(abspath $(FUNC_SDC))
 
+# The checks of the patched layout run the released targets with LAYOUT_DIR
+# set to this folder, and the stages below are then left out, so that no
+# recipe is defined twice.
+ifneq ($(abspath $(LAYOUT_DIR)),$(abspath $(ECO_LAYOUT_DIR)))
+
 ECO_PATCH_INPUTS := $(ECO_LAYOUT_DIR)/start.ok eco/patch.tcl $(FUNC_SDC) flow/config.mk tools/eco.mk
 ECO_ROUTE_INPUTS := $(ECO_LAYOUT_DIR)/patch.sha eco/route.tcl
 ECO_FINAL_INPUTS := $(ECO_LAYOUT_DIR)/route.sha flow/final_rc.tcl
@@ -64,3 +69,5 @@ $(ECO_LAYOUT_DIR)/final.def: $(ECO_LAYOUT_DIR)/final.sha $(ECO_LAYOUT_DIR)/route
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_LAYOUT_DIR)/final.gds
 	cp $(ECO_RESULTS)/6_final.spef $(ECO_LAYOUT_DIR)/final.spef
 	cp $(ECO_RESULTS)/../../../../reports/asap7/kivu_doa/base/5_2_eco_route_drc.rpt $(ECO_LAYOUT_DIR)/route_drc.rpt
+
+endif
