@@ -27,8 +27,11 @@ $(ECO_DIR)/rtl.sha: FORCE
 
 # synthesis of the patched copy
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
+# Three threads, so that the synthesis and the proofs fit a lane of CI's
+# third column. Both give the same result at any thread count.
+ECO_THREADS ?= 3
 ECO_SUBMAKE = $(MAKE) --no-print-directory SYNTH_DESIGN=$(ECO_DESIGN) SYNTH_DIR=$(ECO_SYNTH_DIR) \
-  SYNTH_NETLIST=$(ECO_SYNTH_DIR)/kivu_doa.v
+  SYNTH_NETLIST=$(ECO_SYNTH_DIR)/kivu_doa.v SYNTH_THREADS=$(ECO_THREADS)
 
 .PHONY: eco-synth
 eco-synth: eco-rtl
@@ -90,7 +93,7 @@ eco-equiv-bad: eco-synth
 # folder moved under build/eco. The patched DEF is never remade from here.
 ECO_CHECK_MAKE = $(MAKE) --no-print-directory -o $(ECO_LAYOUT_DIR)/final.def \
   LAYOUT_DIR=$(ECO_LAYOUT_DIR) VIEWS_DIR=$(ECO_DIR)/views PAIR_DIR=$(ECO_DIR)/pair_timing \
-  M7_FILL_DIR=$(ECO_DIR)/m7_fill CHECKS_DIR=$(ECO_DIR)/checks
+  M7_FILL_DIR=$(ECO_DIR)/m7_fill CHECKS_DIR=$(ECO_DIR)/checks VIEWS_TARGET=eco-views
 
 .PHONY: eco-views eco-lef eco-checks eco-check-route eco-check-layout eco-check-clock eco-check-gates \
   eco-check-liberty eco-pair-timing eco-m7-fill-timing eco-test-scan

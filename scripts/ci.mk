@@ -33,12 +33,8 @@ ci-layout-final += eco-layout
 ci-route-checks += check-route
 ci-route-checks += check-route-mutants
 
-# first column, 4 threads: scan shift, release 1.3's synthesis and equivalence
+# first column, 4 threads: scan shift
 ci-scan += test-scan
-ci-scan += eco-start-bad
-ci-scan += eco-synth
-ci-scan += eco-equiv
-ci-scan += eco-equiv-bad
 
 # first column, the other 4 threads: views and their checks, equivalence, clock tree
 ci-views += views
@@ -78,12 +74,18 @@ ci-routed-1 += check-gates-bad
 # third column, 3 threads: release 1.3's bench, early sign-off
 # The released bench runs in signoff-bench, so the project's own runner of it
 # (make test-bench) is left to the release runs.
+ci-bench += eco-synth
 ci-bench += eco-signoff-bench
 
 ci-early += early
 
+# third column, 3 threads: release 1.3's start check and equivalence
+ci-eco += eco-start-bad
+ci-eco += eco-equiv
+ci-eco += eco-equiv-bad
+
 CI_LANES := ci-layout-place ci-layout-final ci-route-checks ci-scan ci-views ci-views-checks ci-free-3 ci-free-1 \
-  ci-placed-1 ci-routed-1 ci-bench ci-early
+  ci-placed-1 ci-routed-1 ci-bench ci-early ci-eco
 
 # order
 ci-layout-final: ci-layout-place
@@ -93,6 +95,7 @@ ci-views-checks: ci-views
 ci-placed-1: ci-free-1 ci-layout-place
 ci-routed-1: ci-placed-1 ci-layout-final
 ci-early: ci-bench ci-layout-place
+ci-eco: ci-early ci-layout-final
 
 ci-layout-place ci-layout-final: CI_DONE :=
 
