@@ -51,6 +51,17 @@ built = "build/eco/views/kivu_doa_FF.lib"
 figure = "power_mw"
 max = 68
 
+# Against the patched RTL, sign-off's rtl check pairs no partner for the
+# lane multiplier's sign registers, which synthesis recodes (select_negative
+# for the RTL's high and low words), nor for the Newton unit's partial sums
+# that it merges, and then finds 742 next states apart although every output
+# is proved equal. eqcheck proves the patched layout's netlist equal to the
+# patched RTL in full (make eco-equiv), so these registers are listed and
+# what they feed rests on the check's random runs.
+[[retimed]]
+registers = ["engine.g_lane*.u_lane.u_product.*", "engine.u_newton.*"]
+reason = "synthesis recodes the multiplier's sign registers and merges the Newton unit's partial sums; make eco-equiv proves the routed netlist equal to the patched RTL"
+
 # The resynthesised patched RTL stands for synthesis, and the layout is the
 # patch on release 1.2's routed layout.
 [files]
