@@ -143,6 +143,17 @@ sign-off recorded for the last run.
      - 0 / 0
      - 117,244
      - 148.6 x 208.1
+   * - ``eco-l1``
+     - dcf3a87
+     - 2
+     - ECO on ``strip-l2``, GDS, sign-off
+     - +21.4
+     - 0
+     - +11.0
+     - 0
+     - 0 / 0
+     - 117,305
+     - 148.6 x 208.1
 
 ``power-1.0`` is no layout run. It records the power of release 1.0 by unit,
 register group and clock gate, from the sign-off run of ``class-l2``, and how
@@ -159,3 +170,8 @@ commit ``134dd02`` on a fresh clone.
 output on a ``BUFx4`` port buffer, and a repair stage on the routed layout.
 ``release-1.2.rst`` records the release run of commit ``0031715`` on a fresh
 clone, and the CI run alone with the lanes.
+
+``eco-l1`` is release 1.3: the clear on read of ``DROP_COUNT`` and
+``NEWTON_MAX`` as a patch of 61 cells on the rebuilt routed DEF of
+``strip-l2``, routed incrementally, with its own sign-off configuration.
+``release-1.3.rst`` records the release run on a fresh clone.
