@@ -157,20 +157,22 @@ test-pair:
 	bash tests/pair/run.sh
 
 # The whole sign-off: release 1.2's layout and views from a clean checkout,
-# then the release 1.3 patch on that layout and its views. Both sign-off
-# configurations run side by side, seven cores each, and compare the
-# committed views with the built ones. The project's own checks then run on
+# then the release 1.3 patch on that layout and its views. The two sign-off
+# configurations run one after the other and compare the committed views
+# with the built ones. Side by side they needed more than the machine's
+# 47 GB, and the kernel ended one of them. The project's own checks then run on
 # both layouts, even when sign-off fails. The scan shift's two bad inputs take
 # about 20 minutes, so they run here, once a release, and not in CI. The
 # scan runs write their own folders and take four threads each, so three go
 # side by side.
-SIGNOFF_RUN_CORES ?= 7
+SIGNOFF_RUN_CORES ?= 8
 
 .PHONY: signoff signoff-released signoff-eco
 signoff: final
 	status=0; $(MAKE) views || status=1; \
 	$(MAKE) eco-layout eco-synth eco-views || status=1; \
-	$(MAKE) --keep-going -j2 signoff-released signoff-eco || status=1; \
+	$(MAKE) signoff-released || status=1; \
+	$(MAKE) signoff-eco || status=1; \
 	$(MAKE) --keep-going -j3 test-scan test-scan-bad test-scan-gate-bad || status=1; \
 	$(MAKE) --keep-going check-route check-layout check-clock check-gates check-liberty pair-timing \
 	  m7-fill-timing || status=1; \
