@@ -20,6 +20,36 @@ layout (``make check-layout``, ``check-clock``, ``views``, ``check-liberty``,
 sign-off run of it. The ports, registers and bus formats are in
 ``interface.rst``.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's layout with a patch of 61 cells, and the SoC
+sees it as follows.
+
+* ``ID`` reads version 0x0002. ``DROP_COUNT`` and ``NEWTON_MAX`` are cleared
+  by their read (``interface.rst``, Clear on read), so firmware reads each
+  once a radar frame and takes the value as that frame's figure. A read
+  abandoned by ``cfg_rst_n`` after the core half answered it has cleared the
+  register, so after a cfg reset the next read starts a new interval.
+* The abstract ``views/kivu_doa.lef`` is byte for byte release 1.2's (and
+  1.0's), so the pins, supplies, obstructions and reserved M7 tracks below
+  hold unchanged. The Liberty views in ``views/`` are release 1.3's and
+  differ from release 1.2's (``views/release-1.2/``) by fractions of a
+  picosecond.
+* The patch adds no flop, clock cell or pin and leaves M7 to M9 as they were
+  (sign-off's ``frozen`` check), so the clock tree, the scan chains and the
+  grid are release 1.2's.
+
+The checks of this document were run again on the patched layout (run
+``eco-l1``, ``make eco-checks``) and gave release 1.2's figures within
+0.5 ps: insertion 304.3 to 338.5 ps at SS and 180.3 to 205.0 ps at FF with
+34.2 and 24.6 ps of skew, the Liberty check within 1.6 ps, bus input pins of
+0.47 to 1.16 fF, and the pair's boundary setup of 218.44 ps and hold of
+83.02 ps at the 15 ps skew limit. The filled-track check reads 9.8 ps of
+setup at SS with the tracks switching (10.3 ps in release 1.2) and 7.8 ps of
+hold at FF. Every other figure below comes from run ``strip-l2`` and stands
+for release 1.3 as well.
+
 Placing the copies
 ------------------
 
