@@ -905,3 +905,13 @@ M2 to M6, the flow's own layers. It moves a neighbour only where one must
 make way. The released repair of the routed layout is not run, since it
 works on the whole design and moved about 1,200 cells on its first use.
 Where repair is needed it may change only the patch's own cells and nets.
+
+On run ``eco-l1`` the patch added 61 cells and removed, resized and moved
+none, and 133 nets were rerouted: the 132 that the patch touches and one
+neighbour that the router moved to make way. Sign-off's ``[frozen]`` check
+found no change in ports, pins, pin order, outline, clock tree, placement or
+M7 to M9. Setup at SS is +21.4 ps and hold at FF +11.0 ps (release 1.2:
++21.3 and +11.0), power on the workload 60.37 mW (60.34), static drop 0.46%
+and 0.35%, and utilisation 62.9% with 117,305 placed cells. The hand-off
+abstract is byte for byte release 1.2's. ``runs/eco-l1.rst`` has the
+record.
