@@ -95,8 +95,19 @@ gave the same. The same netlist passes the check against the released RTL,
 so the difference lies in how the check pairs these registers, not in the
 patch. eqcheck proves the patched layout's netlist equal to the patched RTL
 in full (``make eco-equiv``, 1 min 46 s), so those registers are listed
-under ``[[retimed]]`` in the configuration, with that reason. The release
-run judges the check again.
+under ``[[retimed]]`` in the configuration, with that reason. The check
+alone then passed:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 2643 s
+           pass registers: 7697 of 9795 registers' next states proved equal to the RTL
+           pass random: 0 differences from the RTL in 64 random runs of 20000 cycles
+           note: behind [[retimed]], and never changed in the random cycles: engine.g_lane[0].u_lane.m1_s13[0][0], ... and 756 more
+           note: not a full proof: 2098 of 30182 compare points rest on 20000 random cycles
+
+So 761 registers behind the listed ones are not seen to change in the
+check's random runs, and sign-off's own proof of them rests on eqcheck's.
 
 The planted fault (``tests/faults/eco_clear_wins.patch``, the clear winning
 over a drop in the same cycle) was caught: the command exited with 2 and
