@@ -125,3 +125,44 @@ the sampling cycle". Each counts as passed only when it fails that way.
 The planted fault ``tests/faults/eco_clear_wins.patch`` makes the clear win
 over a drop in the sampling cycle. With it applied, ``make test-eco-units``
 prints ``FAIL bridge seed 1: drop in the sampling cycle``.
+
+Patched bench on bad inputs
+---------------------------
+
+``make test-eco-bench-bad`` runs ``tests/eco/bench_bad.sh``, which builds the
+patched bench (``build/eco/tb``) twice, side by side, and runs its ``clear``
+run on each build:
+
+``released``
+   release 1.2's RTL in ``rtl/``, with version 0x0001 and no clear on read.
+``no_clear``
+   the patched copy with both read strobes of ``kivu_bridge_core`` tied to 0,
+   so that ``ID`` reads 0x0002 and nothing is cleared. The script stops with
+   an error unless each of the two ``assign`` lines is found exactly once and
+   rewritten.
+
+Each variant counts as caught only when its bench builds and the run ends in a
+``BENCH FAIL`` line; a build failure, a run that passes or a run that ends
+without that line fails the check. The script prints what each run failed on
+and ends with ``BENCH BAD INPUTS: 2 of 2 caught``. It takes about an hour with
+three build threads a variant, so it runs by hand and not in CI.
+
+A third variant, ``patched`` (``tests/eco/bench_bad.sh patched``), is the
+patched copy as it is: the good input, on which the script must print
+``ERROR patched: the clear run passed on a bad input`` and exit 1.
+
+Run on commit ``b9de660`` with this script (Verilator, three build threads a
+variant, beside a sign-off run): the two bad inputs were caught in 3,461 s,
+
+.. code-block:: text
+
+   caught released: BENCH FAIL: ID reads 00010002 (at 79113, core cycle 114)
+   caught no_clear: BENCH FAIL: NEWTON_MAX read again reads 00000056, expected 00000000 (at 6115113, core cycle 8811)
+   BENCH BAD INPUTS: 2 of 2 caught
+
+and the good input failed the script, as it must, in 4,051 s:
+
+.. code-block:: text
+
+   ERROR patched: the clear run passed on a bad input
+   BENCH BAD INPUTS: 1 of 1 not caught

@@ -1,0 +1,100 @@
+#!/usr/bin/env bash
+# Bad inputs of the patched testbench. Its clear run must fail on
+#   released  the release 1.2 RTL (rtl/, version 0x0001, no clear on read)
+#   no_clear  the patched RTL with both read strobes tied to 0 (version 0x0002)
+# and the check fails unless both runs build and then fail in the bench itself
+# (a BENCH FAIL line). A build that fails, or a run that passes, fails it.
+#   tests/eco/bench_bad.sh [released|no_clear|patched ...]
+# The third variant, the patched RTL as it is, is the good input on which this
+# check itself must fail; it is run by hand only (tests/eco/README.rst).
+# BUILD names the build folder (default build/eco_bench_bad), JOBS the build
+# threads of each variant (default 3). The patched copy comes from make eco-rtl.
+set -u
+cd "$(dirname "$0")/../.."
+
+build=${BUILD:-build/eco_bench_bad}
+eco=${ECO_DIR:-build/eco}
+variants=("$@")
+[ ${#variants[@]} -eq 0 ] && variants=(released no_clear)
+
+test -f "$eco/sources.done" || { echo "no patched copy in $eco: run make eco-rtl"; exit 1; }
+
+# prepare one variant: its RTL folder and a design description naming it
+prepare() {
+  local variant=$1 dir=$build/$1
+  rm -rf "$dir"
+  mkdir -p "$dir/rtl"
+  case $variant in
+    released)
+      cp rtl/*.sv "$dir/rtl/" ;;
+    patched)
+      cp "$eco"/rtl/*.sv "$dir/rtl/" ;;
+    no_clear)
+      cp "$eco"/rtl/*.sv "$dir/rtl/"
+      local file=$dir/rtl/kivu_bridge_core.sv
+      for strobe in drop_count_clear newton_max_clear; do
+        local count
+        count=$(grep -c "^ *assign $strobe = execute && " "$file")
+        if [ "$count" -ne 1 ]; then
+          echo "no_clear: expected one assign of $strobe in $file, found $count"
+          return 1
+        fi
+        sed -i "s/^\( *assign $strobe = \)execute && .*;/\11'b0;/" "$file"
+        grep -q "^ *assign $strobe = 1'b0;" "$file" \
+          || { echo "no_clear: $strobe was not tied off in $file"; return 1; }
+      done ;;
+    *)
+      echo "unknown variant $variant"; return 1 ;;
+  esac
+  python3 - eco/design.json "$eco/rtl" "$dir/rtl" "$dir/design.json" <<'EOF' || return 1
+import json, os, sys
+source, old, new, out = sys.argv[1:]
+design = json.load(open(source))
+files = []
+for name in design["files"]:
+    if os.path.dirname(name) != old:
+        sys.exit("%s: %s is not in %s" % (source, name, old))
+    files.append(os.path.join(new, os.path.basename(name)))
+    if not os.path.isfile(files[-1]):
+        sys.exit("missing " + files[-1])
+design["files"] = files
+json.dump(design, open(out, "w"), indent=2)
+EOF
+}
+
+run_variant() {
+  local variant=$1 dir=$build/$1
+  prepare "$variant" > "$dir.prepare.log" 2>&1 || { cat "$dir.prepare.log"; return 1; }
+  DESIGN=$dir/design.json BUILD=$dir/tb JOBS=${JOBS:-3} bash tests/tb/run.sh clear > "$dir.log" 2>&1
+  local status=$?
+  if grep -q 'BUILD FAILED\|no run selected' "$dir.log"; then
+    echo "ERROR $variant: the bench did not run"; tail -n 5 "$dir.log"; return 1
+  fi
+  if [ $status -eq 0 ]; then
+    echo "ERROR $variant: the clear run passed on a bad input"; return 1
+  fi
+  local reason
+  reason=$(grep -m 1 'BENCH FAIL' "$dir"/tb/*.log)
+  if [ -z "$reason" ]; then
+    echo "ERROR $variant: the clear run ended without a BENCH FAIL line"; tail -n 5 "$dir.log"; return 1
+  fi
+  echo "caught $variant: ${reason#*:}"
+}
+
+mkdir -p "$build"
+pids=()
+for variant in "${variants[@]}"; do
+  mkdir -p "$build/$variant"
+  run_variant "$variant" > "$build/$variant.result" 2>&1 &
+  pids+=($!)
+done
+failed=0
+for index in "${!variants[@]}"; do
+  wait "${pids[$index]}" || failed=$((failed + 1))
+  cat "$build/${variants[$index]}.result"
+done
+if [ $failed -ne 0 ]; then
+  echo "BENCH BAD INPUTS: $failed of ${#variants[@]} not caught"
+  exit 1
+fi
+echo "BENCH BAD INPUTS: ${#variants[@]} of ${#variants[@]} caught"
