@@ -65,6 +65,12 @@ EQCHECK_HINTS := $(or $(EQUIV_HINTS),$(if $(filter $(abspath $(NETLIST)),$(abspa
 
 eqcheck: $(EQCHECK_DIR)/passed
 
+# For a check that needs a failed proof: true when the proof of the netlist
+# named $(1) (its file name without .v) ended NOT-EQUIVALENT; prints that
+# verdict and the first difference that eqcheck reports.
+equiv_differs = grep -h "Verdict: NOT-EQUIVALENT" build/eqcheck/$(1)/eqcheck.out \
+  && { grep -h -m 1 "Found difference" build/eqcheck/$(1)/eqcheck.out || true; }
+
 # the name the top Makefile uses
 equiv: eqcheck
 
