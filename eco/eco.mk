@@ -83,9 +83,8 @@ eco-equiv-bad: eco-synth
 	  > $(ECO_DIR)/released/equiv.log 2>&1; then \
 	  tail -n 5 $(ECO_DIR)/released/equiv.log; \
 	  echo "eco-equiv-bad: the released netlist passed against the patched RTL"; exit 1; \
-	else grep -h "Verdict: NOT-EQUIVALENT" $(BUILD)/eqcheck/released_final/eqcheck.out \
+	else $(call equiv_differs,released_final) \
 	  || { tail -n 20 $(ECO_DIR)/released/equiv.log; echo "eco-equiv-bad: no difference was found"; exit 1; }; \
-	  grep -h -m 1 "Found difference" $(BUILD)/eqcheck/released_final/eqcheck.out; \
 	  echo "eco-equiv-bad: the released netlist failed, as it must"; fi
 
 # views and checks of the patched layout

@@ -174,4 +174,5 @@ clone, and the CI run alone with the lanes.
 ``eco-l1`` is release 1.3: the clear on read of ``DROP_COUNT`` and
 ``NEWTON_MAX`` as a patch of 61 cells on the rebuilt routed DEF of
 ``strip-l2``, routed incrementally, with its own sign-off configuration.
-``release-1.3.rst`` records the release run on a fresh clone.
+``release-1.3.rst`` records the release run of commit ``b9de660`` on a fresh clone
+(both configurations SIGNOFF PASS) and the first one of ``f101c73``.

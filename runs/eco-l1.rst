@@ -93,7 +93,7 @@ recodes as ``select_negative``) and in the Newton unit's merged partial sums,
 although it proved all 235 outputs equal. A second run of the check alone
 gave the same. The same netlist passes the check against the released RTL,
 so the difference lies in how the check pairs these registers, not in the
-patch. eqcheck proves the patched layout's netlist equal to the patched RTL
+patch. The equivalence checker proves the patched layout's netlist equal to the patched RTL
 in full (``make eco-equiv``, 1 min 46 s), so those registers are listed
 under ``[[retimed]]`` in the configuration, with that reason. The check
 alone then passed:
@@ -107,7 +107,7 @@ alone then passed:
            note: not a full proof: 2098 of 30182 compare points rest on 20000 random cycles
 
 So 761 registers behind the listed ones are not seen to change in the
-check's random runs, and sign-off's own proof of them rests on eqcheck's.
+check's random runs, and sign-off's own proof of them rests on the equivalence checker's.
 
 The planted fault (``tests/faults/eco_clear_wins.patch``, the clear winning
 over a drop in the same cycle) was caught: the command exited with 2 and

@@ -55,9 +55,9 @@ max = 68
 # lane multiplier's sign registers, which synthesis recodes (select_negative
 # for the RTL's high and low words), nor for the Newton unit's partial sums
 # that it merges, and then finds 742 next states apart although every output
-# is proved equal. eqcheck proves the patched layout's netlist equal to the
-# patched RTL in full (make eco-equiv), so these registers are listed and
-# what they feed rests on the check's random runs.
+# is proved equal. The equivalence checker proves the patched layout's
+# netlist equal to the patched RTL in full (make eco-equiv), so these
+# registers are listed and what they feed rests on the check's random runs.
 [[retimed]]
 registers = ["engine.g_lane*.u_lane.u_product.*", "engine.u_newton.*"]
 reason = "synthesis recodes the multiplier's sign registers and merges the Newton unit's partial sums; make eco-equiv proves the routed netlist equal to the patched RTL"
