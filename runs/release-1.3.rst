@@ -149,7 +149,13 @@ CI
 --
 
 The CI run of commit ``b9de660`` (``.ci/run`` on a clean clone) passed in
-2,324 s (38.7 minutes), against 40 minutes for release 1.2's.
+2,324 s (38.7 minutes), against 40 minutes for release 1.2's. A second run of
+``.ci/run``, alone on the machine with an empty home folder, on a clean clone
+of ``4eaa231`` (the same steps, the equivalence verdict read through the
+synthesis include) passed all 44 steps in 2,593 s (43.2 minutes). Its
+longest lane was the single-thread lane after the layout: the layout check
+(57 s), its mutants (1,026 s), the clock gate check (240 s) and its bad input
+(245 s), which started when the layout ended at about 1,015 s.
 
 First release run, on ``f101c73``
 ---------------------------------
