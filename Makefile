@@ -16,6 +16,10 @@ LAYOUT_DIR ?= $(BUILD)/layout
 # The whole run of make signoff takes every core.
 SIGNOFF_CORES ?= 2
 
+# checks of the floorplan and layout mutants that run at once, each a process
+# of one thread and about 1.3 GB
+MUTANT_JOBS ?= 1
+
 .PHONY: all floorplan place cts route routed-repair final picture check-floorplan check-floorplan-mutants early FORCE
 all: final
 
@@ -106,7 +110,7 @@ check-floorplan: $(LAYOUT_DIR)/place.def
 
 check-floorplan-mutants: $(LAYOUT_DIR)/place.def
 	$(PYTHON) tests/check_floorplan_mutants.py --def $< --config flow/config.mk \
-	  --lef $(LAYOUT_LEFS)
+	  --lef $(LAYOUT_LEFS) --jobs $(MUTANT_JOBS)
 
 # constraints and taps ahead of routing
 early: $(LAYOUT_DIR)/place.def
@@ -161,10 +165,8 @@ test-pair:
 # configurations run one after the other and compare the committed views
 # with the built ones. Side by side they needed more than the machine's
 # 47 GB, and the kernel ended one of them. The project's own checks then run on
-# both layouts, even when sign-off fails. The scan shift's two bad inputs take
-# about 20 minutes, so they run here, once a release, and not in CI. The
-# scan runs write their own folders and take four threads each, so three go
-# side by side.
+# both layouts, even when sign-off fails. The scan runs write their own
+# folders and take two threads each, so three go side by side.
 SIGNOFF_RUN_CORES ?= 8
 
 .PHONY: signoff signoff-released signoff-eco

@@ -28,7 +28,7 @@ check-layout:
 
 check-layout-mutants:
 	$(PYTHON) tests/check_floorplan_mutants.py --def $(CHECK_DEF) --config flow/config.mk \
-	  --lef $(LAYOUT_LEFS)
+	  --lef $(LAYOUT_LEFS) --jobs $(MUTANT_JOBS)
 
 # clock tree, SS and FF
 check-clock:

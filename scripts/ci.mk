@@ -29,14 +29,15 @@ ci-layout-final += final
 ci-layout-final += eco-start
 ci-layout-final += eco-layout
 
-# first column, 8 threads: route check
+# first column, 8 threads: route check and scan shift (2 threads each)
 ci-route-checks += check-route
 ci-route-checks += check-route-mutants
+ci-route-checks += test-scan
+ci-route-checks += test-scan-bad
+ci-route-checks += test-scan-gate-bad
 
-# first column, 4 threads: scan shift
-ci-scan += test-scan
-
-# first column, the other 4 threads: views and their checks, equivalence, clock tree
+# first column, 4 threads: views and their checks, equivalence of the routed
+# netlist, the layout mutants four at a time
 ci-views += views
 
 ci-views-checks += check-liberty
@@ -46,16 +47,19 @@ ci-views-checks += pair-timing-bad
 ci-views-checks += m7-fill-timing
 ci-views-checks += test-pins
 ci-views-checks += equiv-routed
-ci-views-checks += equiv
-ci-views-checks += equiv-placed
-ci-views-checks += check-clock
+ci-views-checks += check-layout-mutants
 
-# second column, 3 threads: tests without layout
-ci-free-3 += test-units
-ci-free-3 += test-pair
-ci-free-3 += test-fourstate
+# first column, the other 4 threads: unit tests
+ci-units += test-units
+
+# second column, 3 threads: sign-off's bench, tests without layout, and the
+# proofs of the synthesized and placed netlists at three threads
 ci-free-3 += signoff-bench
 ci-free-3 += test-eco-units
+ci-free-3 += test-pair
+ci-free-3 += test-fourstate
+ci-free-3 += equiv
+ci-free-3 += equiv-placed
 
 # second column, the other thread: single-thread tests and checks
 ci-free-1 += test-model
@@ -67,9 +71,9 @@ ci-placed-1 += check-floorplan-mutants
 ci-placed-1 += check-clock-bad
 
 ci-routed-1 += check-layout
-ci-routed-1 += check-layout-mutants
 ci-routed-1 += check-gates
 ci-routed-1 += check-gates-bad
+ci-routed-1 += check-clock
 
 # third column, 3 threads: release 1.3's bench, early sign-off
 # The released bench runs in signoff-bench, so the project's own runner of it
@@ -84,13 +88,13 @@ ci-eco += eco-start-bad
 ci-eco += eco-equiv
 ci-eco += eco-equiv-bad
 
-CI_LANES := ci-layout-place ci-layout-final ci-route-checks ci-scan ci-views ci-views-checks ci-free-3 ci-free-1 \
-  ci-placed-1 ci-routed-1 ci-bench ci-early ci-eco
+CI_LANES := ci-layout-place ci-layout-final ci-route-checks ci-views ci-views-checks ci-units ci-free-3 \
+  ci-free-1 ci-placed-1 ci-routed-1 ci-bench ci-early ci-eco
 
 # order
 ci-layout-final: ci-layout-place
 ci-route-checks: ci-layout-final
-ci-scan ci-views: ci-route-checks
+ci-views ci-units: ci-route-checks
 ci-views-checks: ci-views
 ci-placed-1: ci-free-1 ci-layout-place
 ci-routed-1: ci-placed-1 ci-layout-final
@@ -99,13 +103,17 @@ ci-eco: ci-early ci-layout-final
 
 ci-layout-place ci-layout-final: CI_DONE :=
 
+# threads of the steps in a lane, where a step's own default differs
+ci-views-checks: private CI_VARS := MUTANT_JOBS=4
+ci-free-3: private CI_VARS := SYNTH_THREADS=3
+
 # A lane stops at its first failure. The logs of failed steps are printed at
 # the end, when no lane writes any more.
 .PHONY: ci $(CI_LANES)
 $(CI_LANES):
 	@mkdir -p $(CI_LOGS); for step in $($@); do \
 	  start=$$(date +%s); \
-	  $(MAKE) --no-print-directory -j1 $(CI_DONE) $$step > $(CI_LOGS)/$$step.log 2>&1; status=$$?; \
+	  $(MAKE) --no-print-directory -j1 $(CI_DONE) $(CI_VARS) $$step > $(CI_LOGS)/$$step.log 2>&1; status=$$?; \
 	  seconds=$$(( $$(date +%s) - start )); \
 	  if [ $$status -ne 0 ]; then echo "failed $$seconds s" > $(CI_LOGS)/$$step.result; \
 	    echo "ci: $$step FAILED after $$seconds s ($@)"; exit 1; fi; \

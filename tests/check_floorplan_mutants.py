@@ -8,6 +8,7 @@ import subprocess
 import sys
 import tempfile
 from collections import defaultdict
+from concurrent.futures import ThreadPoolExecutor
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 CHECK = os.path.join(HERE, "..", "scripts", "check_floorplan.py")
@@ -290,7 +291,10 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--jobs", type=int, default=1, help="checks that run at once")
     arguments = parser.parse_args()
+    if arguments.jobs < 1:
+        parser.error("--jobs must be 1 or more")
 
     # A check that already fails on the unchanged DEF can't be shown to fail
     # on its mutant, so that mutant is skipped and said so.
@@ -304,9 +308,13 @@ def main():
         print(f"the unchanged DEF fails {', '.join(sorted(failing))}")
     text = open(arguments.def_file).read()
 
+    # Each mutant is written to a file of its own, and the checks of up to
+    # --jobs mutants run at once; the verdicts are printed in the order of the
+    # table.
     with tempfile.TemporaryDirectory() as folder:
         cases = list(MUTANTS) + [("missing DEF", "absent", 2, None, [], None)]
-        for name, mutate, expected, check, extra, problem in cases:
+        runs = []
+        for index, (name, mutate, expected, check, extra, problem) in enumerate(cases):
             if check in failing:
                 skipped += 1
                 print(f"SKIP {name}: {check} fails on the unchanged DEF too")
@@ -315,10 +323,14 @@ def main():
             if mutate == "absent":
                 path = os.path.join(folder, "absent.def")
             elif mutate is not None:
-                path = os.path.join(folder, "mutant.def")
+                path = os.path.join(folder, f"mutant_{index}.def")
                 with open(path, "w") as handle:
                     handle.write(mutate(text))
-            code, output = run_check(path, arguments, extra)
+            runs.append((name, expected, check, extra, problem, path))
+        del text
+        with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+            results = list(pool.map(lambda run: run_check(run[5], arguments, run[3]), runs))
+        for (name, expected, check, extra, problem, path), (code, output) in zip(runs, results):
             reason = [line for line in output.splitlines() if line.startswith(("FAIL", "ERROR"))]
             caught = check is None or any(line.startswith(f"FAIL {check}:") for line in reason)
             shown = [line for line in reason if check is None or line.startswith(f"FAIL {check}:")]

@@ -15,13 +15,13 @@ case "${2:-}" in
 esac
 python=${PYTHON:-python3}
 out=${SCAN_OUT:-$root/build/checks/scan}
-threads=${SCAN_THREADS:-4}
+threads=${SCAN_THREADS:-2}
 
 if [ ! -f "$netlist" ]; then
   echo "FAIL scan shift: no netlist $netlist"
   exit 1
 fi
-command -v verilator > /dev/null || { echo "FAIL scan shift: verilator is not on PATH"; exit 1; }
+test -x "$root/tools/scan_shift.sh" || { echo "FAIL scan shift: no tools/scan_shift.sh"; exit 1; }
 
 # models and chain table
 mkdir -p "$out"
@@ -38,33 +38,17 @@ if [ -n "$gate" ]; then
   name=gate
 fi
 
-# build
-# Verilator runs make of its own, which must not take the options of a make
-# that called this script.
-unset MAKEFLAGS MAKELEVEL MFLAGS
-# The netlist carries no timescale, and its unused outputs and wide cell
-# expressions trip lint warnings that say nothing about the shift.
-# The C++ is built unoptimised and in separate files, because the grouped,
-# optimised build of the flat netlist took 40 minutes against 3 for this one.
-verilator --binary --timing -j "$threads" --timescale 1ns/1ps \
-  -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
-  --x-assign unique --x-initial unique \
-  --output-groups 0 -MAKEFLAGS "OPT_SLOW=-O0 OPT_FAST=-O0 OPT_GLOBAL=-O0" \
-  --top-module tb_scan -Mdir "$out/obj_$name" -I"$out" \
-  "$here/tb_scan.sv" "$out/cells.sv" "$root"/tb/models/*.sv "$simulated" \
-  > "$out/build_$name.log" 2>&1 || { tail -n 30 "$out/build_$name.log"; echo "FAIL scan shift: build failed"; exit 1; }
-
-# run
-# A flop behind the tied gate keeps its random start value while the gate is
-# shut, so the wrong bits depend on the seed. It is printed to repeat a run.
-seed=""
-if [ -n "$gate" ]; then
-  seed=${SCAN_SEED:-$((RANDOM + 1))}
-  echo "seed $seed (SCAN_SEED)"
-fi
+# build and run
+# The simulator runs the bench in four states, so every flop starts at X and
+# a bit that is X at scan_out counts as wrong. A flop behind the tied gate
+# misses the shift edges while the gate is shut.
 status=0
-timeout 1800 "$out/obj_$name/Vtb_scan" +verilator+rand+reset+2 ${seed:+"+verilator+seed+$seed"} \
-  > "$out/run_$name.log" 2>&1 || status=$?
+"$root/tools/scan_shift.sh" "$out" "$name" "$threads" 1 \
+  "$here/tb_scan.sv" "$out/cells.sv" "$root"/tb/models/*.sv "$simulated" || status=$?
+if [ ! -s "$out/run_$name.log" ]; then
+  echo "FAIL scan shift: the simulator wrote no log (exit $status)"
+  exit 1
+fi
 grep -E "^(PASS|FAIL)|passed, .* failed" "$out/run_$name.log" || true
 
 # Every chain with a flop behind the tied gate must fail, and every other

@@ -67,7 +67,7 @@ module tb_scan;
   initial begin
     logic [31:0] state;
     int failed;
-    bit seen;
+    logic seen;
 
     // streams
     for (int chain = 0; chain < CHAINS; chain++) begin
