@@ -166,7 +166,8 @@ test-pair:
 # with the built ones. Side by side they needed more than the machine's
 # 47 GB, and the kernel ended one of them. The project's own checks then run on
 # both layouts, even when sign-off fails. The scan runs write their own
-# folders and take two threads each, so three go side by side.
+# folders and take two threads each, so three go side by side. The proof that
+# release 1.2's netlist fails against the patched RTL runs last, alone.
 SIGNOFF_RUN_CORES ?= 8
 
 .PHONY: signoff signoff-released signoff-eco
@@ -178,7 +179,8 @@ signoff: final
 	$(MAKE) --keep-going -j3 test-scan test-scan-bad test-scan-gate-bad || status=1; \
 	$(MAKE) --keep-going check-route check-layout check-clock check-gates check-liberty pair-timing \
 	  m7-fill-timing || status=1; \
-	$(MAKE) --keep-going eco-checks eco-equiv test-eco-units || status=1; exit $$status
+	$(MAKE) --keep-going eco-checks eco-equiv test-eco-units || status=1; \
+	$(MAKE) eco-equiv-bad || status=1; exit $$status
 
 signoff-released:
 	signoff run signoff/kivu_doa.toml -j $(SIGNOFF_RUN_CORES) --out $(BUILD)/signoff/kivu_doa

@@ -438,7 +438,9 @@ change into a clear on read.
        register names (``eco/patch.tcl``), and equivalence proves it; the
        ``[frozen]`` bounds come from the patch's counted cells
      - ``make eco-equiv`` (the patched layout's netlist against the patched
-       RTL) and ``make eco-equiv-bad`` (release 1.2's netlist must fail);
+       RTL, in CI) and ``make eco-equiv-bad`` (release 1.2's netlist must
+       fail; in ``make signoff``, since it can end with no answer on a busy
+       machine);
        sign-off's ``equiv`` and ``frozen`` in ``signoff/kivu_doa_eco.toml``
    * - E3
      - the released repair of the routed layout works on the whole design;

@@ -29,15 +29,12 @@ ci-layout-final += final
 ci-layout-final += eco-start
 ci-layout-final += eco-layout
 
-# first column, 8 threads: route check and scan shift (2 threads each)
+# first column, 8 threads: route check
 ci-route-checks += check-route
 ci-route-checks += check-route-mutants
-ci-route-checks += test-scan
-ci-route-checks += test-scan-bad
-ci-route-checks += test-scan-gate-bad
 
-# first column, 4 threads: views and their checks, equivalence of the routed
-# netlist, the layout mutants four at a time
+# first column, 4 threads: views and their checks, then the layout mutants
+# four at a time
 ci-views += views
 
 ci-views-checks += check-liberty
@@ -46,11 +43,14 @@ ci-views-checks += pair-timing
 ci-views-checks += pair-timing-bad
 ci-views-checks += m7-fill-timing
 ci-views-checks += test-pins
-ci-views-checks += equiv-routed
 ci-views-checks += check-layout-mutants
 
-# first column, the other 4 threads: unit tests
+# first column, the other 4 threads: unit tests, and the scan shift with its
+# two bad inputs (2 threads each)
 ci-units += test-units
+ci-units += test-scan
+ci-units += test-scan-bad
+ci-units += test-scan-gate-bad
 
 # second column, 3 threads: sign-off's bench, tests without layout, and the
 # proofs of the synthesized and placed netlists at three threads
@@ -73,7 +73,6 @@ ci-placed-1 += check-clock-bad
 ci-routed-1 += check-layout
 ci-routed-1 += check-gates
 ci-routed-1 += check-gates-bad
-ci-routed-1 += check-clock
 
 # third column, 3 threads: release 1.3's bench, early sign-off
 # The released bench runs in signoff-bench, so the project's own runner of it
@@ -83,10 +82,15 @@ ci-bench += eco-signoff-bench
 
 ci-early += early
 
-# third column, 3 threads: release 1.3's start check and equivalence
+# third column, 3 threads: release 1.3's start check and equivalence, the
+# routed netlist's equivalence at three threads, the clock tree check
+# The proof that release 1.2's netlist fails against the patched RTL
+# (make eco-equiv-bad) runs in make signoff, not here: on a machine as busy
+# as CI's it can end with no answer (see the README).
 ci-eco += eco-start-bad
 ci-eco += eco-equiv
-ci-eco += eco-equiv-bad
+ci-eco += equiv-routed
+ci-eco += check-clock
 
 CI_LANES := ci-layout-place ci-layout-final ci-route-checks ci-views ci-views-checks ci-units ci-free-3 \
   ci-free-1 ci-placed-1 ci-routed-1 ci-bench ci-early ci-eco
@@ -105,7 +109,7 @@ ci-layout-place ci-layout-final: CI_DONE :=
 
 # threads of the steps in a lane, where a step's own default differs
 ci-views-checks: private CI_VARS := MUTANT_JOBS=4
-ci-free-3: private CI_VARS := SYNTH_THREADS=3
+ci-free-3 ci-eco: private CI_VARS := SYNTH_THREADS=3
 
 # A lane stops at its first failure. The logs of failed steps are printed at
 # the end, when no lane writes any more.
