@@ -157,6 +157,15 @@ longest lane was the single-thread lane after the layout: the layout check
 (57 s), its mutants (1,026 s), the clock gate check (240 s) and its bad input
 (245 s), which started when the layout ended at about 1,015 s.
 
+After the release commit, the lanes changed (``41f9681``): the scan shift
+runs in the simulator (about 20 s, with its two bad inputs now in CI), the
+layout mutants run four at a time, and ``make eco-equiv-bad`` moved to
+``make signoff``, since on a busy machine it ended INCONCLUSIVE in two CI
+runs (README, Open or weak). ``.ci/run`` on a clean clone of ``41f9681``,
+alone on the machine with an empty home folder, passed all 45 steps in
+1,540 s (25.7 minutes). No file that the release's layouts or views are
+made from changed.
+
 First release run, on ``f101c73``
 ---------------------------------
 
