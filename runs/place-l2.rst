@@ -152,8 +152,8 @@ this DEF and the check rejected each:
    PASS missing DEF: exit 2, ERROR check_floorplan can't run: ... No such file or directory ...
 
 ``make early`` passed placement (taps), constrained, exceptions and sdc. Its
-lock check was not applicable, because the export has no ``shared`` folder
-beside it. Each SRAM gets 14 or more M4 to M5 vias on each supply.
+lock check was not applicable, because the export had no copy of the
+locked files beside it. Each SRAM gets 14 or more M4 to M5 vias on each supply.
 
 .. image:: place-l2.png
    :width: 300
