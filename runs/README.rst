@@ -176,4 +176,4 @@ clone, and the CI run alone with the lanes.
 ``strip-l2``, routed incrementally, with its own sign-off configuration.
 ``release-1.3.rst`` records the release run of commit ``b9de660`` on a fresh clone
 (both configurations SIGNOFF PASS), the first one of ``f101c73``, and the
-CI runs alone (1,540 s on ``41f9681``).
+CI runs alone (1,540 s on ``41f9681``, 1,813 s on ``b22e66b``).

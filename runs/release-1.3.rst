@@ -163,8 +163,9 @@ layout mutants run four at a time, and ``make eco-equiv-bad`` moved to
 ``make signoff``, since on a busy machine it ended INCONCLUSIVE in two CI
 runs (README, Open or weak). ``.ci/run`` on a clean clone of ``41f9681``,
 alone on the machine with an empty home folder, passed all 45 steps in
-1,540 s (25.7 minutes). No file that the release's layouts or views are
-made from changed.
+1,540 s (25.7 minutes), and on a clean clone of ``b22e66b`` (documents
+changed only) in 1,813 s (30.2 minutes). No file that the release's layouts
+or views are made from changed.
 
 First release run, on ``f101c73``
 ---------------------------------
