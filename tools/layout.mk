@@ -66,6 +66,7 @@ $(LAYOUT_DIR)/repair.def: $(LAYOUT_DIR)/repair.sha $(LAYOUT_DIR)/route.def
 	$(ORFS_MAKE) -o $(ORFS_RESULTS)/5_route.odb 5_route.odb.def
 	cp $(ORFS_RESULTS)/5_route.odb.def $@
 	cp $(ORFS_WORK)/logs/asap7/kivu_doa/base/5_4_repair.log $(LAYOUT_DIR)/repair.log
+	cp $(ORFS_WORK)/reports/asap7/kivu_doa/base/5_4_repair_drc.rpt $(LAYOUT_DIR)/repair_drc.rpt
 
 $(LAYOUT_DIR)/final.def: $(LAYOUT_DIR)/final.sha $(LAYOUT_DIR)/repair.def
 	rm -f $(ORFS_RESULTS)/6_*

@@ -6,8 +6,7 @@ FLOW_HOME ?= /opt/orfs/flow
 
 SYNTH_TOP := kivu_doa
 SYNTH_THREADS := 4
-# SYNTH_DESIGN and SYNTH_DIR select another design description, such as the
-# patched copy of release 1.3 (eco/design.json in build/eco/synth).
+# SYNTH_DESIGN and SYNTH_DIR select another design description.
 SYNTH_DESIGN ?= design.json
 SYNTH_DIR ?= build/synth
 SYNTH_NETLIST ?= $(SYNTH_DIR)/kivu_doa.v
