@@ -29,9 +29,7 @@ include tools/fourstate.mk
 include tools/views.mk
 include scripts/checks.mk
 include scripts/ci.mk
-include eco/eco.mk
-include tools/eco.mk
-include tests/eco/tests.mk
+include tests/clear/tests.mk
 
 floorplan: $(LAYOUT_DIR)/floorplan.def
 place: $(LAYOUT_DIR)/place.def
@@ -153,6 +151,7 @@ test-units:
 	bash tests/newton/run.sh
 	bash tests/engine/run.sh
 	bash tests/periphery/run.sh
+	bash tests/clear/run.sh
 
 test-bench:
 	bash tests/tb/run.sh
@@ -160,33 +159,23 @@ test-bench:
 test-pair:
 	bash tests/pair/run.sh
 
-# The whole sign-off: release 1.2's layout and views from a clean checkout,
-# then the release 1.3 patch on that layout and its views. The two sign-off
-# configurations run one after the other and compare the committed views
-# with the built ones. Side by side they needed more than the machine's
-# 47 GB, and the kernel ended one of them. The project's own checks then run on
-# both layouts, even when sign-off fails. The scan runs write their own
-# folders and take two threads each, so three go side by side. The proof that
-# release 1.2's netlist fails against the patched RTL runs last, alone.
+# The whole sign-off: the layout and its views from a clean checkout, the
+# sign-off run, which compares the committed views with the built ones, then
+# the project's own checks, even when sign-off fails. The scan runs write
+# their own folders and take two threads each, so three go side by side.
 SIGNOFF_RUN_CORES ?= 8
 
-.PHONY: signoff signoff-released signoff-eco
+.PHONY: signoff signoff-run
 signoff: final
 	status=0; $(MAKE) views || status=1; \
-	$(MAKE) eco-layout eco-synth eco-views || status=1; \
-	$(MAKE) signoff-released || status=1; \
-	$(MAKE) signoff-eco || status=1; \
+	$(MAKE) signoff-run || status=1; \
 	$(MAKE) --keep-going -j3 test-scan test-scan-bad test-scan-gate-bad || status=1; \
 	$(MAKE) --keep-going check-route check-layout check-clock check-gates check-liberty pair-timing \
-	  m7-fill-timing || status=1; \
-	$(MAKE) --keep-going eco-checks eco-equiv test-eco-units || status=1; \
-	$(MAKE) eco-equiv-bad || status=1; exit $$status
+	  m7-fill-timing test-clear-units || status=1; \
+	exit $$status
 
-signoff-released:
+signoff-run:
 	signoff run signoff/kivu_doa.toml -j $(SIGNOFF_RUN_CORES) --out $(BUILD)/signoff/kivu_doa
-
-signoff-eco:
-	signoff run signoff/kivu_doa_eco.toml -j $(SIGNOFF_RUN_CORES) --out $(BUILD)/signoff/kivu_doa-eco
 
 # pin table of the abstract, committed as doc/pins.rst
 .PHONY: pin-table test-pins

@@ -54,7 +54,8 @@
       "+test=bridge_reset",
       "+test=overflow",
       "+test=chain",
-      "+test=copies"
+      "+test=copies",
+      "+test=clear +watchdog_ns=4000000"
     ]
   },
   "spec": "doc/specification.rst",

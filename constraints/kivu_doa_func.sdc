@@ -45,14 +45,16 @@ for {set chain 0} {$chain < 15} {incr chain} {
 }
 
 # west and east buses
-# The west inputs are held 15 ps past the mean arrival for hold. That is the
-# skew allowed between the core_clk pins of neighbouring copies, which the
-# outputs of the copy to the west do not cover. Setup needs no allowance,
-# because the two budgets leave one 20.8 ps uncertainty spare on the joined path.
+# Neighbouring copies abut, east bus to west bus, and their core_clk pins may
+# switch up to 15 ps apart. The east outputs promise no change before 15 ps
+# after the mean arrival, which covers that skew, so the west inputs of the
+# copy to the east may change from 0 ps after its own mean arrival. Setup
+# needs no allowance, because the two budgets leave one 20.8 ps uncertainty
+# spare on the joined path.
 set_input_delay {*}$core_outside -max 347 [get_ports {det_in_* res_in_*}]
-set_input_delay {*}$core_outside -min -15 [get_ports {det_in_* res_in_*}]
+set_input_delay {*}$core_outside -min 0 [get_ports {det_in_* res_in_*}]
 set_output_delay {*}$core_outside -max 347 [get_ports {det_out_* res_out_*}]
-set_output_delay {*}$core_outside -min 0 [get_ports {det_out_* res_out_*}]
+set_output_delay {*}$core_outside -min -15 [get_ports {det_out_* res_out_*}]
 
 # register port
 set_input_delay {*}$cfg_outside -max 1600 [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]

@@ -27,6 +27,7 @@ module kivu_bridge_core #(
   input  logic [2:0] results_queued,
   input  logic [31:0] det_count,
   input  logic [31:0] newton_max,
+  output logic newton_max_clear,
   input  logic [31:0] det_cycles,
   input  logic drop,
   output logic pos_we,
@@ -150,6 +151,13 @@ module kivu_bridge_core #(
   assign position_busy = access_we && is_position && busy;
   assign write_position = execute && access_we && is_position && !busy;
 
+  // Reads of DROP_COUNT and NEWTON_MAX clear the register in the cycle that
+  // samples the answer, so no event falls between two reads.
+  logic drop_count_clear;
+
+  assign drop_count_clear = execute && !access_we && access_index == DROP_COUNT;
+  assign newton_max_clear = execute && !access_we && access_index == NEWTON_MAX;
+
   // control registers
   logic [1:0] limit_minus_one;
   logic [31:0] drop_count;
@@ -170,7 +178,9 @@ module kivu_bridge_core #(
       if (write_thresh) begin
         thresh <= access_wdata;
       end
-      if (drop) begin
+      if (drop_count_clear) begin
+        drop_count <= 32'(drop);
+      end else if (drop) begin
         drop_count <= drop_count + 32'd1;
       end
     end

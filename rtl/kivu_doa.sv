@@ -128,6 +128,7 @@ module kivu_doa #(
   logic [2:0] queued_results;
   logic [31:0] det_count;
   logic [15:0] newton_max;
+  logic newton_max_clear;
   logic [31:0] det_cycles;
   logic drop;
   logic pos_we;
@@ -158,6 +159,7 @@ module kivu_doa #(
     .results_queued(queued_results),
     .det_count(det_count),
     .newton_max({16'd0, newton_max}),
+    .newton_max_clear(newton_max_clear),
     .det_cycles(det_cycles),
     .drop(drop),
     .pos_we(pos_we),
@@ -214,6 +216,7 @@ module kivu_doa #(
     .busy(busy),
     .det_count(det_count),
     .newton_max(newton_max),
+    .newton_max_clear(newton_max_clear),
     .det_cycles(det_cycles),
     .pos_we(pos_we),
     .pos_index(pos_index),

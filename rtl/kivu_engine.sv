@@ -21,6 +21,7 @@ module kivu_engine
   output logic busy,
   output logic [31:0] det_count,
   output logic [15:0] newton_max,
+  input  logic newton_max_clear,
   output logic [31:0] det_cycles,
 
   // position table
@@ -91,6 +92,7 @@ module kivu_engine
     .busy(busy),
     .det_count(det_count),
     .newton_max(newton_max),
+    .newton_max_clear(newton_max_clear),
     .det_cycles(det_cycles),
     .det_ready(det_ready),
     .load_req(load_req),

@@ -26,7 +26,7 @@ module kivu_reg_port #(
   input  logic [31:0] bridge_rdata
 );
 
-  localparam logic [15:0] VERSION = 16'h0001;
+  localparam logic [15:0] VERSION = 16'h0002;
   localparam logic [31:0] ID_VALUE = {VERSION, 8'd0, 8'(LANES)};
 
   // port registers

@@ -21,6 +21,7 @@ module kivu_sequencer
   output logic busy,
   output logic [31:0] det_count,
   output logic [15:0] newton_max,
+  input  logic newton_max_clear,
   output logic [31:0] det_cycles,
 
   // detection buffer
@@ -748,7 +749,9 @@ module kivu_sequencer
       end else begin
         newton_timer <= newton_timer + 16'd1;
       end
-      if (angle_done && newton_cycles > newton_max) begin
+      if (newton_max_clear) begin
+        newton_max <= angle_done ? newton_cycles : '0;
+      end else if (angle_done && newton_cycles > newton_max) begin
         newton_max <= newton_cycles;
       end
     end

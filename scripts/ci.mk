@@ -26,8 +26,6 @@ ci-layout-final += cts
 ci-layout-final += route
 ci-layout-final += routed-repair
 ci-layout-final += final
-ci-layout-final += eco-start
-ci-layout-final += eco-layout
 
 # first column, 8 threads: route check
 ci-route-checks += check-route
@@ -55,7 +53,6 @@ ci-units += test-scan-gate-bad
 # second column, 3 threads: sign-off's bench, tests without layout, and the
 # proofs of the synthesized and placed netlists at three threads
 ci-free-3 += signoff-bench
-ci-free-3 += test-eco-units
 ci-free-3 += test-pair
 ci-free-3 += test-fourstate
 ci-free-3 += equiv
@@ -74,26 +71,18 @@ ci-routed-1 += check-layout
 ci-routed-1 += check-gates
 ci-routed-1 += check-gates-bad
 
-# third column, 3 threads: release 1.3's bench, early sign-off
-# The released bench runs in signoff-bench, so the project's own runner of it
+# third column, 3 threads: early sign-off on the placed layout
+# The bench runs in signoff-bench, so the project's own runner of it
 # (make test-bench) is left to the release runs.
-ci-bench += eco-synth
-ci-bench += eco-signoff-bench
-
 ci-early += early
 
-# third column, 3 threads: release 1.3's start check and equivalence, the
-# routed netlist's equivalence at three threads, the clock tree check
-# The proof that release 1.2's netlist fails against the patched RTL
-# (make eco-equiv-bad) runs in make signoff, not here: on a machine as busy
-# as CI's it can end with no answer (see the README).
-ci-eco += eco-start-bad
-ci-eco += eco-equiv
-ci-eco += equiv-routed
-ci-eco += check-clock
+# third column, 3 threads: the routed netlist's equivalence at three threads,
+# the clock tree check
+ci-routed-3 += equiv-routed
+ci-routed-3 += check-clock
 
 CI_LANES := ci-layout-place ci-layout-final ci-route-checks ci-views ci-views-checks ci-units ci-free-3 \
-  ci-free-1 ci-placed-1 ci-routed-1 ci-bench ci-early ci-eco
+  ci-free-1 ci-placed-1 ci-routed-1 ci-early ci-routed-3
 
 # order
 ci-layout-final: ci-layout-place
@@ -102,14 +91,14 @@ ci-views ci-units: ci-route-checks
 ci-views-checks: ci-views
 ci-placed-1: ci-free-1 ci-layout-place
 ci-routed-1: ci-placed-1 ci-layout-final
-ci-early: ci-bench ci-layout-place
-ci-eco: ci-early ci-layout-final
+ci-early: ci-layout-place
+ci-routed-3: ci-early ci-layout-final
 
 ci-layout-place ci-layout-final: CI_DONE :=
 
 # threads of the steps in a lane, where a step's own default differs
 ci-views-checks: private CI_VARS := MUTANT_JOBS=4
-ci-free-3 ci-eco: private CI_VARS := SYNTH_THREADS=3
+ci-free-3 ci-routed-3: private CI_VARS := SYNTH_THREADS=3
 
 # A lane stops at its first failure. The logs of failed steps are printed at
 # the end, when no lane writes any more.

@@ -44,10 +44,12 @@ modes = ["func"]
 input_ns = [0.0, 0.347]
 driver = "BUFx4_ASAP7_75t_L"
 
+# the east outputs promise no change before 15 ps after the mean arrival, which covers
+# the 15 ps allowed between neighbouring copies' core_clk pins for the west inputs' 0 ps
 [[timing.port]]
 name = ["det_out_*", "res_out_*"]
 modes = ["func"]
-output_ns = [0.0, 0.347]
+output_ns = [-0.015, 0.347]
 load_ff = 4.0
 
 # register port and every other port: 40% of its clock's period, in both modes

@@ -25,22 +25,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the 16 chains stitched after placement"
 
-# Release 1.2's views, committed from make views on its layout. The
-# abstract is the same for release 1.3.
+# Hand-off views, committed from make views on the layout.
 [[rebuilt]]
 committed = "views/kivu_doa.lef"
 built = "build/views/kivu_doa.lef"
 
 [[rebuilt]]
-committed = "views/release-1.2/kivu_doa_SS.lib"
+committed = "views/kivu_doa_SS.lib"
 built = "build/views/kivu_doa_SS.lib"
 
 [[rebuilt]]
-committed = "views/release-1.2/kivu_doa_TT.lib"
+committed = "views/kivu_doa_TT.lib"
 built = "build/views/kivu_doa_TT.lib"
 
 [[rebuilt]]
-committed = "views/release-1.2/kivu_doa_FF.lib"
+committed = "views/kivu_doa_FF.lib"
 built = "build/views/kivu_doa_FF.lib"
 
 # Power of the sustained workload at TT, with the clock gated by register
@@ -88,3 +87,11 @@ scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "cfg_rst_n"]
 reason = "reset pins, each into a two-flop synchroniser in its own domain and in the other"
+
+# A clear that wins over a drop in the same cycle loses the drop, which only
+# the cycle-exact unit test of the bridge can see.
+[[fault]]
+name = "clear_wins_over_drop"
+patch = "tests/faults/clear_wins.patch"
+command = "make test-clear-units"
+says = "FAIL bridge seed 1: drop in the sampling cycle"

@@ -1,5 +1,7 @@
-# Kivu-DOA hard macro, release 1.3: the clear-on-read change as a patch on
-# release 1.2's routed layout
+# Kivu-DOA hard macro, release 1.3 as an ECO: the clear-on-read change as a
+# patch on release 1.2's routed layout. This configuration, eco/ and
+# tools/eco.mk run at commit b9de660, where rtl/ is release 1.2 and the
+# Makefile includes them. The build and CI here do not read them.
 include = "signoff/kivu_doa.limits.toml"
 name = "kivu_doa-eco"
 design = "eco/design.json"

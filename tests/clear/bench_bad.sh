@@ -1,23 +1,21 @@
 #!/usr/bin/env bash
-# Bad inputs of the patched testbench. Its clear run must fail on
-#   released  the release 1.2 RTL (rtl/, version 0x0001, no clear on read)
-#   no_clear  the patched RTL with both read strobes tied to 0 (version 0x0002)
+# Bad inputs of the testbench. Its clear run must fail on
+#   released  the release 1.2 RTL (rtl/ with eco/rtl.patch taken back off,
+#             version 0x0001, no clear on read)
+#   no_clear  the RTL with both read strobes tied to 0 (version 0x0002)
 # and the check fails unless both runs build and then fail in the bench itself
 # (a BENCH FAIL line). A build that fails, or a run that passes, fails it.
-#   tests/eco/bench_bad.sh [released|no_clear|patched ...]
-# The third variant, the patched RTL as it is, is the good input on which this
-# check itself must fail; it is run by hand only (tests/eco/README.rst).
-# BUILD names the build folder (default build/eco_bench_bad), JOBS the build
-# threads of each variant (default 3). The patched copy comes from make eco-rtl.
+#   tests/clear/bench_bad.sh [released|no_clear|good ...]
+# The third variant, the RTL as it is, is the good input on which this check
+# itself must fail; it is run by hand only (tests/clear/README.rst).
+# BUILD names the build folder (default build/clear_bench_bad), JOBS the build
+# threads of each variant (default 3).
 set -u
 cd "$(dirname "$0")/../.."
 
-build=${BUILD:-build/eco_bench_bad}
-eco=${ECO_DIR:-build/eco}
+build=${BUILD:-build/clear_bench_bad}
 variants=("$@")
 [ ${#variants[@]} -eq 0 ] && variants=(released no_clear)
-
-test -f "$eco/sources.done" || { echo "no patched copy in $eco: run make eco-rtl"; exit 1; }
 
 # prepare one variant: its RTL folder and a design description naming it
 prepare() {
@@ -26,11 +24,15 @@ prepare() {
   mkdir -p "$dir/rtl"
   case $variant in
     released)
+      cp rtl/*.sv "$dir/rtl/"
+      patch -s -R -p1 -d "$dir" < eco/rtl.patch || { echo "released: eco/rtl.patch does not come off rtl/"; return 1; }
+      if grep -q newton_max_clear "$dir/rtl/kivu_bridge_core.sv"; then
+        echo "released: $dir/rtl still has the clear on read"; return 1
+      fi ;;
+    good)
       cp rtl/*.sv "$dir/rtl/" ;;
-    patched)
-      cp "$eco"/rtl/*.sv "$dir/rtl/" ;;
     no_clear)
-      cp "$eco"/rtl/*.sv "$dir/rtl/"
+      cp rtl/*.sv "$dir/rtl/"
       local file=$dir/rtl/kivu_bridge_core.sv
       for strobe in drop_count_clear newton_max_clear; do
         local count
@@ -46,7 +48,7 @@ prepare() {
     *)
       echo "unknown variant $variant"; return 1 ;;
   esac
-  python3 - eco/design.json "$eco/rtl" "$dir/rtl" "$dir/design.json" <<'EOF' || return 1
+  python3 - design.json rtl "$dir/rtl" "$dir/design.json" <<'EOF' || return 1
 import json, os, sys
 source, old, new, out = sys.argv[1:]
 design = json.load(open(source))

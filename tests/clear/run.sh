@@ -1,26 +1,32 @@
 #!/usr/bin/env bash
-# Clear-on-read unit tests of release 1.3 in Verilator, on the patched copy in build/eco/rtl
+# Clear-on-read unit tests in Verilator, on rtl/, with release 1.2's RTL as
+# the bad input
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build="$root/build/eco_test"
-eco="$root/build/eco/rtl"
+build="$root/build/clear_test"
+released="$build/release_1_2/rtl"
 mkdir -p "$build"
 cd "$root"
 
 passed=0
 failed=0
 
-for tool in verilator timeout; do
+for tool in verilator timeout patch; do
   if ! command -v "$tool" >/dev/null; then
-    echo "FAIL eco: $tool not found"
+    echo "FAIL clear: $tool not found"
     exit 1
   fi
 done
 
-if [ ! -f "$root/build/eco/sources.done" ] || ! grep -q newton_max_clear "$eco/kivu_bridge_core.sv" \
-    || ! grep -q newton_max_clear "$eco/kivu_sequencer.sv"; then
-  echo "FAIL eco: no patched copy in build/eco/rtl, run make eco-rtl"
+# Release 1.2's RTL is rtl/ with release 1.3's change (eco/rtl.patch) taken
+# back off; it has no clear on read.
+rm -rf "$build/release_1_2"
+mkdir -p "$released"
+cp rtl/*.sv "$released/"
+if ! patch -s -R -p1 -d "$build/release_1_2" < eco/rtl.patch > "$build/release_1_2.log" 2>&1 \
+    || grep -q newton_max_clear "$released/kivu_bridge_core.sv"; then
+  echo "FAIL clear: eco/rtl.patch does not come off rtl/, see $build/release_1_2.log"
   exit 1
 fi
 
@@ -78,42 +84,42 @@ expect_bad() {
 
 bridge_files() {
   local folder=$1
-  echo tests/eco/tb_clear_bridge.sv "$folder/kivu_sync.sv" "$folder/kivu_reset_sync.sv" \
+  echo tests/clear/tb_clear_bridge.sv "$folder/kivu_sync.sv" "$folder/kivu_reset_sync.sv" \
     "$folder/kivu_clock_gate.sv" "$folder/kivu_reg_port.sv" "$folder/kivu_bridge_core.sv" "${models[@]}"
 }
 
 sequencer_files() {
   local folder=$1
-  echo "$folder/kivu_pkg.sv" "$folder/kivu_sequencer.sv" tests/eco/tb_clear_sequencer.sv
+  echo "$folder/kivu_pkg.sv" "$folder/kivu_sequencer.sv" tests/clear/tb_clear_sequencer.sv
 }
 
-# patched RTL
+# the RTL
 # shellcheck disable=SC2046
-if build_bench bridge tb_clear_bridge $(bridge_files "$eco"); then
+if build_bench bridge tb_clear_bridge $(bridge_files rtl); then
   run_bench bridge 1 +cfg_phase=1238
   run_bench bridge 5 +cfg_phase=3002
 fi
 
 # shellcheck disable=SC2046
-if build_bench sequencer tb_clear_sequencer $(sequencer_files "$eco"); then
+if build_bench sequencer tb_clear_sequencer $(sequencer_files rtl); then
   run_bench sequencer 1
   run_bench sequencer 5
 fi
 
 # bad inputs: the release 1.2 RTL, which has no clear on read
 # shellcheck disable=SC2046
-if build_bench bridge_release tb_clear_bridge -DRELEASE_1_2 $(bridge_files rtl); then
+if build_bench bridge_release tb_clear_bridge -DRELEASE_1_2 $(bridge_files "$released"); then
   expect_bad bridge_release 1 "drop in the sampling cycle" +cfg_phase=1238
 fi
 
 # shellcheck disable=SC2046
-if build_bench sequencer_release tb_clear_sequencer -DRELEASE_1_2 $(sequencer_files rtl); then
+if build_bench sequencer_release tb_clear_sequencer -DRELEASE_1_2 $(sequencer_files "$released"); then
   expect_bad sequencer_release 1 "update ends in the sampling cycle"
 fi
 
-echo "eco: $passed passed, $failed failed"
+echo "clear: $passed passed, $failed failed"
 if [ $failed -ne 0 ] || [ $passed -eq 0 ]; then
-  echo "FAIL eco"
+  echo "FAIL clear"
   exit 1
 fi
-echo "PASS eco"
+echo "PASS clear"

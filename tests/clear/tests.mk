@@ -1,18 +1,12 @@
-# Release 1.3 tests: unit tests of the clear on read, and the patched testbench
+# Clear-on-read tests: the unit tests, and the bench's clear run on bad inputs
 
-.PHONY: test-eco-units test-eco-bench test-eco-bench-bad
+.PHONY: test-clear-units test-clear-bench-bad
 
-test-eco-units:
-	$(MAKE) eco-rtl
-	bash tests/eco/run.sh
+test-clear-units:
+	bash tests/clear/run.sh
 
-test-eco-bench:
-	$(MAKE) eco-rtl
-	DESIGN=eco/design.json BUILD=$(BUILD)/eco_tb bash tests/tb/run.sh
-
-# The patched bench's clear run on two bad inputs, the release 1.2 RTL and the
-# patched RTL with its read strobes tied off, each of which must fail it.
-# Two builds of the bench side by side, about 30 minutes: by hand, not in CI.
-test-eco-bench-bad:
-	$(MAKE) eco-rtl
-	BUILD=$(BUILD)/eco_bench_bad bash tests/eco/bench_bad.sh
+# The bench's clear run on two bad inputs, release 1.2's RTL and the RTL with
+# its read strobes tied off, each of which must fail it. Two builds of the
+# bench side by side, about an hour: by hand, not in CI.
+test-clear-bench-bad:
+	BUILD=$(BUILD)/clear_bench_bad bash tests/clear/bench_bad.sh
