@@ -116,7 +116,8 @@ early: $(LAYOUT_DIR)/place.def
 
 # routed layout
 ROUTE_CHECK_ARGS = --report $(LAYOUT_DIR)/route_checks.rpt --log $(LAYOUT_DIR)/route_checks.log \
-  --drc $(LAYOUT_DIR)/route_drc.rpt --route-log $(LAYOUT_DIR)/route.log --pending tb/pending
+  --stage route $(LAYOUT_DIR)/route_drc.rpt $(LAYOUT_DIR)/route.log \
+  --stage routed-repair $(LAYOUT_DIR)/repair_drc.rpt $(LAYOUT_DIR)/repair.log --pending tb/pending
 
 .PHONY: check-route check-route-mutants
 check-route: $(LAYOUT_DIR)/route_checks.rpt

@@ -59,8 +59,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--report", required=True, help="report of flow/route_checks.tcl")
     parser.add_argument("--log", required=True, help="log of the same session")
-    parser.add_argument("--drc", required=True, help="the router's violation report")
-    parser.add_argument("--route-log", required=True, help="log of detailed routing")
+    parser.add_argument("--stage", nargs=3, action="append", required=True,
+                        metavar=("NAME", "DRC", "LOG"),
+                        help="a stage that routes: its name, the router's violation report and the "
+                             "stage's log; give every such stage, in flow order")
     parser.add_argument("--pending", required=True, help="the open items, tb/pending")
     args = parser.parse_args()
 
@@ -107,14 +109,21 @@ def main():
         unrouted = int(figure(sections["routing"], r"unrouted nets (\d+)", args.report))
         if unrouted:
             problems.append(f"routing: {unrouted} unrouted nets")
-        markers = [line for line in read(args.drc).splitlines() if line.startswith("violation type")]
-        if markers:
-            problems.append(f"routing: {len(markers)} router DRC violations")
-        counts = re.findall(r"Number of violations = (\d+)", read(args.route_log))
-        if not counts:
-            raise CheckError(f"{args.route_log} gives no violation count")
-        if int(counts[-1]):
-            problems.append(f"routing: the router ended with {counts[-1]} violations")
+        # Each stage that routes writes its own marker report and ends its
+        # log with its own last violation count.
+        markers = 0
+        stages = []
+        for name, drc, route_log in args.stage:
+            found = [line for line in read(drc).splitlines() if line.startswith("violation type")]
+            if found:
+                problems.append(f"routing: {len(found)} router DRC violations in {name} ({drc})")
+            markers += len(found)
+            counts = re.findall(r"Number of violations = (\d+)", read(route_log))
+            if not counts:
+                raise CheckError(f"{route_log} gives no violation count for {name}")
+            if int(counts[-1]):
+                problems.append(f"routing: the router ended {name} with {counts[-1]} violations")
+            stages.append(f"{name} {len(found)}/{counts[-1]}")
 
         # slack
         slack = sections["slack"]
@@ -126,7 +135,8 @@ def main():
             if value < 0 and not listed:
                 problems.append(f"slack: {kind} {value} ps, not in {args.pending}")
         print(f"route check: setup {setup} ps, hold {hold} ps, {unrouted} unrouted nets, "
-              f"{len(markers)} router markers, {len(macros)} macros, {loose} loose supply pins")
+              f"{markers} router markers (markers/last count: {', '.join(stages)}), "
+              f"{len(macros)} macros, {loose} loose supply pins")
     except CheckError as error:
         print(f"route check: can't run: {error}")
         return 1

@@ -10,9 +10,11 @@ import tempfile
 CHECK = os.path.join(os.path.dirname(__file__), "..", "scripts", "check_route.py")
 
 
-def run(paths):
+def run(paths, stages):
     command = [sys.executable, CHECK, "--report", paths["report"], "--log", paths["log"],
-               "--drc", paths["drc"], "--route-log", paths["route_log"], "--pending", paths["pending"]]
+               "--pending", paths["pending"]]
+    for name in stages:
+        command += ["--stage", name, paths[f"{name}.drc"], paths[f"{name}.log"]]
     return subprocess.run(command, capture_output=True, text=True)
 
 
@@ -20,12 +22,16 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--report", required=True)
     parser.add_argument("--log", required=True)
-    parser.add_argument("--drc", required=True)
-    parser.add_argument("--route-log", required=True)
+    parser.add_argument("--stage", nargs=3, action="append", required=True,
+                        metavar=("NAME", "DRC", "LOG"))
     parser.add_argument("--pending", required=True)
     args = parser.parse_args()
-    good = {"report": args.report, "log": args.log, "drc": args.drc,
-            "route_log": args.route_log, "pending": args.pending}
+    good = {"report": args.report, "log": args.log, "pending": args.pending}
+    stages = []
+    for name, drc, route_log in args.stage:
+        stages.append(name)
+        good[f"{name}.drc"] = drc
+        good[f"{name}.log"] = route_log
     texts = {key: open(path).read() for key, path in good.items()}
 
     # each mutant: (name, file, change)
@@ -43,12 +49,18 @@ def main():
         ("section missing", "report", lambda t: t.replace("== supplies\n", "")),
         ("constraint matching nothing", "log", lambda t: t.replace("== sdc read ends",
             "[WARNING STA-0337] port 'det_in_nothing' not found.\n== sdc read ends")),
-        ("router markers", "drc", lambda t: t + "violation type: Short\n  srcs: net1 net2\n"),
-        ("router count", "route_log", lambda t: t + "[INFO DRT-0199]   Number of violations = 4.\n"),
-        ("no route count", "route_log", lambda t: t.replace("Number of violations", "Number of markers")),
     ]
+    # every stage that routes: a marker in its report, a last count above
+    # zero, no count at all
+    for name in stages:
+        mutants += [
+            (f"{name}: router marker", f"{name}.drc", lambda t: t + "violation type: Short\n  srcs: net1 net2\n"),
+            (f"{name}: router count", f"{name}.log", lambda t: t + "[INFO DRT-0199]   Number of violations = 4.\n"),
+            (f"{name}: no route count", f"{name}.log",
+             lambda t: t.replace("Number of violations", "Number of markers")),
+        ]
 
-    base = run(good)
+    base = run(good, stages)
     if base.returncode != 0:
         print(base.stdout)
         print("route check mutants: the good input fails, so nothing can be judged")
@@ -58,14 +70,14 @@ def main():
     with tempfile.TemporaryDirectory() as folder:
         for name, key, change in mutants:
             paths = dict(good)
-            paths[key] = os.path.join(folder, key)
+            paths[key] = os.path.join(folder, key.replace("/", "_"))
             changed = change(texts[key])
             if changed == texts[key]:
                 survivors.append(f"{name} (the change did not apply)")
                 continue
             with open(paths[key], "w") as out:
                 out.write(changed)
-            result = run(paths)
+            result = run(paths, stages)
             verdict = "rejected" if result.returncode != 0 else "ACCEPTED"
             print(f"{verdict:9} {name}: {result.stdout.strip().splitlines()[-1]}")
             if result.returncode == 0:
