@@ -51,9 +51,13 @@ $(LAYOUT_DIR)/cts.def: $(LAYOUT_DIR)/cts.sha $(LAYOUT_DIR)/place.def
 	$(ORFS_MAKE) -o $(ORFS_RESULTS)/4_cts.odb 4_cts.odb.def
 	cp $(ORFS_RESULTS)/4_cts.odb.def $@
 
+# The repair on global routes is tools/grt_timing.tcl, which ends with the
+# flow's own hook of that stage.
+ORFS_ROUTE_OPTIONS = SKIP_INCREMENTAL_REPAIR=1 POST_GLOBAL_ROUTE_TCL=$(abspath tools/grt_timing.tcl)
+
 $(LAYOUT_DIR)/route.def: $(LAYOUT_DIR)/route.sha $(LAYOUT_DIR)/cts.def
 	rm -f $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
-	$(ORFS_MAKE) $(ORFS_LAYOUT_OPTIONS) -o $(ORFS_RESULTS)/4_cts.odb -o $(ORFS_RESULTS)/4_cts.sdc route
+	$(ORFS_MAKE) $(ORFS_LAYOUT_OPTIONS) $(ORFS_ROUTE_OPTIONS) -o $(ORFS_RESULTS)/4_cts.odb -o $(ORFS_RESULTS)/4_cts.sdc route
 	$(ORFS_MAKE) -o $(ORFS_RESULTS)/5_route.odb 5_route.odb.def
 	cp $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_route_routed.odb
 	cp $(ORFS_RESULTS)/5_route.odb.def $@
