@@ -47,7 +47,7 @@ FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(FUNC_SDC) flow/config.mk flow/pins.tcl \
 PLACE_INPUTS := $(LAYOUT_DIR)/floorplan.sha flow/port_strips.tcl flow/port_buffers.tcl \
   flow/scan_stitch.tcl flow/place_timing.tcl
 CTS_INPUTS := $(LAYOUT_DIR)/place.sha flow/clock_trunk.tcl flow/cts_repair.tcl
-ROUTE_INPUTS := $(LAYOUT_DIR)/cts.sha flow/grt_repair.tcl
+ROUTE_INPUTS := $(LAYOUT_DIR)/cts.sha flow/grt_repair.tcl tools/grt_timing.tcl
 REPAIR_INPUTS := $(LAYOUT_DIR)/route.sha tools/routed_repair.tcl
 FINAL_INPUTS := $(LAYOUT_DIR)/repair.sha flow/final_rc.tcl
 
