@@ -1,12 +1,12 @@
 #!/usr/bin/env bash
-# Bad inputs of the testbench. Its clear run must fail on
-#   released  the release 1.2 RTL (rtl/ with eco/rtl.patch taken back off,
-#             version 0x0001, no clear on read)
-#   no_clear  the RTL with both read strobes tied to 0 (version 0x0002)
-# and the check fails unless both runs build and then fail in the bench itself
-# (a BENCH FAIL line). A build that fails, or a run that passes, fails it.
-#   tests/clear/bench_bad.sh [released|no_clear|good ...]
-# The third variant, the RTL as it is, is the good input on which this check
+# Bad inputs of the testbench. Its clear run must fail on rtl/ with
+#   release_1_2_bridge     release 1.2's bridge, whose reads clear nothing
+#   release_1_2_sequencer  release 1.2's sequencer, which keeps NEWTON_MAX
+# (the patches of the same names in tests/faults), and the check fails unless
+# both runs build and then fail in the bench itself (a BENCH FAIL line). A
+# build that fails, or a run that passes, fails it.
+#   tests/clear/bench_bad.sh [release_1_2_bridge|release_1_2_sequencer|good ...]
+# The third variant, rtl/ as it is, is the good input on which this check
 # itself must fail; it is run by hand only (tests/clear/README.rst).
 # BUILD names the build folder (default build/clear_bench_bad), JOBS the build
 # threads of each variant (default 3).
@@ -15,36 +15,19 @@ cd "$(dirname "$0")/../.."
 
 build=${BUILD:-build/clear_bench_bad}
 variants=("$@")
-[ ${#variants[@]} -eq 0 ] && variants=(released no_clear)
+[ ${#variants[@]} -eq 0 ] && variants=(release_1_2_bridge release_1_2_sequencer)
 
 # prepare one variant: its RTL folder and a design description naming it
 prepare() {
   local variant=$1 dir=$build/$1
   rm -rf "$dir"
   mkdir -p "$dir/rtl"
+  cp rtl/*.sv "$dir/rtl/"
   case $variant in
-    released)
-      cp rtl/*.sv "$dir/rtl/"
-      patch -s -R -p1 -d "$dir" < eco/rtl.patch || { echo "released: eco/rtl.patch does not come off rtl/"; return 1; }
-      if grep -q newton_max_clear "$dir/rtl/kivu_bridge_core.sv"; then
-        echo "released: $dir/rtl still has the clear on read"; return 1
-      fi ;;
-    good)
-      cp rtl/*.sv "$dir/rtl/" ;;
-    no_clear)
-      cp rtl/*.sv "$dir/rtl/"
-      local file=$dir/rtl/kivu_bridge_core.sv
-      for strobe in drop_count_clear newton_max_clear; do
-        local count
-        count=$(grep -c "^ *assign $strobe = execute && " "$file")
-        if [ "$count" -ne 1 ]; then
-          echo "no_clear: expected one assign of $strobe in $file, found $count"
-          return 1
-        fi
-        sed -i "s/^\( *assign $strobe = \)execute && .*;/\11'b0;/" "$file"
-        grep -q "^ *assign $strobe = 1'b0;" "$file" \
-          || { echo "no_clear: $strobe was not tied off in $file"; return 1; }
-      done ;;
+    good) ;;
+    release_1_2_bridge|release_1_2_sequencer)
+      patch -s -p1 -d "$dir" < "tests/faults/$variant.patch" \
+        || { echo "$variant: tests/faults/$variant.patch does not apply to rtl/"; return 1; } ;;
     *)
       echo "unknown variant $variant"; return 1 ;;
   esac

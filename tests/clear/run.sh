@@ -1,11 +1,9 @@
 #!/usr/bin/env bash
-# Clear-on-read unit tests in Verilator, on rtl/, with release 1.2's RTL as
-# the bad input
+# Clear-on-read unit tests in Verilator, on rtl/ and on two bad inputs
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build="$root/build/clear_test"
-released="$build/release_1_2/rtl"
 mkdir -p "$build"
 cd "$root"
 
@@ -19,16 +17,19 @@ for tool in verilator timeout patch; do
   fi
 done
 
-# Release 1.2's RTL is rtl/ with release 1.3's change (eco/rtl.patch) taken
-# back off; it has no clear on read.
-rm -rf "$build/release_1_2"
-mkdir -p "$released"
-cp rtl/*.sv "$released/"
-if ! patch -s -R -p1 -d "$build/release_1_2" < eco/rtl.patch > "$build/release_1_2.log" 2>&1 \
-    || grep -q newton_max_clear "$released/kivu_bridge_core.sv"; then
-  echo "FAIL clear: eco/rtl.patch does not come off rtl/, see $build/release_1_2.log"
-  exit 1
-fi
+# bad inputs: rtl/ with release 1.2's bridge or sequencer, which clear nothing
+make_bad() {
+  local name=$1
+  rm -rf "$build/$name"
+  mkdir -p "$build/$name/rtl"
+  cp rtl/*.sv "$build/$name/rtl/"
+  if ! patch -s -p1 -d "$build/$name" < "tests/faults/$name.patch" > "$build/$name.patch.log" 2>&1; then
+    echo "FAIL clear: tests/faults/$name.patch does not apply to rtl/, see $build/$name.patch.log"
+    exit 1
+  fi
+}
+make_bad release_1_2_bridge
+make_bad release_1_2_sequencer
 
 # Start states are random, as in tests/periphery. The sequencer's own
 # assertions stay on, so angle_done outside a Newton wait fails the run.
@@ -106,14 +107,14 @@ if build_bench sequencer tb_clear_sequencer $(sequencer_files rtl); then
   run_bench sequencer 5
 fi
 
-# bad inputs: the release 1.2 RTL, which has no clear on read
+# bad inputs
 # shellcheck disable=SC2046
-if build_bench bridge_release tb_clear_bridge -DRELEASE_1_2 $(bridge_files "$released"); then
+if build_bench bridge_release tb_clear_bridge $(bridge_files "$build/release_1_2_bridge/rtl"); then
   expect_bad bridge_release 1 "drop in the sampling cycle" +cfg_phase=1238
 fi
 
 # shellcheck disable=SC2046
-if build_bench sequencer_release tb_clear_sequencer -DRELEASE_1_2 $(sequencer_files "$released"); then
+if build_bench sequencer_release tb_clear_sequencer $(sequencer_files "$build/release_1_2_sequencer/rtl"); then
   expect_bad sequencer_release 1 "update ends in the sampling cycle"
 fi
 

@@ -134,9 +134,7 @@ module tb_clear_bridge #(
     .results_queued(RESULTS_QUEUED),
     .det_count(DET_COUNT),
     .newton_max(newton_max),
-`ifndef RELEASE_1_2
     .newton_max_clear(newton_max_clear),
-`endif
     .det_cycles(DET_CYCLES),
     .drop(drop),
     .pos_we(pos_we),
@@ -144,11 +142,6 @@ module tb_clear_bridge #(
     .pos_wdata(pos_wdata),
     .pos_rdata(pos_rdata)
   );
-
-`ifdef RELEASE_1_2
-  // The release 1.2 core half has no clear output, so the bench sees none.
-  assign newton_max_clear = 1'b0;
-`endif
 
   // position table, one value per element in every lane
   logic [7:0] positions [128];

@@ -78,9 +78,7 @@ module tb_clear_sequencer
     .busy(busy),
     .det_count(det_count),
     .newton_max(newton_max),
-`ifndef RELEASE_1_2
     .newton_max_clear(newton_max_clear),
-`endif
     .det_cycles(det_cycles),
     .det_ready(det_ready),
     .load_req(load_req),
