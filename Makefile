@@ -164,6 +164,7 @@ test-pair:
 # sign-off run, which compares the committed views with the built ones, then
 # the project's own checks, even when sign-off fails. The scan runs write
 # their own folders and take two threads each, so three go side by side.
+# equiv-routed is the full proof that the [[retimed]] registers rest on.
 SIGNOFF_RUN_CORES ?= 8
 
 .PHONY: signoff signoff-run
@@ -172,7 +173,7 @@ signoff: final
 	$(MAKE) signoff-run || status=1; \
 	$(MAKE) --keep-going -j3 test-scan test-scan-bad test-scan-gate-bad || status=1; \
 	$(MAKE) --keep-going check-route check-layout check-clock check-gates check-liberty pair-timing \
-	  m7-fill-timing test-clear-units || status=1; \
+	  m7-fill-timing test-clear-units equiv-routed || status=1; \
 	exit $$status
 
 signoff-run:

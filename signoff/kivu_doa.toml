@@ -48,6 +48,28 @@ built = "build/views/kivu_doa_FF.lib"
 figure = "power_mw"
 max = 68
 
+# Synthesis recodes the lane multiplier's sign words (high and low, which
+# the netlist holds as select_negative) and merges the Newton unit's partial
+# sums, squares and magnitudes, so sign-off's rtl check finds no partner for
+# 742 of these registers and no next state to compare. The patterns name the
+# ten register arrays that hold them (761 registers, 19 of which the check
+# pairs). make equiv-routed proves the routed netlist equal to the RTL in
+# full, and what these registers feed rests on the check's random runs.
+[[retimed]]
+registers = [
+  "engine.g_lane*.u_lane.u_product.g_conjugate.high*",
+  "engine.g_lane*.u_lane.u_product.g_conjugate.low*",
+  "engine.u_newton.full_cross*",
+  "engine.u_newton.full_magnitude*",
+  "engine.u_newton.full_negative",
+  "engine.u_newton.full_square*",
+  "engine.u_newton.magnitude_or*",
+  "engine.u_newton.sum_total_c*",
+  "engine.u_newton.sum_total_m1*",
+  "engine.u_newton.sum_total_m2*",
+]
+reason = "synthesis recodes the multiplier's sign words and merges the Newton unit's partial sums, so the rtl check pairs no partner for them; make equiv-routed proves the routed netlist equal to the RTL"
+
 [files]
 synth = "build/synth/kivu_doa.v"
 def = "build/layout/final.def"
