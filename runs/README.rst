@@ -154,6 +154,28 @@ sign-off recorded for the last run.
      - 0 / 0
      - 117,305
      - 148.6 x 208.1
+   * - ``fold-l1``
+     - 4f9cb3c
+     - 2
+     - GDS, sign-off; floorplan check failed
+     - +25.3
+     - 0
+     - +11.5
+     - 0
+     - 0 / 0
+     - 118,198
+     - 148.6 x 208.1
+   * - ``fold-l2``
+     - 5349b7d
+     - 2
+     - GDS, sign-off
+     - +26.0
+     - 0
+     - +11.6
+     - 0
+     - 0 / 0
+     - 115,800
+     - 148.6 x 208.1
 
 ``power-1.0`` is no layout run. It records the power of release 1.0 by unit,
 register group and clock gate, from the sign-off run of ``class-l2``, and how
@@ -177,3 +199,12 @@ clone, and the CI run alone with the lanes.
 ``release-1.3.rst`` records the release run of commit ``b9de660`` on a fresh clone
 (both configurations SIGNOFF PASS), the first one of ``f101c73``, and the
 CI runs alone (1,540 s on ``41f9681``, 1,813 s on ``b22e66b``).
+
+``fold-l1`` and ``fold-l2`` are release 1.4: release 1.3's RTL and bench
+folded into ``rtl/`` and ``tb/``, with the east outputs held 15 ps past the
+mean clock arrival and the west inputs at 0 ps, laid out anew from
+synthesis. ``fold-l1`` passed sign-off at 63.4% utilisation, over the
+floorplan check's 63%, because the repair on global routes padded hold at
+ends that already met its margin. ``fold-l2`` repairs that stage without the
+padding and reaches 62.7%. ``release-1.4.rst`` records the release run on a
+fresh clone and the CI run alone.
