@@ -194,8 +194,10 @@ leaves on ``det_out_*`` two cycles after it entered, unchanged.
 
 A detection is dropped whole, and ``DROP_COUNT`` counts it, in two cases:
 
-* all eight slots of the detection buffer are occupied when its first beat
-  arrives;
+* its first beat carries the copy's own number while ``copy_en`` is set, and
+  all eight slots of the detection buffer are occupied. With the buffer full,
+  a ``det_in_first`` of another copy, or of this copy while ``copy_en`` is
+  clear, is ignored and not counted;
 * another ``det_in_first`` arrives before its 32nd beat, whatever its tag. The
   new detection is captured if its tag matches.
 
@@ -334,8 +336,10 @@ Registers in the core domain are reached over a four-phase bridge into
      - R
      - core
      - bits 3:0 detections in the buffer (the one being loaded included),
-       bit 4 busy, bits 10:8 results queued (in detections, 7 stands for
-       7 or more)
+       bit 4 busy (a detection is being solved, or the solver has not yet
+       drained after it, see below), bits 10:8 results queued (in
+       detections, 7 stands for 7 or more, and a result counts until its
+       last word has left)
    * - 0x010C
      - ``DET_COUNT``
      - R
@@ -352,8 +356,8 @@ Registers in the core domain are reached over a four-phase bridge into
      - RC
      - core
      - longest Newton update since the last read or reset, in ``core_clk``
-       cycles, from the first residual read to the new angle in place;
-       bits 31:16 read 0; a read clears it
+       cycles, from the first residual read to the new angle in place, in
+       bits 15:0; a read clears it
    * - 0x0118
      - ``DET_CYCLES``
      - R
@@ -366,6 +370,8 @@ Registers in the core domain are reached over a four-phase bridge into
      - core
      - element position ``p_e`` of element ``e = (address - 0x200) / 4``,
        bits 7:0; reset 0
+
+Bits that the map does not list read 0, and writing them has no effect.
 
 An access completes with ``cfg_err`` high, and changes nothing, when:
 
@@ -391,6 +397,16 @@ samples, so a ``DET_CYCLES`` read after ``DET_COUNT`` may already belong to a
 later detection. ``STATUS.busy`` stays set until the last result word of a
 detection is queued, so once a read shows it clear, every later read of
 ``DET_COUNT``, ``DET_CYCLES`` and ``NEWTON_MAX`` includes that detection.
+Busy also stays set until the lanes and the Newton unit have drained, which
+takes 31 ``core_clk`` cycles from the last group of the detection's last pass,
+so it can stay set after the last result word is queued. It clears at most 20
+cycles after that word at two to four lanes, 12 at five lanes and 9 at six.
+The longest wait follows a two-target detection whose last pass is a rebuild.
+At five and six lanes the write queues of that pass drain for 8 and 11 more
+cycles before the result is queued, which shortens the wait. A ``POS`` write
+in this window completes with ``cfg_err`` even though ``DET_COUNT`` may
+already count the detection. If another detection is waiting in the buffer,
+its load starts at once and busy does not clear in between.
 
 Clear on read
 ~~~~~~~~~~~~~
@@ -532,7 +548,8 @@ buffer or bus, with the outcome stated in the sections above.
    * - beat of another tag without ``det_in_first`` during a capture
      - passed east and ignored
    * - ``det_in_first`` with eight detections queued
-     - the new detection is dropped whole and counted
+     - dropped whole and counted if it carries the copy's own number with
+       ``copy_en`` set, otherwise ignored and not counted
    * - beat arriving while a detection loads
      - the beat is written first and the load waits one cycle
    * - occupied ``res_in`` slot while a result word is queued

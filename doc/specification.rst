@@ -158,9 +158,15 @@ new one, so no pass needs a third atom.
      - yes
      - none
 
-Each Newton round visits the pending component first, then the new one, then
-the rest in index order. The rebuild subtracts the amplitude corrections of
-every component except the pending one, two per pass. The pending component
+The order of the Newton passes is fixed when a set starts: the component
+pending at that point, then the new one, then the rest in index order. All
+three rounds of the set visit the components in that one order. With two
+components or more, the component pending after a round is the one visited
+last, so the second and third rounds do not start with the pending component.
+For example, component 0 is pending when the fourth component joins, and every
+round of that set visits 0, 3, 1 and 2, although component 2 is pending from
+the end of the first round on. The rebuild subtracts the amplitude corrections
+of every component except the pending one, two per pass. The pending component
 needs no rebuild because it is not subtracted in the stored residual, and its
 next subtraction uses its corrected amplitude. The coarse and zoom passes of
 the next component therefore subtract the pending atom, so a strong target
