@@ -405,7 +405,11 @@ the released register port, bridge and sequencer, the interface, the flow
 and its repair stage, the release 1.2 run records and the sign-off command's
 notes on ``[frozen]``, equivalence and ECOs were read against the request.
 No flow, synthesis or simulation was run for this reading. Case E1 turned the
-change into a clear on read.
+change into a clear on read. The targets named under "covered by" are those of
+commit ``b9de660``. With the change in ``rtl/`` (release 1.4), ``make
+test-clear-units`` and sign-off's ``faults`` check in
+``signoff/kivu_doa.toml`` (``tests/faults/clear_wins.patch``) cover E1 and
+E4, and E2, E3 and E5 concern the ECO, which runs only at that commit.
 
 .. list-table::
    :header-rows: 1

@@ -364,8 +364,9 @@ The outline was fixed at RTL freeze. The routed layout then held about
 unit and a 2.16 um margin round the core, 86 units (148.608 by 208.051 um,
 30,918 um2, core 29,374 um2) gave 62.4%, the nearest to 62%; 85 units gave
 63.9%. The coarse search by position class came later, inside the same
-outline, and the routed layout now holds 18,471 um2, 62.9% of the core, under
-the 63% that the floorplan check allows.
+outline, and the routed layout of release 1.4 (run fold-l2) holds
+18,422 um2, 62.7% of the core, under the 63% that the floorplan check
+allows.
 
 Newton loop
 ~~~~~~~~~~~
@@ -722,15 +723,14 @@ carry power only, and the supply pins are the M9 straps.
 at the centre of the core, from which the tree spreads to the lanes, the
 Newton unit and the gates of the SRAM clocks, which sit on the register tree
 like any other gate. The tree is built of LVT buffers only. On the routed layout of
-release 1.2 (run strip-l2, ``make check-clock``) the insertion delay at SS is
-304 to 339 ps at the 15,854 ``core_clk`` sinks and the skew 34.2 ps, across
-gated and free branches and out to the port strips, against 380 ps and 60 ps.
-Release 1.1 (run gate-l2) had 306 to 329 ps and 22.5 ps, and release 1.0
-(run class-l2), with five gates on its flops, 270 to 284 ps and 14.7 ps; the
-branches behind the inner gates carry a second gate and its buffer. SLVT
-cells are barred from every layout step but the repair of the routed layout,
-so the SLVT share stays near what synthesis gives (15.6% of the routed cells
-in run strip-l2, against 25%).
+release 1.4 (run fold-l2, ``make check-clock``) the insertion delay at SS is
+305.7 to 334.3 ps at the 15,854 ``core_clk`` sinks and the skew 28.6 ps,
+across gated and free branches and out to the port strips, against 380 ps
+and 60 ps. Release 1.0 (run class-l2), with five gates on its flops, had 270
+to 284 ps and 14.7 ps; the branches behind the inner gates carry a second
+gate and its buffer. SLVT cells are barred from every layout step but the
+repair of the routed layout, so the SLVT share stays near what synthesis
+gives (16.4% of the placed standard cells in run fold-l2, against 25%).
 
 
 Port registers
@@ -760,7 +760,7 @@ flops:
   then has its origins 5.1 um (west) and 4.9 um (east) from the pins, and
   the other column 6.9 and 6.7 um, plus at most a row in y. The rule is
   10 um from pin centre to flop origin, and the routed layout of run
-  ``strip-l2`` has 4.9 to 7.1 um (``make check-layout``).
+  ``fold-l2`` has 4.9 to 7.1 um (``make check-layout``).
 
 Every bus output is driven by a ``BUFx4_ASAP7_75t_L`` port buffer, which
 repair leaves alone (``flow/port_buffers.tcl``). That is the cell the block's
@@ -775,10 +775,10 @@ detection buffer on M6, and the result chain's passing word runs from the
 west strip to the east flop's multiplexer beside the result queue. A
 buffered 150 um wire costs about 60 to 80 ps at SS, well inside the 694 ps
 period less clock to output and setup, so the RTL and both buses' latency of
-2 cycles stay as they were. On run ``strip-l2`` the worst path at SS that
-starts or ends in a strip is a west input with 21.3 ps of setup left (its
-hold buffers share the input's 347 ps budget), and two abutted copies keep
-218 ps of boundary setup at the 15 ps skew limit.
+2 cycles stay as they were. On run ``fold-l2`` sign-off's worst setup at SS
+to an east output is 145.5 ps, and two abutted copies keep 234.6 ps of
+boundary setup at the 15 ps skew limit (``make pair-timing``). The west
+inputs' hold cells share the input's 347 ps budget.
 
 Power
 -----
@@ -786,10 +786,9 @@ Power
 The grid has M1 and M2 rails, M5 and M6 straps every 2.7 um, the M7 straps
 on every track that the macro owns, and M8 and M9 straps every 12.1 um. Each
 SRAM also has M5 straps every 1.08 um over its M4 rails, because a
-``fakeram_32x46`` is only 6.08 um wide. On the routed layout of release 1.2
-(run strip-l2) sign-off reads a static drop of 0.46% on VDD and 0.35% on VSS
-(release 1.1, run gate-l2: 0.40% and 0.52%; release 1.0, run class-l2: 0.40%
-and 0.43%). The static IR drop limit is 2%
+``fakeram_32x46`` is only 6.08 um wide. On the routed layout of release 1.4
+(run fold-l2) sign-off reads a static drop of 0.32% on VDD and 0.36% on VSS
+(release 1.2, run strip-l2: 0.46% and 0.35%). The static IR drop limit is 2%
 per rail, shared with the SoC: the macro takes 1% from its M9 pins.
 The SRAM views are typical-only, so the sign-off power adds 2.0 mW per
 ``fakeram_256x64`` and 0.5 mW per ``fakeram_32x46`` to what their Liberty
@@ -805,7 +804,8 @@ Release 1.0 drew 76.6 mW there. The clock gates of release 1.1 (see Clock
 gates) bring the routed layout of run gate-l2 to 59.5 mW: flops 18.0 mW
 (30.5 in release 1.0), clock tree and gates 6.2 mW (10.7), other logic
 18.6 mW, SRAMs 16.7 mW and leakage 1.5 mW. Release 1.2 (run strip-l2), with
-its port buffers and the repair of the routed layout, draws 60.3 mW. The
+its port buffers and the repair of the routed layout, draws 60.3 mW, and
+release 1.4 (run fold-l2) 60.43 mW. The
 project's sign-off configuration holds the target as a goal on
 ``power_mw``.
 
@@ -816,8 +816,7 @@ Release 1.3 clears ``DROP_COUNT`` and ``NEWTON_MAX`` when they are read, so
 that firmware can take one figure per radar frame without resetting the core.
 ``interface.rst`` gives the register behaviour and every outcome where a read
 meets a drop or the end of a Newton update. ID's version field becomes
-0x0002. Nothing else changes, and no flop is added, so the scan chains, the
-clock gates and the clock tree stay as they were.
+0x0002. Nothing else changes, and no flop is added.
 
 RTL change
 ~~~~~~~~~~
@@ -837,87 +836,11 @@ samples the value, so the clear falls in that same cycle.
 * The register port's ``VERSION`` constant becomes 0x0002, which changes
   bits 17 and 16 of its answer register when ``ID`` is read.
 
-The change is a patch, ``eco/rtl.patch``, that ``make eco-rtl`` applies to a
-copy of the released RTL in ``build/eco/rtl``. The released RTL, constraints,
-testbench and flow stay as they are, so ``make final`` still rebuilds release
-1.2's routed DEF byte for byte.
-
-Layout patch
-~~~~~~~~~~~~
-
-Release 1.3 is an ECO on release 1.2's routed layout. Its start is the
-rebuilt DEF, and ``make eco-start`` stops unless its SHA-256 equals
-``eco/start.sha256`` (64e6b1dfd4f95063...). ``eco/patch.tcl`` then adds the
-difference between the two RTL versions as gates on the released nets. It
-finds every object from a released register name, and stops where a name
-matches no instance or more than one. Synthesis of the patched RTL gives
-other gate and net names, so copying the changed registers' fan-in cones
-from it would bring in the 32-bit incrementer, the compare and the answer
-select (some 280 cells added and as many removed). The patch avoids that.
-
-.. list-table:: Cells of the layout patch (run eco-l1)
-   :header-rows: 1
-   :widths: 22 10 68
-
-   * - group
-     - cells
-     - function
-   * - read strobes
-     - 9
-     - decode of ``EXECUTE``, no write and index 0x44 or 0x45 from the QN
-       pins of ``state``, ``access_we`` and ``access_index``; the
-       ``DROP_COUNT`` clear and its complement beside ``drop_count``; the
-       ``NEWTON_MAX`` clear and a buffer beside the sequencer's loads
-   * - ``DROP_COUNT``
-     - 33
-     - an AND2 with the clear's complement on the D net of each of bits 31
-       to 1, and on bit 0 an AO22 that loads the drop of the cycle (a NOR2
-       of the drop register and the core reset)
-   * - ``NEWTON_MAX``
-     - 3
-     - a NOR3 for an update ending in the clearing cycle, out of reset; an
-       AO21 on the released select net and an AND2 on its complement
-   * - ``ID``
-     - 10
-     - decode of an ``ID`` read loaded in ``IDLE`` (word address 0, request
-       armed, no write, out of cfg reset); an AND2 on the D net of answer
-       bit 16 and an OR2 on bit 17
-   * - source buffers
-     - 6
-     - a BUFx2 beside a register whose output is more than 25 um from its
-       new load
-
-The first form of the patch put one gate on the D net of each ``newton_max``
-bit, as for ``drop_count``. The released D driver of each bit is an AO32
-that selects ``newton_cycles`` or the register's own value, and the select
-comes from the compare, which is the latest path into the sequencer. A
-further gate behind it left 7.4 ps of the flow's setup slack in LVT and
-13.1 ps in SLVT, against 22.2 ps released. All 16 drivers share the select
-and its complement, so the patch gates those two nets instead. On a clearing
-read the select is forced to the update that ends in that cycle and the
-complement low, so each bit loads ``newton_cycles`` or zero. The two gates
-now drive the 16 loads that the compare's own gates drove, and the path keeps
-its released slack. The patch tells the select from its complement by
-structure: the shared net that pairs with the register's own value (its QN
-through an inverter) is the complement.
-
-The new cells are placed at the centre of the registers they serve and
-legalised with every start cell locked, after the fillers are taken out.
-Fill is then laid again around them. The touched nets are the new ones and
-the released nets that gain or lose a pin. Nets that lost a pin (the D nets
-and the two select nets) lose their old wires, and the rest keep theirs. The
-router loads every sound wire of the start and routes the touched nets on
-M2 to M6, the flow's own layers. It moves a neighbour only where one must
-make way. The released repair of the routed layout is not run, since it
-works on the whole design and moved about 1,200 cells on its first use.
-Where repair is needed it may change only the patch's own cells and nets.
-
-On run ``eco-l1`` the patch added 61 cells and removed, resized and moved
-none, and 133 nets were rerouted: the 132 that the patch touches and one
-neighbour that the router moved to make way. Sign-off's ``[frozen]`` check
-found no change in ports, pins, pin order, outline, clock tree, placement or
-M7 to M9. Setup at SS is +21.4 ps and hold at FF +11.0 ps (release 1.2:
-+21.3 and +11.0), power on the workload 60.37 mW (60.34), static drop 0.46%
-and 0.35%, and utilisation 62.9% with 117,305 placed cells. The hand-off
-abstract is byte for byte release 1.2's. ``runs/eco-l1.rst`` has the
-record.
+Release 1.3 made this change as an ECO on release 1.2's routed layout: a
+patch on a copy of the RTL (``eco/rtl.patch``) and a layout patch of 61 cells
+that moved none (``eco/patch.tcl``, run ``eco-l1``, commit ``b9de660``). The
+patch gated the two select nets shared by all 16 ``newton_max`` D drivers
+instead of each D net, because a gate behind the compare cost up to 15 ps of
+setup. Release 1.4 has the change in ``rtl/`` and lays the design out anew
+from synthesis, where the RTL's own structure stands. ``runs/eco-l1.rst``
+has the record of the ECO.
