@@ -287,7 +287,7 @@ module tb_fourstate;
 
     // ID, a cfg register
     reg_read(ADDR_ID, data);
-    if ($isunknown(data) || data[31:16] !== 16'h0001 || data[15:8] !== 8'h00
+    if ($isunknown(data) || data[31:16] !== 16'h0002 || data[15:8] !== 8'h00
         || data[7:0] < 8'd2 || data[7:0] > 8'd6)
       fail($sformatf("ID reads %h", data));
     $display("ID %h", data);

@@ -347,7 +347,7 @@ module tb_bridge #(
     cfg_rst_n = 1;
 
     // register map
-    read_expect(16'h0000, {16'h0001, 8'd0, 8'(LANES)}, 0);
+    read_expect(16'h0000, {16'h0002, 8'd0, 8'(LANES)}, 0);
     read_expect(16'h0004, 32'd0, 0);
     wait_core_ready();
     read_expect(16'h0008, 32'd1, 0);
@@ -391,6 +391,17 @@ module tb_bridge #(
     read_expect(16'h0114, NEWTON_MAX, 0);
     read_expect(16'h0118, DET_CYCLES, 0);
 
+    // The read above cleared DROP_COUNT; two more drops must outlast the
+    // refused writes below.
+    for (int d = 0; d < 2; d++) begin
+      @(posedge core_clk);
+      #1;
+      drop = 1;
+      @(posedge core_clk);
+      #1;
+      drop = 0;
+    end
+
     // position table
     for (int e = 0; e < 128; e++) begin
       values[e] = 8'($urandom);
@@ -423,7 +434,7 @@ module tb_bridge #(
     write_expect(16'h0120, 32'd1, 1);
     read_expect(16'h0004, 32'hCAFE_F00D, 0);
     read_expect(16'h0104, 32'h8765_4321, 0);
-    read_expect(16'h0110, 32'd5, 0);
+    read_expect(16'h0110, 32'd2, 0);
 
     // core held in reset
     core_rst_n = 0;
