@@ -45,7 +45,7 @@ FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(FUNC_SDC) flow/config.mk flow/pins.tcl \
   flow/floorplan.tcl flow/tapcell.tcl flow/pdn.tcl flow/reserve_m7.tcl flow/scan_swap.tcl \
   tools/layout.mk
 PLACE_INPUTS := $(LAYOUT_DIR)/floorplan.sha flow/port_strips.tcl flow/port_buffers.tcl \
-  flow/scan_stitch.tcl flow/place_timing.tcl
+  flow/scan_stitch.tcl flow/place_timing.tcl flow/place_repair.tcl
 CTS_INPUTS := $(LAYOUT_DIR)/place.sha flow/clock_trunk.tcl flow/cts_repair.tcl
 ROUTE_INPUTS := $(LAYOUT_DIR)/cts.sha flow/grt_repair.tcl tools/grt_timing.tcl
 REPAIR_INPUTS := $(LAYOUT_DIR)/route.sha tools/routed_repair.tcl

@@ -102,6 +102,9 @@ export SCAN_CHAINS = 16
 export SCAN_CFG_CHAIN = 15
 export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
 
+# scan enable tree after the timing repair of placement
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+
 # clock tree
 # The tree is built from LVT buffers on M4 and above, with wire estimated at
 # M5's resistance, to stay inside the 380 ps insertion limit without SLVT.
