@@ -364,8 +364,8 @@ The outline was fixed at RTL freeze. The routed layout then held about
 unit and a 2.16 um margin round the core, 86 units (148.608 by 208.051 um,
 30,918 um2, core 29,374 um2) gave 62.4%, the nearest to 62%; 85 units gave
 63.9%. The coarse search by position class came later, inside the same
-outline, and the routed layout of release 1.4 (run fold-l2) holds
-18,422 um2, 62.7% of the core, under the 63% that the floorplan check
+outline, and the routed layout of release 1.4 (run fold-l3) holds
+18,371 um2, 62.5% of the core, under the 63% that the floorplan check
 allows.
 
 Newton loop
@@ -723,14 +723,14 @@ carry power only, and the supply pins are the M9 straps.
 at the centre of the core, from which the tree spreads to the lanes, the
 Newton unit and the gates of the SRAM clocks, which sit on the register tree
 like any other gate. The tree is built of LVT buffers only. On the routed layout of
-release 1.4 (run fold-l2, ``make check-clock``) the insertion delay at SS is
-305.7 to 334.3 ps at the 15,854 ``core_clk`` sinks and the skew 28.6 ps,
+release 1.4 (run fold-l3, ``make check-clock``) the insertion delay at SS is
+314.3 to 341.2 ps at the 15,854 ``core_clk`` sinks and the skew 26.9 ps,
 across gated and free branches and out to the port strips, against 380 ps
 and 60 ps. Release 1.0 (run class-l2), with five gates on its flops, had 270
 to 284 ps and 14.7 ps; the branches behind the inner gates carry a second
 gate and its buffer. SLVT cells are barred from every layout step but the
 repair of the routed layout, so the SLVT share stays near what synthesis
-gives (16.4% of the placed standard cells in run fold-l2, against 25%).
+gives (17.0% of the placed standard cells in run fold-l3, against 25%).
 
 
 Port registers
@@ -760,7 +760,7 @@ flops:
   then has its origins 5.1 um (west) and 4.9 um (east) from the pins, and
   the other column 6.9 and 6.7 um, plus at most a row in y. The rule is
   10 um from pin centre to flop origin, and the routed layout of run
-  ``fold-l2`` has 4.9 to 7.1 um (``make check-layout``).
+  ``fold-l3`` has 4.9 to 7.1 um (``make check-layout``).
 
 Every bus output is driven by a ``BUFx4_ASAP7_75t_L`` port buffer, which
 repair leaves alone (``flow/port_buffers.tcl``). That is the cell the block's
@@ -775,8 +775,8 @@ detection buffer on M6, and the result chain's passing word runs from the
 west strip to the east flop's multiplexer beside the result queue. A
 buffered 150 um wire costs about 60 to 80 ps at SS, well inside the 694 ps
 period less clock to output and setup, so the RTL and both buses' latency of
-2 cycles stay as they were. On run ``fold-l2`` sign-off's worst setup at SS
-to an east output is 145.5 ps, and two abutted copies keep 234.6 ps of
+2 cycles stay as they were. On run ``fold-l3`` sign-off's worst setup at SS
+to an east output is 145.1 ps, and two abutted copies keep 221.8 ps of
 boundary setup at the 15 ps skew limit (``make pair-timing``). The west
 inputs' hold cells share the input's 347 ps budget.
 
@@ -787,7 +787,7 @@ The grid has M1 and M2 rails, M5 and M6 straps every 2.7 um, the M7 straps
 on every track that the macro owns, and M8 and M9 straps every 12.1 um. Each
 SRAM also has M5 straps every 1.08 um over its M4 rails, because a
 ``fakeram_32x46`` is only 6.08 um wide. On the routed layout of release 1.4
-(run fold-l2) sign-off reads a static drop of 0.32% on VDD and 0.36% on VSS
+(run fold-l3) sign-off reads a static drop of 0.38% on VDD and 0.40% on VSS
 (release 1.2, run strip-l2: 0.46% and 0.35%). The static IR drop limit is 2%
 per rail, shared with the SoC: the macro takes 1% from its M9 pins.
 The SRAM views are typical-only, so the sign-off power adds 2.0 mW per
@@ -805,7 +805,7 @@ gates) bring the routed layout of run gate-l2 to 59.5 mW: flops 18.0 mW
 (30.5 in release 1.0), clock tree and gates 6.2 mW (10.7), other logic
 18.6 mW, SRAMs 16.7 mW and leakage 1.5 mW. Release 1.2 (run strip-l2), with
 its port buffers and the repair of the routed layout, draws 60.3 mW, and
-release 1.4 (run fold-l2) 60.43 mW. The
+release 1.4 (run fold-l3) 60.66 mW. The
 project's sign-off configuration holds the target as a goal on
 ``power_mw``.
 

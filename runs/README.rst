@@ -168,13 +168,24 @@ sign-off recorded for the last run.
    * - ``fold-l2``
      - 5349b7d
      - 2
-     - GDS, sign-off
+     - GDS, sign-off; placed DEF failed the floorplan check
      - +26.0
      - 0
      - +11.6
      - 0
      - 0 / 0
      - 115,800
+     - 148.6 x 208.1
+   * - ``fold-l3``
+     - 05df9e2
+     - 2
+     - GDS, sign-off
+     - +21.3
+     - 0
+     - +11.0
+     - 0
+     - 0 / 0
+     - 115,730
      - 148.6 x 208.1
 
 ``power-1.0`` is no layout run. It records the power of release 1.0 by unit,
@@ -200,11 +211,13 @@ clone, and the CI run alone with the lanes.
 (both configurations SIGNOFF PASS), the first one of ``f101c73``, and the
 CI runs alone (1,540 s on ``41f9681``, 1,813 s on ``b22e66b``).
 
-``fold-l1`` and ``fold-l2`` are release 1.4: release 1.3's RTL and bench
-folded into ``rtl/`` and ``tb/``, with the east outputs held 15 ps past the
-mean clock arrival and the west inputs at 0 ps, laid out anew from
+``fold-l1``, ``fold-l2`` and ``fold-l3`` are release 1.4: release 1.3's RTL
+and bench folded into ``rtl/`` and ``tb/``, with the east outputs held 15 ps
+past the mean clock arrival and the west inputs at 0 ps, laid out anew from
 synthesis. ``fold-l1`` passed sign-off at 63.4% utilisation, over the
 floorplan check's 63%, because the repair on global routes padded hold at
 ends that already met its margin. ``fold-l2`` repairs that stage without the
-padding and reaches 62.7%. ``release-1.4.rst`` records the release run on a
+padding and reaches 62.7%, but its placed DEF had a scan enable net over the
+fanout bound. ``fold-l3`` repairs that tree after placement and is the
+layout of release 1.4. ``release-1.4.rst`` records the release run on a
 fresh clone and the CI run alone.

@@ -1,5 +1,5 @@
-Release 1.3 in the RTL, layout of release 1.4
-=============================================
+Release 1.3 in the RTL, repair on global routes without hold padding
+=====================================================================
 
 Run ``fold-l2`` is run ``fold-l1`` (the folded RTL and the new bus budgets)
 with one change in the flow: the timing repair on global routes
@@ -186,3 +186,26 @@ Figures of sign-off against release 1.3 (its release run on ``b9de660``):
    * - static drop, VDD and VSS
      - 0.46% and 0.35%
      - 0.32% and 0.36%
+
+CI
+--
+
+CI on a clean clone of ``f400dc0``, with this layout, failed three steps
+and was not released:
+
+.. code-block:: text
+
+   FAIL scan_enable: 16068 SE pins (16010 scan flops, 58 clock gates), tree of 1066 nets, widest 84 loads, bound 64 from the SDC
+        net net1259 of the scan_en tree drives 84 loads
+   ERROR at 45237 ps: read 0000: err 0 data 00020004, expected err 0 data 00010004
+   FOURSTATE FAIL: ID reads 00020002 (at 55113, core cycle 79)
+
+The first is the floorplan check on the placed DEF, where the timing repair
+of placement had rebuffered the scan enable tree, which it sees only as
+constant nets, past the fanout bound. The routed layout's tree had at most
+60 loads a net, and the first layout, ``fold-l1``, has the same placement,
+so it would have failed too. The other two are the bridge's unit bench and
+the four-state bench, which still expected release 1.2's ``ID`` and
+``DROP_COUNT``; both were brought to release 1.3's function. The flow now
+repairs the scan enable tree after the timing repair of placement, as the
+tree and global-route stages already did, which is run ``fold-l3``.
