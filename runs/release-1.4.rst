@@ -45,7 +45,7 @@ cores, and then the project's checks, which all passed:
    PASS the cut chain 3 fails the scan shift, as expected
    PASS the gate result_chain.g_word[5].u_gate.gate with its test enable tied low fails the scan shift, as expected
    PASS clear
-   eqcheck verdict on build/layout/final.v: EQUIVALENT
+   make equiv-routed on build/layout/final.v: EQUIVALENT
 
 Figures
 -------
