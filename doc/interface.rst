@@ -6,9 +6,8 @@ leave unchanged on the east edge, and the result chain runs the same way. The
 register port, the clocks, the resets and the scan ports are on the north edge.
 Nothing is on the south edge. Every port bit is registered next to its pin.
 On the west and east buses no register's origin lies more than 10 um from
-its pin's centre (5.1 to 7.1 um on the routed layout of run ``strip-l2``), and
-every bus output leaves its register through an inverter and a
-``BUFx4_ASAP7_75t_L`` port buffer.
+its pin's centre (``make check-layout``), and every bus output leaves its
+register through an inverter and a ``BUFx4_ASAP7_75t_L`` port buffer.
 
 Ports
 -----
